@@ -1,0 +1,650 @@
+=====================================================
+Zhytomyr-SCH Module-First Crossbar Scheduler
+=====================================================
+
+1 Design
+========
+
+The scheduler matches the 128 inputs of a 12.8 Tb/s cell fabric to its 128
+outputs, once per slot, for one 256-byte cell per port. The ports are grouped
+into eight input modules (IM) and eight output modules (OM) of 16 ports. The
+matching is module-first with longest-queue-first selection, as described in
+"Scalable Two-Stage Clos-Network Switch and Module-First Matching"
+(Rojas-Cessa and Lin), sections III and IV. Each IM is first matched to one OM
+by an 8x8 module match, and the 16 inputs of the IM are then matched to the 16
+ports of that OM by a 16x16 port match.
+
+The block is the top level ``msched_top``, which contains eight identical
+hardened port-matching tiles ``msched_tile`` (instances ``u_tile0`` to
+``u_tile7``). Tile i serves IM i. The top receives one report stream for each
+IM, forms the module weights, runs the module match, forwards the port weights
+to the tiles and returns one grant stream for each IM. Configuration and status
+are reached over a byte-wide register ring through the top and all tiles.
+
+The main parameters are listed below. They are held in the package
+``msched_pkg``, which both levels read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``NUM_MODULES``
+     - 8
+     - input modules, output modules and tiles
+   * - ``PORTS``
+     - 16
+     - ports of one module
+   * - ``WEIGHT_BITS``
+     - 6
+     - quantized queue weight
+   * - ``SUM_BITS``
+     - 10
+     - module weight, the sum of 16 weights
+   * - ``SLOT_CYCLES``
+     - 18
+     - core clock cycles in one slot (20 ns at 900 MHz)
+   * - ``MATCHES_IN_FLIGHT``
+     - 1
+     - port matches a tile works on at once (1 or 2)
+   * - ``PORT_ITERATIONS``
+     - 4 x ``MATCHES_IN_FLIGHT``
+     - request-grant-accept iterations of one port match
+   * - ``MODULE_ITERATIONS``
+     - 8
+     - iterations of one module match
+
+``MATCHES_IN_FLIGHT`` was set to 1 by the first synthesis of the tile, as the
+value whose instance count comes nearest 27,000 (section 11).
+
+2 Slot Schedule
+===============
+
+2.1 Slots and phases
+--------------------
+
+The scheduler is the slot master. A slot is 18 cycles of ``clk``, numbered
+phase 0 to 17. E(s, p) denotes the rising edge of ``clk`` at which report word
+p of slot s is sampled at the ``rpt_*`` pins. Slot 0 is the first slot after a
+core reset (section 7.1). Slots are numbered from there without limit. Every
+statement below that counts in slots holds for both values of
+``MATCHES_IN_FLIGHT`` unless a value is named.
+
+2.2 Report stream
+-----------------
+
+Each IM sends one report per slot, as 18 words of 128 bits, word k at phase k.
+``rpt_valid[i]`` qualifies word k, and ``rpt_sof[i]`` must be high with word 0
+and low with words 1 to 17. The report of slot r is report r.
+
+Words 0 to 5 hold 128 module weights. Module weight M[g][j] is the weight of
+input g of the IM for OM j. Its six bits are bits 6m+5 to 6m of the 768-bit
+concatenation of words 0 to 5, with m = 8g + j, where word k holds bits 128k+127
+to 128k.
+
+Words 6 to 17 hold 256 port weights for one OM, the OM that the grant message
+of slot r-2 gave this IM, which is g(r-3) (section 5). Port weight W[g][h] is
+the weight of input g of the IM for port h of that OM. Its bits are 6n+5 to 6n
+of the 1536-bit concatenation of words 6 to 17, with n = 16g + h, where word
+6+w holds bits 128w+127 to 128w. A weight of zero means no request.
+
+2.3 Framing check
+-----------------
+
+The two parts of a report are judged separately for each IM.
+
+* The module part is clean if ``rpt_valid`` is high at phases 0 to 5,
+  ``rpt_sof`` is high at phase 0, and ``rpt_sof`` is low at phases 1 to 5.
+  Otherwise the IM makes no module request in that slot, and its module-part
+  error count is incremented.
+* The port part is clean if ``rpt_valid`` is high and ``rpt_sof`` is low at
+  each of phases 6 to 17. Otherwise the port match of that report runs on an
+  all-zero matrix, and its port-part error count is incremented.
+
+The slot timer alone sets the phase. A word with ``rpt_sof`` high at any phase
+other than 0 is an error of the part it falls in, and it does not restart the
+framing. Data bits of a word with ``rpt_valid`` low are ignored.
+
+2.4 Grant stream
+----------------
+
+Each IM receives one grant message per slot, as three words of 64 bits.
+``gnt_valid[i]`` is high and ``gnt_data`` carries word w from edge E(t, 4+w)
+for one cycle, w = 0, 1, 2, so that the receiver samples word w at
+E(t, 5+w). ``gnt_sof[i]`` is high with word 0 only. In every other cycle
+``gnt_valid``, ``gnt_sof`` and the 64 data bits of the IM are low.
+
+The grant message of slot t carries the port grants of report t-L+1, where L
+is the number of slots from a report to its grants: L = 3 with one matching in
+flight and L = 4 with two. Words 0 and 1 hold one byte for each input g, input
+g in byte g mod 8 of word g div 8 (bits 8b+7 to 8b of the word for byte b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7
+     - valid: input g is granted a port
+   * - 6:4
+     - OM of the granted port
+   * - 3:0
+     - port within that OM
+
+A byte with valid low is zero. The OM field is the OM for which report t-L+1
+carried port weights, g(t-L-2), so that each grant names the OM whose weights
+were matched. A port grant is valid only if the port match paired input g and
+the module grant g(t-L-2) was valid.
+
+Word 2 is laid out as follows. Its other bits are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 3
+     - valid of the next module grant g(t-1)
+   * - 2:0
+     - OM of g(t-1), zero when not valid
+   * - 15:8
+     - sequence number, t mod 256
+   * - 16
+     - the module part of report t-1 was rejected (section 2.3)
+   * - 17
+     - the port part of report t-L+1 was rejected
+   * - 18
+     - the IM was enabled for the module match of report t-1
+
+The traffic manager reports port weights for g(t-1) in report t+2, so word 2
+of slot t leaves 36 cycles before word 6 of report t+2 is due.
+
+2.5 Latency
+-----------
+
+The latency of a report is the number of ``clk`` cycles from E(r, 17), where its
+last word is sampled, to the edge that launches grant word 0 carrying its port
+grants. It is 23 cycles with one matching in flight (message of slot r+2) and
+41 cycles with two (slot r+3). The specification's limit is 44 cycles.
+
+The internal schedule of report r with one matching in flight is shown below,
+counted from E(r, 17). The module match of report r runs in parallel, from
+its sums taken with word 5, and registers g(r) by E(r+1, 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - word 17 in the top's port register
+   * - +1
+     - word forwarded on ``wld_*``, ``slot_start`` and ``wld_drop`` decided
+   * - +2
+     - tile input register
+   * - +3
+     - staging register written, staging-loaded flag set
+   * - +4
+     - staging copied into the matrix, or zeros if not loaded
+   * - +5 to +20
+     - four iterations of four cycles
+   * - +21
+     - tile result register (``pm_*``)
+   * - +22
+     - top result register in ``gnt_fmt``
+   * - +23
+     - grant word 0 launched
+
+With two matchings in flight the iterations run from +5 to +36, the result
+registers are loaded at +37 and +38, and grant word 0 is launched at +41.
+
+3 Module Match
+==============
+
+The top sums the module part of each clean report into 64 module weights
+S[i][j] = sum over g of M[g][j], for IM i and OM j, 10 bits each. S[i][j] is
+taken as zero for every j when the module part of IM i was rejected, when IM i
+is disabled (``IM_ENABLE``), or when the scheduler is disabled (``CTRL``).
+
+The module match of report r runs eight request-grant-accept iterations on
+S. IM i requests OM j when S[i][j] is not zero. In each iteration every
+unmatched OM grants the requesting unmatched IM of largest S[i][j], and every
+IM that received grants accepts the granting OM of largest S[i][j]. Accepted
+pairs are matched and leave the match. Equal weights are broken by a rotating
+order: with p = r mod 8, a grant prefers IMs in the order p, p+1, ... modulo 8,
+and an accept prefers OMs in the order p, p+1, ... modulo 8. The index p starts
+at 0 in slot 0 after a core reset and advances by one each slot.
+
+The result g(r) gives each IM a valid flag and an OM. It is carried in word 2
+of the grant message of slot r+1.
+
+4 Port Match
+============
+
+4.1 Weight matrix
+-----------------
+
+Tile i receives the port part of every report of IM i on ``wld_*``, one word
+per cycle, and writes it into a staging register. The staging register is
+copied into the weight matrix W four edges after word 17 is sampled at the
+top (section 2.5). The copy holds W as reported if the port part was clean,
+and zeros otherwise. After a core reset a matrix holds zeros until a clean port
+part has been copied.
+
+4.2 Iterations
+--------------
+
+A port match runs ``PORT_ITERATIONS`` request-grant-accept iterations on W.
+Each takes four cycles: the grant trees in the first two, the accept trees and
+the matched-mask update in the last two.
+
+In the first iteration each input g requests only its candidate ports, each
+only if its weight is not zero:
+
+* the seed port: the port that input g was granted in the last completed port
+  match of the tile, if it was granted one and seeding is enabled;
+* the pairing port: g XOR L, where L is the low four bits of the tile's LFSR,
+  if pairing is enabled.
+
+In later iterations every unmatched input requests every unmatched port of
+nonzero weight. Each unmatched port grants the requesting input of largest
+W[g][h], and each input that received grants accepts the granting port of
+largest W[g][h].
+
+Equal weights are broken as follows.
+
+* First iteration, both trees: the pairing candidate wins over the seed
+  candidate. A port has at most one candidate of each kind, and an input
+  likewise.
+* Later iterations: grant tree h prefers inputs in the order h, h+1, ... modulo
+  16, and accept tree g prefers ports in the order g, g+1, ... modulo 16.
+
+The pairing candidate wins ties in the first iteration so that an input whose
+queue stays saturated at the seed port cannot shut out another input that
+reports the same weight for that port.
+
+4.3 Seeds and LFSR
+------------------
+
+The seed of input g is the result of the last port match that completed
+before the current match started: report r-1 with one matching in flight and
+report r-2 with two. A core reset clears every seed.
+
+The LFSR is 16 bits wide, is set to 0x0001 by a core reset, and advances once
+at every matrix copy, before the match that the copy starts:
+
+``lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``
+
+The match of report r uses the value after r+1 advances. The polynomial is
+maximal, so all sixteen values of L, zero included, occur.
+
+4.4 Result
+----------
+
+The result of a port match is ``pm_match[g]`` (input g paired) and
+``pm_port[4g+3:4g]`` (the port), with ports of unpaired inputs reading zero. The
+tile presents it on ``pm_*`` with ``pm_valid`` high for one cycle.
+
+5 Grant Formatter
+=================
+
+``gnt_fmt`` of IM i keeps the module grants of the last six reports. It builds
+the message of slot t from g(t-1), from the port-match result of report t-L+1
+and from g(t-L-2), as laid out in section 2.4. After a core reset the history
+holds invalid grants, so the first messages carry no valid grant. A message is
+sent in every slot from slot 0 on.
+
+6 Register Ring
+===============
+
+6.1 Frames
+----------
+
+The ring is byte-wide and runs on ``ring_clk``. A frame is four bytes on
+consecutive cycles with ``ring_in_valid`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7
+     - write (1) or read (0)
+   * - 0
+     - 6
+     - acknowledge, zero when sent
+   * - 0
+     - 5:4
+     - zero
+   * - 0
+     - 3:0
+     - hop count, the address of the node
+   * - 1
+     - 7:0
+     - register address
+   * - 2
+     - 7:0
+     - data bits 7:0
+   * - 3
+     - 7:0
+     - data bits 15:8
+
+A node counts the bytes of a frame from the first valid byte after an idle
+cycle or after the fourth byte of the previous frame, so frames may follow each
+other without a gap. Each node delays the stream by one ``ring_clk`` cycle and
+passes ``ring_out_data`` as zero in every cycle with ``ring_out_valid`` low.
+
+A node that receives byte 0 with the acknowledge bit low and a hop count of
+zero is the target. It sets the acknowledge bit. For a read it replaces bytes 2
+and 3 with the register's value. For a write it applies the data when byte 3
+arrives, and a frame cut short by ``ring_in_valid`` falling is not applied. A
+node that is not the target decrements a nonzero hop count of an
+unacknowledged frame and passes acknowledged frames unchanged. A frame with a
+hop count above 8 returns unacknowledged, with its count lowered by 9. A read
+of an unused address returns zero, and writes to unused or read-only addresses
+are ignored but acknowledged.
+
+The nodes are visited in this order: the top (node 0), then ``u_tile0``,
+``u_tile4``, ``u_tile1``, ``u_tile5``, ``u_tile2``, ``u_tile6``, ``u_tile3`` and
+``u_tile7`` (nodes 1 to 8). A byte sampled at ``ring_in`` at edge T is driven on
+``ring_out`` from edge T+9, so the next device samples it at T+10.
+
+6.2 Top registers (node 0)
+--------------------------
+
+The top's registers are listed below. All are 16 bits wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5C00 + ``MATCHES_IN_FLIGHT``
+     - block identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0001
+     - bit 0: module match enabled
+   * - 0x02
+     - ``IM_ENABLE``
+     - RW
+     - 0x00FF
+     - bit i: IM i may make module requests
+   * - 0x03
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - no effect
+   * - 0x04
+     - ``SNAP``
+     - W, R
+     - 0x0000
+     - write: request a status snapshot; read bit 0: snapshot busy
+   * - 0x05
+     - ``SLOT_COUNT``
+     - RO
+     - 0x0000
+     - snapshot of the slots since the core reset, modulo 65536
+   * - 0x08 + i
+     - ``ERR_COUNT`` i
+     - RO
+     - 0x0000
+     - snapshot for IM i: bits 7:0 module-part errors, bits 15:8 port-part
+       errors, each saturating at 255
+
+6.3 Tile registers (nodes 1 to 8)
+---------------------------------
+
+The registers of each tile are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x5C10 + ``MATCHES_IN_FLIGHT``
+     - tile identifier
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - 0x0003
+     - bit 0: seeding enabled; bit 1: pairing enabled
+   * - 0x03
+     - ``SCRATCH``
+     - RW
+     - 0x0000
+     - no effect
+   * - 0x04
+     - ``SNAP``
+     - W, R
+     - 0x0000
+     - as in the top
+   * - 0x05
+     - ``PAIR_COUNT``
+     - RO
+     - 0x0000
+     - snapshot of the pairs matched since the core reset, modulo 65536
+   * - 0x06
+     - ``LAST_MATCH``
+     - RO
+     - 0x0000
+     - snapshot: bits 4:0 pairs of the last completed match
+
+6.4 Configuration and status crossing
+-------------------------------------
+
+Configuration registers live in the ``ring_clk`` domain. A write toggles an
+update flag, which the core synchronizes, and the core loads the new values at
+the next slot boundary (phase 0 in the top, ``slot_start`` in a tile) after it
+has seen the toggle. A write therefore takes effect in the first or second slot
+that starts after byte 3 reaches the node. A later write to the same node comes
+at least one frame, 40 ns, later, so the values are stable when loaded.
+
+A write to ``SNAP`` toggles a request flag. At the next slot boundary the core
+copies its counters into snapshot registers and toggles an acknowledge flag
+back. ``SNAP`` reads 1 from the write until the synchronized acknowledge
+returns, and the ring domain then copies the snapshot into the registers that
+the ring reads. A snapshot requested during a core reset completes after the
+core leaves reset.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is asynchronous at the pin and must stay low for at least four
+``clk`` cycles. It is synchronized by two flip-flops in the top, and the tiles
+receive the result as ``srst_n`` through a pipeline of equal depth, so that all
+tiles leave reset in the same cycle. With E0 the first edge of ``clk`` that
+samples ``rst_n`` high, report word 0 of slot 0 is sampled at E0+2. From the
+second edge that samples ``rst_n`` low, the grant outputs are low.
+
+A core reset alone clears both streams, every module and port match, the
+history of module grants, the seeds, the LFSR, the slot count and the
+counters. Reports are ignored while the core is in reset. The ring stays
+usable, and the configuration registers keep their values, which the core
+loads again at its first slot boundary after the reset.
+
+7.2 Ring reset
+--------------
+
+``ring_rst_n`` is asynchronous at the pin, must stay low for at least four
+``ring_clk`` cycles, and is synchronized by two flip-flops in the ring domain of
+the top. A ring reset alone returns every ring register of the top and the
+tiles to its reset value and drops the frames in flight, and the core takes
+the reset configuration at its next slot boundary. No ring byte is accepted
+while the ring is in reset. With T0 the first edge of ``ring_clk`` that samples
+``ring_rst_n`` high, the first byte accepted is the one sampled at T0+2.
+
+8 Clocks and Test
+=================
+
+8.1 Clocks
+----------
+
+The clocks of each mode are listed below. Group k is column k of the
+floorplan, tiles k and k+4, and the top belongs to group 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Source
+     - Period
+   * - ``func``
+     - ``clk``
+     - pin ``clk``
+     - 1.111 ns
+   * - ``func``
+     - ``ring_clk``
+     - pin ``ring_clk``, asynchronous to ``clk``
+     - 10 ns
+   * - ``shift``
+     - ``clk``
+     - pin ``clk``, 800 MHz
+     - 1.25 ns
+   * - ``shift``
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``clk_gen``, 50% duty, rising at 0, 1.25, 2.5 and 3.75 ns
+     - 5 ns
+   * - ``capture``
+     - ``clk``
+     - pin ``clk``
+     - 1.25 ns
+   * - ``capture``
+     - ``scan_clk0`` to ``scan_clk3``
+     - ``clk_gen``, all rising at 0
+     - 5 ns
+
+In the functional mode ``clk_gen`` passes ``clk`` to every group through a clock
+mux. In the test modes each group clock is the output of one flip-flop of
+``clk_gen``, so that no change of ``test_mode`` or ``scan_en`` while ``clk`` is
+stopped can make an edge. Ring-domain flip-flops of every level run on their
+group clock in the test modes, through a clock mux at each level.
+
+8.2 Group clock sequencer
+-------------------------
+
+``clk_gen`` holds a phase state S0 to S3, four group-clock flip-flops C0 to C3
+and a post-capture flag P. While ``test_mode`` is low it is held in S0 with C0
+to C3 and P low. Each edge of ``clk`` in a test mode advances the state S0, S1,
+S2, S3, S0 and sets C0 to C3 as follows.
+
+* Shift (``scan_en`` high): Ck rises on entering state S(k+1) and falls on
+  leaving state S(k+2). While P is set, C1, C2 and C3 do not rise, and a clock
+  that did not rise stays low for both states. P is cleared on the edge from S0
+  to S1.
+* Capture (``scan_en`` low), first edge after shifting: the state returns to
+  S0, C0 to C3 fall and P is set. Groups 2 and 3 fall and nothing rises.
+* Capture, further edges: C0 to C3 all follow the shift waveform of C0, so
+  every group rises on each edge from S0 to S1.
+
+The first edge in a test mode raises ``scan_clk0``. ``scan_clk0`` is forwarded on
+``scan_clk0_out`` at the west edge and ``scan_clk3`` on ``scan_clk3_out`` at the
+east edge. Both are low in the functional mode.
+
+8.3 Scan protocol
+-----------------
+
+``test_mode`` and ``scan_en`` change only while ``clk`` is stopped low. A load or
+unload is N rounds of four ``clk`` edges, which shift groups 0, 1, 2 and 3 in
+turn. A capture follows a completed round: lower ``scan_en``, give one edge that
+lowers the group clocks, then four edges for each capture pulse, of which the
+first raises every group. ``scan_en`` is then raised, and shifting resumes with
+group 0, so every round after a capture runs in the order 0, 1, 2, 3. If
+``scan_en`` is raised in a state other than S0, groups 1 to 3 stay low until
+group 0 has shifted.
+
+A chain crosses to the next group only through a lockup latch. The latch is
+transparent while the launching group's clock is low or ``scan_en`` is low, so
+it holds the launching group's last bit from that group's edge until the next
+group's edge, 1.25 ns later. After a capture it passes the captured bit, and
+the first shift after a capture is always that of group 0, so no bit is
+repeated or lost at a crossing.
+
+Each level has twelve chains of equal length within 2%. Top chain c runs from
+``scan_in[c]`` through the top's segment c, then tile chain c of ``u_tile0``,
+``u_tile4``, ``u_tile1``, ``u_tile5``, ``u_tile2``, ``u_tile6``, ``u_tile3`` and
+``u_tile7``, to ``scan_out[c]``. Before the layout adds the chains, ``scan_out``
+is low.
+
+After a return to the functional mode, ``rst_n`` and ``ring_rst_n`` must both be
+pulsed before traffic resumes.
+
+9 Floorplan
+===========
+
+The tile is 1:2 with its long side north to south, sized for 52% utilization,
+with all pins on its north edge. The matrix is placed as a 16 by 16 array with
+input rows along the long side, the grant trees along the columns and the
+accept trees along the rows. The tile routes on M1 to M6, with M1 and M2 rails
+and M5 and M6 straps, and its supply pins are the M6 straps.
+
+The top is near-square. The south row holds ``u_tile0`` to ``u_tile3`` from
+west to east, and the north row holds ``u_tile4`` to ``u_tile7``, mirrored about
+the x axis, so that every tile's pins face the central spine. Channels are at
+most 10 um. Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
+k+4, ``mod_match`` sits at the centre, and ``clk_gen``, ``rst_sync``,
+``ring_node`` and ``slot_timer`` sit at the west end. Report pins of IMs k and
+k+4 are on the south edge under column k, grant pins on the north edge above
+column k, clock, reset, ring and scan inputs on the west edge, and scan
+outputs on the east edge. The top routes signals on M1 to M7, and M8 and M9
+carry power only. VDD and VSS bumps form a 40 um checkerboard over the block.
+
+10 Budgets
+==========
+
+The timing budgets are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - ``clk``
+     - 1.111 ns at SS 0.63 V 100 C, setup uncertainty 35 ps, hold 10 ps, hold
+       also at FF, 5% OCV
+   * - Report inputs
+     - 555 ps input delay
+   * - Grant outputs
+     - 445 ps output delay
+   * - Ring ports
+     - 4 ns of 10 ns
+   * - Insertion delay
+     - at most 600 ps on ``clk`` (560 planned: tile 250, top 310) and 700 ps
+       on the shift clocks
+   * - Skew
+     - 100 ps per domain, flat over the top and all tiles
+   * - Iteration
+     - 4 cycles including the matched-mask update
+   * - Latency
+     - 44 cycles from the last report word to the first grant word
+
+Static IR drop must stay within 3% per rail at 1.25 times the power of the
+functional power-virus run, and separately of shift with random scan data.
+Drop is linear in current, so the limit at the measured power is 3% / 1.25 =
+2.4%, shared as 0.7% in the tile and 1.7% in the top. SLVT cells are at most
+32% of the instances of each level, and hold buffers under 8% of cell area.
+
+11 Sizes
+========
+
+This section is completed from the first synthesis.
