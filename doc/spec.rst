@@ -470,28 +470,32 @@ core leaves reset.
 --------------
 
 ``rst_n`` is asynchronous at the pin and must stay low for at least four
-``clk`` cycles. It is synchronized by two flip-flops in the top, and the tiles
-receive the result as ``srst_n`` through a pipeline of equal depth, so that all
-tiles leave reset in the same cycle. With E0 the first edge of ``clk`` that
-samples ``rst_n`` high, report word 0 of slot 0 is sampled at E0+2. From the
-second edge that samples ``rst_n`` low, the grant outputs are low.
+``clk`` cycles. It is synchronized by two flip-flops in the top and passes one
+more register, whose output resets the top's logic and drives the tiles'
+``srst_n``. Each tile registers ``srst_n`` once more, so that all tiles leave
+reset in the same cycle. With E0 the first edge of ``clk`` that samples
+``rst_n`` high, report word 0 of slot 0 is sampled at E0+3. With Ea the first
+edge that samples ``rst_n`` low, every register of the top is reset from edge
+Ea+3 on, so the grant outputs launched from Ea+3 are low.
 
 A core reset alone clears both streams, every module and port match, the
 history of module grants, the seeds, the LFSR, the slot count and the
 counters. Reports are ignored while the core is in reset. The ring stays
-usable, and the configuration registers keep their values, which the core
-loads again at its first slot boundary after the reset.
+usable, and the configuration registers keep their values. The core loads them
+at the start of slot 0, so slot 0 runs with the values that the ring holds.
 
 7.2 Ring reset
 --------------
 
 ``ring_rst_n`` is asynchronous at the pin, must stay low for at least four
-``ring_clk`` cycles, and is synchronized by two flip-flops in the ring domain of
-the top. A ring reset alone returns every ring register of the top and the
-tiles to its reset value and drops the frames in flight, and the core takes
-the reset configuration at its next slot boundary. No ring byte is accepted
-while the ring is in reset. With T0 the first edge of ``ring_clk`` that samples
-``ring_rst_n`` high, the first byte accepted is the one sampled at T0+2.
+``ring_clk`` cycles, and is synchronized and distributed in the ring domain as
+``rst_n`` is in the core. A ring reset alone returns every ring register of the
+top and the tiles to its reset value and drops the frames in flight. The
+configuration update flag of every node toggles once when the ring leaves
+reset, so the core takes the reset configuration at a slot boundary. No ring
+byte is accepted while the ring is in reset. With T0 the first edge of
+``ring_clk`` that samples ``ring_rst_n`` high, the first byte accepted is the
+one sampled at T0+3.
 
 8 Clocks and Test
 =================

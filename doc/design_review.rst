@@ -1,0 +1,190 @@
+=====================================
+Zhytomyr-SCH Design Review of the Plan
+=====================================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and who received only the requirements and the plan. Each fault
+below was shown with a concrete failing case. A second set of cases came from a
+later reading of the plan and the requirements, and further faults were found
+while the specification was written. No requirement was relaxed for any fix.
+
+The column "Cover" names the testbench run (``+test=NAME`` of ``msched_tb``),
+the ``signoff`` check or the project script that shows the case. Entries marked
+"planned" belong to a stage of the flow that has not been run yet.
+
+2 Faults Found Before Design
+============================
+
+The faults found by the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Word 17 reached staging one edge after the matrix copy, so inputs 14
+       and 15 were matched with the previous report's weights for another OM,
+       and a fault in word 17 came too late to zero the matrix.
+     - High
+     - Ungated input register at the tile edge, staging at +3, copy at +4
+       timed from ``slot_start`` through the same pipeline, match from +5.
+     - ``consecutive`` (new weights for every input in every report),
+       ``framing`` (fault in word 17 only)
+   * - R2
+     - Port weights were reported for the module grant of the previous slot,
+       one slot earlier than the requirement's "granted two slots earlier".
+     - Medium
+     - Report r carries weights for g(r-3), the grant of the message of slot
+       r-2. The grant formatter keeps six module grants.
+     - Every vector run: the generator acts as traffic manager with this rule,
+       and the OM field of every grant byte is compared.
+   * - R3
+     - With all weights equal, a lowest-index tie order matched 11 pairs in 4
+       iterations.
+     - Medium
+     - First-iteration ties go to the candidates, later ties to a leaf order
+       that starts at the tree's own index.
+     - ``equal_weights`` (16 pairs), ``workload`` (mean match size)
+   * - R4
+     - The module match of report r overlapped words 0 to 4 of report r+1,
+       which rebuild the same sums.
+     - Medium
+     - ``mod_match`` works on its own copy of the sums, taken with word 5.
+     - ``consecutive`` (module weights reversed between reports)
+   * - R5
+     - Scan ports were timed on internal divided clocks with no clock or
+       phase at the boundary, and the divider had no defined start state.
+     - High
+     - The sequencer is held in S0 outside the test modes, and
+       ``scan_clk0_out`` and ``scan_clk3_out`` forward the group clocks.
+     - ``testmode`` (first edge raises ``scan_clk0_out``); shift and capture
+       timing in ``signoff`` (planned); gate-level scan simulation (planned)
+   * - R6
+     - A capture closed all lockup latches on their pre-capture bits, and
+       switching ``scan_en`` with 50% duty clocks raised clocks of four tiles.
+     - High
+     - Lockup latches are transparent while ``scan_en`` is low, and each
+       group clock in the test modes is a flip-flop output (see S1).
+     - ``testmode``; gate-level scan load, capture and unload (planned)
+   * - R7
+     - Staging flops behind 12 clock gates sat directly on the ``wld_data``
+       port paths, beyond the port-register arrival rule.
+     - Medium
+     - Ungated ``wld_*`` input register and ungated ``pm_*`` result register
+       at the tile edge.
+     - ``signoff`` clocks check at the tile (planned); port-register skew
+       script (planned)
+   * - R8
+     - In the test modes a tile's ring flops had their own tree, about 170 ps
+       early against the core flops of the same group.
+     - Medium
+     - Ring flops run on their group clock through a clock mux and are
+       balanced with that group's tree.
+     - Skew script in shift and capture (planned); hold in ``signoff``
+       (planned)
+   * - R9
+     - The first match after a core reset read unwritten staging, and the
+       seed carried the unknown value on.
+     - Medium
+     - Staging-loaded flag cleared by reset, zero matrix without a clean
+       report, seed registers reset.
+     - Icarus four-state run ``tb/xcheck_tb.sv``; ``reset_core``
+   * - R10
+     - The divider branch added 99 to 130 ps to shift insertion, which broke
+       700 ps.
+     - High
+     - Functional insertion planned at 560 ps, divider and its cells in LVT.
+     - Insertion script in all modes, flat (planned)
+   * - R11
+     - The top's IR-drop run could take a tile's shift-mode power for the
+       functional case.
+     - Medium
+     - Tile runs named by mode, each top run reading the tile report of its
+       own mode.
+     - Both top-level IR runs record the tile report they read (planned)
+
+3 Cases From the Second Reading
+===============================
+
+The cases of the second reading are listed below. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - Inputs 2 and 3 both report 63 for the same port. The seed pair of input
+       2 won every first-iteration tie, so input 3 was never served. A 4-bit
+       LFSR also never produced the pairing g XOR 0.
+     - Medium
+     - The pairing candidate wins first-iteration ties in both trees, and L is
+       taken from the low bits of a 16-bit maximal LFSR, so zero occurs.
+     - ``equal_weights`` (saturated seed case: input 3 is served)
+   * - C2
+     - After a capture, group 1 shifted before group 0. The latch after group
+       0 then passed the same bit twice, and the responses of group 0 arrived
+       one bit late.
+     - High
+     - After a capture, groups 1 to 3 do not rise until group 0 has shifted,
+       so every round runs in the order 0, 1, 2, 3.
+     - ``testmode`` (order of ``scan_clk0_out`` and ``scan_clk3_out`` after a
+       capture); gate-level scan unload (planned)
+   * - C3
+     - The module match had no tie rule. A fixed order let one of two IMs
+       with equal sums win every slot.
+     - Medium
+     - Module-match ties follow an index p = r mod 8 that starts at zero after
+       a core reset and advances every slot.
+     - ``equal_weights`` (module-tie case: both IMs are served)
+
+4 Faults Found While Specifying
+===============================
+
+The faults below were found in the plan while the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - The plan's group clocks in the test modes came from ``scan_en`` selecting
+       between 50% duty phases. Every state has two phases high, so entering
+       the test modes with ``scan_en`` high raised groups 2 and 3, and raising
+       ``scan_en`` after a capture could raise groups 0 and 3.
+     - High
+     - Each group clock in the test modes is the output of its own flip-flop
+       in ``clk_gen``, and a capture starts with one edge that lowers all
+       group clocks.
+     - ``testmode``
+   * - S2
+     - The tiles are one hardened block, so a ring node address cannot be a
+       parameter of the tile.
+     - Medium
+     - Nodes are addressed by a hop count that each node decrements.
+     - ``ring_config``
+   * - S3
+     - A ring reset returned the configuration registers to their defaults,
+       but the core loads configuration only on an update toggle, which a
+       reset need not change.
+     - Medium
+     - The update flag of every node toggles once when the ring leaves
+       reset.
+     - ``reset_ring``

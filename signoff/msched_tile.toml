@@ -1,0 +1,41 @@
+# ============================================================================
+# msched_tile.toml : sign-off configuration of the port-matching tile
+# ============================================================================
+
+include = "signoff/msched_tile.limits.toml"
+design  = "designs/msched_tile.json"
+
+[files]
+synth = "build/tile/results/asap7/msched_tile/base/1_2_yosys.v"
+odb   = "build/tile/results/asap7/msched_tile/base/6_final.odb"
+gds   = "build/tile/results/asap7/msched_tile/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/msched_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/msched_tile.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/msched_tile.capture.sdc"]
+
+# Scan added by the layout flow
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_clk"]
+reason = "register ring configuration and status toggles"
+
+[power]
+mode     = "func"
+workload = "test=workload"
