@@ -19,7 +19,9 @@ hardened port-matching tiles ``msched_tile`` (instances ``u_tile0`` to
 ``u_tile7``). Tile i serves IM i. The top receives one report stream for each
 IM, forms the module weights, runs the module match, forwards the port weights
 to the tiles and returns one grant stream for each IM. Configuration and status
-are reached over a byte-wide register ring through the top and all tiles.
+are reached over a byte-wide register ring through the top and all tiles. The
+ports and registers of both levels are specified in "Zhytomyr-SCH Interface
+Specification", called the interface specification below.
 
 The main parameters are listed below. They are held in the package
 ``msched_pkg``, which both levels read.
@@ -65,108 +67,34 @@ value whose instance count comes nearest 27,000 (section 11).
 --------------------
 
 The scheduler is the slot master. A slot is 18 cycles of ``clk``, numbered
-phase 0 to 17. E(s, p) denotes the rising edge of ``clk`` at which report word
-p of slot s is sampled at the ``rpt_*`` pins. Slot 0 is the first slot after a
-core reset (section 7.1). Slots are numbered from there without limit. Every
-statement below that counts in slots holds for both values of
-``MATCHES_IN_FLIGHT`` unless a value is named.
+phase 0 to 17. Slots and the edges E(s, p) are counted at the pins as given in
+the interface specification, section 1.1. Every statement below that counts
+in slots holds for both values of ``MATCHES_IN_FLIGHT`` unless a value is
+named.
 
 2.2 Report stream
 -----------------
 
-Each IM sends one report per slot, as 18 words of 128 bits, word k at phase k.
-``rpt_valid[i]`` qualifies word k, and ``rpt_sof[i]`` must be high with word 0
-and low with words 1 to 17. The report of slot r is report r.
-
-Words 0 to 5 hold 128 module weights. Module weight M[g][j] is the weight of
-input g of the IM for OM j. Its six bits are bits 6m+5 to 6m of the 768-bit
-concatenation of words 0 to 5, with m = 8g + j, where word k holds bits 128k+127
-to 128k.
-
-Words 6 to 17 hold 256 port weights for one OM, the OM that the grant message
-of slot r-2 gave this IM, which is g(r-3) (section 5). Port weight W[g][h] is
-the weight of input g of the IM for port h of that OM. Its bits are 6n+5 to 6n
-of the 1536-bit concatenation of words 6 to 17, with n = 16g + h, where word
-6+w holds bits 128w+127 to 128w. A weight of zero means no request.
+The report stream and the layout of its weights are specified in the
+interface specification, sections 3.1 and 3.2.
 
 2.3 Framing check
 -----------------
 
-The two parts of a report are judged separately for each IM.
-
-* The module part is clean if ``rpt_valid`` is high at phases 0 to 5,
-  ``rpt_sof`` is high at phase 0, and ``rpt_sof`` is low at phases 1 to 5.
-  Otherwise the IM makes no module request in that slot, and its module-part
-  error count is incremented.
-* The port part is clean if ``rpt_valid`` is high and ``rpt_sof`` is low at
-  each of phases 6 to 17. Otherwise the port match of that report runs on an
-  all-zero matrix, and its port-part error count is incremented.
-
-The slot timer alone sets the phase. A word with ``rpt_sof`` high at any phase
-other than 0 is an error of the part it falls in, and it does not restart the
-framing. Data bits of a word with ``rpt_valid`` low are ignored.
+The framing check that judges the two parts of each report is specified in
+the interface specification, section 3.3.
 
 2.4 Grant stream
 ----------------
 
-Each IM receives one grant message per slot, as three words of 64 bits.
-``gnt_valid[i]`` is high and ``gnt_data`` carries word w from edge E(t, 4+w)
-for one cycle, w = 0, 1, 2, so that the receiver samples word w at
-E(t, 5+w). ``gnt_sof[i]`` is high with word 0 only. In every other cycle
-``gnt_valid``, ``gnt_sof`` and the 64 data bits of the IM are low.
+The grant message and its timing are specified in the interface
+specification, sections 4.1 to 4.3.
 
-The grant message of slot t carries the port grants of report t-L+1, where L
-is the number of slots from a report to its grants: L = 3 with one matching in
-flight and L = 4 with two. Words 0 and 1 hold one byte for each input g, input
-g in byte g mod 8 of word g div 8 (bits 8b+7 to 8b of the word for byte b):
+2.5 Pipeline
+------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 7
-     - valid: input g is granted a port
-   * - 6:4
-     - OM of the granted port
-   * - 3:0
-     - port within that OM
-
-A byte with valid low is zero. The OM field is the OM for which report t-L+1
-carried port weights, g(t-L-2), so that each grant names the OM whose weights
-were matched. A port grant is valid only if the port match paired input g and
-the module grant g(t-L-2) was valid.
-
-Word 2 is laid out as follows. Its other bits are zero.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Bits
-     - Field
-   * - 3
-     - valid of the next module grant g(t-1)
-   * - 2:0
-     - OM of g(t-1), zero when not valid
-   * - 15:8
-     - sequence number, t mod 256
-   * - 16
-     - the module part of report t-1 was rejected (section 2.3)
-   * - 17
-     - the port part of report t-L+1 was rejected
-   * - 18
-     - the IM was enabled for the module match of report t-1
-
-The traffic manager reports port weights for g(t-1) in report t+2, so word 2
-of slot t leaves 36 cycles before word 6 of report t+2 is due.
-
-2.5 Latency
------------
-
-The latency of a report is the number of ``clk`` cycles from E(r, 17), where its
-last word is sampled, to the edge that launches grant word 0 carrying its port
-grants. It is 23 cycles with one matching in flight (message of slot r+2) and
-41 cycles with two (slot r+3). The specification's limit is 44 cycles.
+The latency seen at the pins is given in the interface specification, section
+4.4, and its limit is listed in section 10.
 
 The internal schedule of report r with one matching in flight is shown below,
 counted from E(r, 17). The module match of report r runs in parallel, from
@@ -205,7 +133,9 @@ registers are loaded at +37 and +38, and grant word 0 is launched at +41.
 The top sums the module part of each clean report into 64 module weights
 S[i][j] = sum over g of M[g][j], for IM i and OM j, 10 bits each. S[i][j] is
 taken as zero for every j when the module part of IM i was rejected, when IM i
-is disabled (``IM_ENABLE``), or when the scheduler is disabled (``CTRL``).
+is disabled (``IM_ENABLE``), or when the scheduler is disabled (``CTRL``). The
+module match of report r uses the values of ``CTRL`` and ``IM_ENABLE`` that
+the core loaded at the start of slot r.
 
 The module match of report r runs eight request-grant-accept iterations on
 S. IM i requests OM j when S[i][j] is not zero. In each iteration every
@@ -216,8 +146,8 @@ order: with p = r mod 8, a grant prefers IMs in the order p, p+1, ... modulo 8,
 and an accept prefers OMs in the order p, p+1, ... modulo 8. The index p starts
 at 0 in slot 0 after a core reset and advances by one each slot.
 
-The result g(r) gives each IM a valid flag and an OM. It is carried in word 2
-of the grant message of slot r+1.
+The result g(r) gives each IM a valid flag and an OM. Its place in the grant
+message is given in the interface specification, section 4.3.
 
 4 Port Match
 ============
@@ -237,7 +167,9 @@ part has been copied.
 
 A port match runs ``PORT_ITERATIONS`` request-grant-accept iterations on W.
 Each takes four cycles: the grant trees in the first two, the accept trees and
-the matched-mask update in the last two.
+the matched-mask update in the last two. The match of report r starts in slot
+r+1 and uses the tile's ``CTRL`` as the core loaded it at the start of that
+slot.
 
 In the first iteration each input g requests only its candidate ports, each
 only if its weight is not zero:
@@ -256,7 +188,8 @@ Equal weights are broken as follows.
 
 * First iteration, both trees: the pairing candidate wins over the seed
   candidate. A port has at most one candidate of each kind, and an input
-  likewise.
+  likewise. When the seed and the pairing port of an input are the same
+  port, the input makes one request, which counts as the pairing candidate.
 * Later iterations: grant tree h prefers inputs in the order h, h+1, ... modulo
   16, and accept tree g prefers ports in the order g, g+1, ... modulo 16.
 
@@ -276,192 +209,52 @@ at every matrix copy, before the match that the copy starts:
 
 ``lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``
 
+A copy of zeros after a rejected port part advances it too, and it advances
+whether pairing is enabled or not.
+
 The match of report r uses the value after r+1 advances. The polynomial is
 maximal, so all sixteen values of L, zero included, occur.
 
 4.4 Result
 ----------
 
-The result of a port match is ``pm_match[g]`` (input g paired) and
-``pm_port[4g+3:4g]`` (the port), with ports of unpaired inputs reading zero. The
-tile presents it on ``pm_*`` with ``pm_valid`` high for one cycle.
+The result of a port match, a paired flag and a port for each input, is
+presented at the tile's ``pm_*`` ports as specified in the interface
+specification, section 5.
 
 5 Grant Formatter
 =================
 
 ``gnt_fmt`` of IM i keeps the module grants of the last six reports. It builds
 the message of slot t from g(t-1), from the port-match result of report t-L+1
-and from g(t-L-2), as laid out in section 2.4. After a core reset the history
-holds invalid grants, so the first messages carry no valid grant. A message is
-sent in every slot from slot 0 on.
+and from g(t-L-2), as laid out in the interface specification, section 4.
+After a core reset the history holds invalid grants.
 
 6 Register Ring
 ===============
 
-6.1 Frames
-----------
+6.1 Frames and registers
+------------------------
 
-The ring is byte-wide and runs on ``ring_clk``. A frame is four bytes on
-consecutive cycles with ``ring_in_valid`` high:
+The ring frames, the node order and the register maps of the top and the
+tiles are specified in the interface specification, section 6.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Byte
-     - Bits
-     - Field
-   * - 0
-     - 7
-     - write (1) or read (0)
-   * - 0
-     - 6
-     - acknowledge, zero when sent
-   * - 0
-     - 5:4
-     - zero
-   * - 0
-     - 3:0
-     - hop count, the address of the node
-   * - 1
-     - 7:0
-     - register address
-   * - 2
-     - 7:0
-     - data bits 7:0
-   * - 3
-     - 7:0
-     - data bits 15:8
-
-A node counts the bytes of a frame from the first valid byte after an idle
-cycle or after the fourth byte of the previous frame, so frames may follow each
-other without a gap. Each node delays the stream by one ``ring_clk`` cycle and
-passes ``ring_out_data`` as zero in every cycle with ``ring_out_valid`` low.
-
-A node that receives byte 0 with the acknowledge bit low and a hop count of
-zero is the target. It sets the acknowledge bit. For a read it replaces bytes 2
-and 3 with the register's value. For a write it applies the data when byte 3
-arrives, and a frame cut short by ``ring_in_valid`` falling is not applied. A
-node that is not the target decrements a nonzero hop count of an
-unacknowledged frame and passes acknowledged frames unchanged. A frame with a
-hop count above 8 returns unacknowledged, with its count lowered by 9. A read
-of an unused address returns zero, and writes to unused or read-only addresses
-are ignored but acknowledged.
-
-The nodes are visited in this order: the top (node 0), then ``u_tile0``,
-``u_tile4``, ``u_tile1``, ``u_tile5``, ``u_tile2``, ``u_tile6``, ``u_tile3`` and
-``u_tile7`` (nodes 1 to 8). A byte sampled at ``ring_in`` at edge T is driven on
-``ring_out`` from edge T+9, so the next device samples it at T+10.
-
-6.2 Top registers (node 0)
---------------------------
-
-The top's registers are listed below. All are 16 bits wide.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Function
-   * - 0x00
-     - ``ID``
-     - RO
-     - 0x5C00 + ``MATCHES_IN_FLIGHT``
-     - block identifier
-   * - 0x01
-     - ``CTRL``
-     - RW
-     - 0x0001
-     - bit 0: module match enabled
-   * - 0x02
-     - ``IM_ENABLE``
-     - RW
-     - 0x00FF
-     - bit i: IM i may make module requests
-   * - 0x03
-     - ``SCRATCH``
-     - RW
-     - 0x0000
-     - no effect
-   * - 0x04
-     - ``SNAP``
-     - W, R
-     - 0x0000
-     - write: request a status snapshot; read bit 0: snapshot busy
-   * - 0x05
-     - ``SLOT_COUNT``
-     - RO
-     - 0x0000
-     - snapshot of the slots since the core reset, modulo 65536
-   * - 0x08 + i
-     - ``ERR_COUNT`` i
-     - RO
-     - 0x0000
-     - snapshot for IM i: bits 7:0 module-part errors, bits 15:8 port-part
-       errors, each saturating at 255
-
-6.3 Tile registers (nodes 1 to 8)
----------------------------------
-
-The registers of each tile are listed below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Function
-   * - 0x00
-     - ``ID``
-     - RO
-     - 0x5C10 + ``MATCHES_IN_FLIGHT``
-     - tile identifier
-   * - 0x01
-     - ``CTRL``
-     - RW
-     - 0x0003
-     - bit 0: seeding enabled; bit 1: pairing enabled
-   * - 0x03
-     - ``SCRATCH``
-     - RW
-     - 0x0000
-     - no effect
-   * - 0x04
-     - ``SNAP``
-     - W, R
-     - 0x0000
-     - as in the top
-   * - 0x05
-     - ``PAIR_COUNT``
-     - RO
-     - 0x0000
-     - snapshot of the pairs matched since the core reset, modulo 65536
-   * - 0x06
-     - ``LAST_MATCH``
-     - RO
-     - 0x0000
-     - snapshot: bits 4:0 pairs of the last completed match
-
-6.4 Configuration and status crossing
+6.2 Configuration and status crossing
 -------------------------------------
 
 Configuration registers live in the ``ring_clk`` domain. A write toggles an
 update flag, which the core synchronizes, and the core loads the new values at
 the next slot boundary (phase 0 in the top, ``slot_start`` in a tile) after it
-has seen the toggle. A write therefore takes effect in the first or second slot
-that starts after byte 3 reaches the node. A later write to the same node comes
-at least one frame, 40 ns, later, so the values are stable when loaded.
+has seen the toggle. A later write to the same node comes at least one frame,
+40 ns, later, so the values are stable when loaded. The update flag of every
+node also toggles once when the ring leaves reset, so the core takes the reset
+configuration at a slot boundary.
 
 A write to ``SNAP`` toggles a request flag. At the next slot boundary the core
 copies its counters into snapshot registers and toggles an acknowledge flag
-back. ``SNAP`` reads 1 from the write until the synchronized acknowledge
-returns, and the ring domain then copies the snapshot into the registers that
-the ring reads. A snapshot requested during a core reset completes after the
-core leaves reset.
+back. When the synchronized acknowledge returns, the ring domain copies the
+snapshot into the registers that the ring reads. The timing seen from the ring
+is given in the interface specification, sections 6.6 and 6.7.
 
 7 Resets
 ========
@@ -469,33 +262,18 @@ core leaves reset.
 7.1 Core reset
 --------------
 
-``rst_n`` is asynchronous at the pin and must stay low for at least four
-``clk`` cycles. It is synchronized by two flip-flops in the top and passes one
-more register, whose output resets the top's logic and drives the tiles'
+``rst_n`` is synchronized by two flip-flops in the top and passes one more
+register, whose output resets the top's logic and drives the tiles'
 ``srst_n``. Each tile registers ``srst_n`` once more, so that all tiles leave
-reset in the same cycle. With E0 the first edge of ``clk`` that samples
-``rst_n`` high, report word 0 of slot 0 is sampled at E0+3. With Ea the first
-edge that samples ``rst_n`` low, every register of the top is reset from edge
-Ea+3 on, so the grant outputs launched from Ea+3 are low.
-
-A core reset alone clears both streams, every module and port match, the
-history of module grants, the seeds, the LFSR, the slot count and the
-counters. Reports are ignored while the core is in reset. The ring stays
-usable, and the configuration registers keep their values. The core loads them
-at the start of slot 0, so slot 0 runs with the values that the ring holds.
+reset in the same cycle. The pin rules, the reset edges and the effect of a
+core reset are given in the interface specification, section 7.1.
 
 7.2 Ring reset
 --------------
 
-``ring_rst_n`` is asynchronous at the pin, must stay low for at least four
-``ring_clk`` cycles, and is synchronized and distributed in the ring domain as
-``rst_n`` is in the core. A ring reset alone returns every ring register of the
-top and the tiles to its reset value and drops the frames in flight. The
-configuration update flag of every node toggles once when the ring leaves
-reset, so the core takes the reset configuration at a slot boundary. No ring
-byte is accepted while the ring is in reset. With T0 the first edge of
-``ring_clk`` that samples ``ring_rst_n`` high, the first byte accepted is the
-one sampled at T0+3.
+``ring_rst_n`` is synchronized and distributed in the ring domain as ``rst_n``
+is in the core. The pin rules, the reset edges and the effect of a ring reset
+are given in the interface specification, section 7.2.
 
 8 Clocks and Test
 =================
@@ -561,9 +339,9 @@ S2, S3, S0 and sets C0 to C3 as follows.
 * Capture, further edges: C0 to C3 all follow the shift waveform of C0, so
   every group rises on each edge from S0 to S1.
 
-The first edge in a test mode raises ``scan_clk0``. ``scan_clk0`` is forwarded on
-``scan_clk0_out`` at the west edge and ``scan_clk3`` on ``scan_clk3_out`` at the
-east edge. Both are low in the functional mode.
+The first edge in a test mode raises ``scan_clk0``. ``scan_clk0`` and
+``scan_clk3`` are forwarded to the pins as given in the interface
+specification, section 2.
 
 8.3 Scan protocol
 -----------------
@@ -587,19 +365,18 @@ repeated or lost at a crossing.
 Each level has twelve chains of equal length within 2%. Top chain c runs from
 ``scan_in[c]`` through the top's segment c, then tile chain c of ``u_tile0``,
 ``u_tile4``, ``u_tile1``, ``u_tile5``, ``u_tile2``, ``u_tile6``, ``u_tile3`` and
-``u_tile7``, to ``scan_out[c]``. Before the layout adds the chains, ``scan_out``
-is low.
+``u_tile7``, to ``scan_out[c]``.
 
-After a return to the functional mode, ``rst_n`` and ``ring_rst_n`` must both be
-pulsed before traffic resumes.
+The resets required after a return to the functional mode are given in the
+interface specification, section 7.3.
 
 9 Floorplan
 ===========
 
-The tile is 1:2 with its long side north to south, sized for 52% utilization,
-with all pins on its north edge. The matrix is placed as a 16 by 16 array with
-input rows along the long side, the grant trees along the columns and the
-accept trees along the rows. The tile routes on M1 to M6, with M1 and M2 rails
+The tile is 1:2 with its long side north to south, sized for 52% utilization.
+Its pins are placed as given in the interface specification, section 5.1. The
+matrix is placed as a 16 by 16 array with input rows along the long side, the
+grant trees along the columns and the accept trees along the rows. The tile routes on M1 to M6, with M1 and M2 rails
 and M5 and M6 straps, and its supply pins are the M6 straps.
 
 The top is near-square. The south row holds ``u_tile0`` to ``u_tile3`` from
@@ -607,11 +384,9 @@ west to east, and the north row holds ``u_tile4`` to ``u_tile7``, mirrored about
 the x axis, so that every tile's pins face the central spine. Channels are at
 most 10 um. Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
 k+4, ``mod_match`` sits at the centre, and ``clk_gen``, ``rst_sync``,
-``ring_node`` and ``slot_timer`` sit at the west end. Report pins of IMs k and
-k+4 are on the south edge under column k, grant pins on the north edge above
-column k, clock, reset, ring and scan inputs on the west edge, and scan
-outputs on the east edge. The top routes signals on M1 to M7, and M8 and M9
-carry power only. VDD and VSS bumps form a 40 um checkerboard over the block.
+``ring_node`` and ``slot_timer`` sit at the west end. The pins of the top are
+placed as given in the interface specification, section 2. The top routes
+signals on M1 to M7, and M8 and M9 carry power only. VDD and VSS bumps form a 40 um checkerboard over the block.
 
 10 Budgets
 ==========
