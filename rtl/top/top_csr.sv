@@ -1,0 +1,199 @@
+// ============================================================================
+// top_csr.sv : top ring registers and clock-domain crossings
+// ============================================================================
+
+module top_csr
+  import msched_pkg::*;
+(
+  // Core domain
+  input  logic                          clk,
+  input  logic                          srst_n,
+  input  logic [PHASE_BITS-1:0]         phase,
+  input  logic [15:0]                   slot_count,
+  input  logic [NUM_MODULES-1:0][15:0]  error_count,
+  output logic                          match_enable,
+  output logic [NUM_MODULES-1:0]        im_enable,
+
+  // Ring domain
+  input  logic                          ring_clk,
+  input  logic                          ring_srst_n,
+  input  logic [7:0]                    reg_addr,
+  input  logic                          reg_write,
+  input  logic [15:0]                   reg_wdata,
+  output logic [15:0]                   reg_rdata
+);
+
+  localparam logic [7:0] ADDR_ID        = 8'h00;
+  localparam logic [7:0] ADDR_CTRL      = 8'h01;
+  localparam logic [7:0] ADDR_IM_ENABLE = 8'h02;
+  localparam logic [7:0] ADDR_SCRATCH   = 8'h03;
+  localparam logic [7:0] ADDR_SNAP      = 8'h04;
+  localparam logic [7:0] ADDR_SLOTS     = 8'h05;
+  localparam logic [7:0] ADDR_ERRORS    = 8'h08;
+
+  // ==========================================================================
+  // Ring-domain registers
+  // ==========================================================================
+
+  logic                         ring_match_enable;
+  logic [NUM_MODULES-1:0]       ring_im_enable;
+  logic [15:0]                  scratch;
+  logic                         update_toggle;
+  logic                         update_announce;
+  logic                         snap_request;
+  logic                         snap_busy;
+  logic                         snap_ack_sync;
+  logic [15:0]                  ring_slot_count;
+  logic [NUM_MODULES-1:0][15:0] ring_error_count;
+
+  logic write_ctrl;
+  logic write_im_enable;
+  logic write_snap;
+  logic snap_done;
+
+  assign write_ctrl      = reg_write && (reg_addr == ADDR_CTRL);
+  assign write_im_enable = reg_write && (reg_addr == ADDR_IM_ENABLE);
+  assign write_snap      = reg_write && (reg_addr == ADDR_SNAP);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
+      ring_match_enable <= 1'b1;
+      ring_im_enable    <= '1;
+      scratch           <= '0;
+    end else begin
+      if (write_ctrl) begin
+        ring_match_enable <= reg_wdata[0];
+      end
+      if (write_im_enable) begin
+        ring_im_enable <= reg_wdata[NUM_MODULES-1:0];
+      end
+      if (reg_write && reg_addr == ADDR_SCRATCH) begin
+        scratch <= reg_wdata;
+      end
+    end
+  end
+
+  // Configuration update flag, also toggled once on leaving reset
+  always_ff @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
+      update_toggle   <= 1'b0;
+      update_announce <= 1'b1;
+    end else begin
+      if (write_ctrl || write_im_enable || update_announce) begin
+        update_toggle <= !update_toggle;
+      end
+      update_announce <= 1'b0;
+    end
+  end
+
+  // Snapshot request. A SNAP write while busy is ignored, so the request and
+  // acknowledge toggles stay one step apart.
+  assign snap_done = snap_busy && (snap_ack_sync == snap_request);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
+      snap_request <= 1'b0;
+      snap_busy    <= 1'b0;
+    end else if (write_snap && !snap_busy) begin
+      snap_request <= !snap_request;
+      snap_busy    <= 1'b1;
+    end else if (snap_done) begin
+      snap_busy <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Core-domain configuration and snapshot
+  // ==========================================================================
+
+  logic                         slot_boundary;
+  logic                         first_slot;
+  logic                         update_sync;
+  logic                         update_seen;
+  logic                         snap_request_sync;
+  logic                         snap_ack;
+  logic [15:0]                  core_slot_count;
+  logic [NUM_MODULES-1:0][15:0] core_error_count;
+
+  sync_2ff u_update_sync (
+    .clk (clk),
+    .d   (update_toggle),
+    .q   (update_sync)
+  );
+
+  sync_2ff u_snap_request_sync (
+    .clk (clk),
+    .d   (snap_request),
+    .q   (snap_request_sync)
+  );
+
+  assign slot_boundary = srst_n && (phase == '0);
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      first_slot <= 1'b1;
+    end else if (slot_boundary) begin
+      first_slot <= 1'b0;
+    end
+  end
+
+  // Slot 0 always loads, which also sets update_seen after a core reset
+  always_ff @(posedge clk) begin
+    if (slot_boundary && (first_slot || update_sync != update_seen)) begin
+      match_enable <= ring_match_enable;
+      im_enable    <= ring_im_enable;
+      update_seen  <= update_sync;
+    end
+  end
+
+  // A request raised during a core reset is served at the start of slot 0
+  always_ff @(posedge clk) begin
+    if (slot_boundary && (first_slot || snap_request_sync != snap_ack)) begin
+      core_slot_count  <= slot_count;
+      core_error_count <= error_count;
+      snap_ack         <= snap_request_sync;
+    end
+  end
+
+  // ==========================================================================
+  // Snapshot return
+  // ==========================================================================
+
+  sync_2ff u_snap_ack_sync (
+    .clk (ring_clk),
+    .d   (snap_ack),
+    .q   (snap_ack_sync)
+  );
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_srst_n) begin
+      ring_slot_count  <= '0;
+      ring_error_count <= '0;
+    end else if (snap_done) begin
+      ring_slot_count  <= core_slot_count;
+      ring_error_count <= core_error_count;
+    end
+  end
+
+  // ==========================================================================
+  // Read mux
+  // ==========================================================================
+
+  always_comb begin
+    reg_rdata = '0;
+    case (reg_addr)
+      ADDR_ID:        reg_rdata = TOP_ID;
+      ADDR_CTRL:      reg_rdata[0] = ring_match_enable;
+      ADDR_IM_ENABLE: reg_rdata[NUM_MODULES-1:0] = ring_im_enable;
+      ADDR_SCRATCH:   reg_rdata = scratch;
+      ADDR_SNAP:      reg_rdata[0] = snap_busy;
+      ADDR_SLOTS:     reg_rdata = ring_slot_count;
+      default: begin
+        if (reg_addr[7:3] == ADDR_ERRORS[7:3]) begin
+          reg_rdata = ring_error_count[reg_addr[2:0]];
+        end
+      end
+    endcase
+  end
+
+endmodule
