@@ -39,3 +39,36 @@ reason = "register ring configuration and status toggles"
 [power]
 mode     = "func"
 workload = "test=workload"
+
+# Port budgets of the tile: the top's forwarding and result registers sit
+# in the spine, so each side of a tile port gets 60% of the clock period.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "ring_srst_n"
+modes     = ["func"]
+input_ns  = [0.0, 6.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0

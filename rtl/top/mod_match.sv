@@ -97,7 +97,7 @@ module mod_match
     if (!srst_n) begin
       im_enabled <= '0;
     end else if (take_sums) begin
-      im_enabled <= im_enable & {NUM_MODULES{match_enable}};
+      im_enabled <= im_enable;
     end
   end
 

@@ -151,7 +151,16 @@ module top_csr
     if (slot_boundary && (first_slot || snap_request_sync != snap_ack)) begin
       core_slot_count  <= slot_count;
       core_error_count <= error_count;
-      snap_ack         <= snap_request_sync;
+    end
+  end
+
+  // The acknowledge is held opposite to the request during a core reset, so a
+  // pending request stays busy until slot 0 serves it, whatever the start state.
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      snap_ack <= !snap_request_sync;
+    end else if (slot_boundary && (first_slot || snap_request_sync != snap_ack)) begin
+      snap_ack <= snap_request_sync;
     end
   end
 
