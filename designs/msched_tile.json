@@ -2,11 +2,19 @@
   "top": "msched_tile",
   "files": [
     "rtl/common/msched_pkg.sv",
-    "rtl/common/sync_2ff.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/lockup_latch.sv",
-    "rtl/common/ring_node.sv"
+    "rtl/common/ring_node.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/tile/accept_tree.sv",
+    "rtl/tile/grant_tree.sv",
+    "rtl/tile/match_ctl.sv",
+    "rtl/tile/max_of_four.sv",
+    "rtl/tile/msched_tile.sv",
+    "rtl/tile/req_mask.sv",
+    "rtl/tile/tile_csr.sv",
+    "rtl/tile/wt_store.sv"
   ],
   "inc": [],
   "clocks": [
@@ -36,6 +44,14 @@
   "bench": {
     "top": "msched_tb",
     "files": [
+      "rtl/top/clk_gen.sv",
+      "rtl/top/gnt_fmt.sv",
+      "rtl/top/mod_match.sv",
+      "rtl/top/msched_top.sv",
+      "rtl/top/rpt_rx.sv",
+      "rtl/top/rst_sync.sv",
+      "rtl/top/slot_timer.sv",
+      "rtl/top/top_csr.sv",
       "tb/msched_tb.sv"
     ],
     "inc": [],
@@ -44,7 +60,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=equal_weights",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=framing",
+      "+test=ring_config",
+      "+test=consecutive",
+      "+test=random",
+      "+test=testmode"
     ],
     "instance": "dut.u_tile0"
   },

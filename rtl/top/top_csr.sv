@@ -91,8 +91,10 @@ module top_csr
   assign snap_done = snap_busy && (snap_ack_sync == snap_request);
 
   always_ff @(posedge ring_clk) begin
+    // A ring reset takes the request to the acknowledged state, so the
+    // handshake starts consistent whatever the core's acknowledge holds.
     if (!ring_srst_n) begin
-      snap_request <= 1'b0;
+      snap_request <= snap_ack_sync;
       snap_busy    <= 1'b0;
     end else if (write_snap && !snap_busy) begin
       snap_request <= !snap_request;
@@ -151,16 +153,7 @@ module top_csr
     if (slot_boundary && (first_slot || snap_request_sync != snap_ack)) begin
       core_slot_count  <= slot_count;
       core_error_count <= error_count;
-    end
-  end
-
-  // The acknowledge is held opposite to the request during a core reset, so a
-  // pending request stays busy until slot 0 serves it, whatever the start state.
-  always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      snap_ack <= !snap_request_sync;
-    end else if (slot_boundary && (first_slot || snap_request_sync != snap_ack)) begin
-      snap_ack <= snap_request_sync;
+      snap_ack         <= snap_request_sync;
     end
   end
 
