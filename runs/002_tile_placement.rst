@@ -12,8 +12,11 @@ loop's split before the clock tree.
 2 Result
 ========
 
-The placement stage met timing at the slow corner with the scan flip-flops,
-clock gates, 5% derates and 35 ps of setup uncertainty in, and ideal clocks.
+The run was made by ``make tile-place`` at commit 10bdfbf, and its report
+excerpt is in ``runs/reports/002_tile_placed_func.txt``. An earlier run on an
+older state of the tile RTL gave the same figures. The placement stage met
+timing at the slow corner with the scan flip-flops, clock gates, 5% derates and
+35 ps of setup uncertainty in, and ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +25,8 @@ clock gates, 5% derates and 35 ps of setup uncertainty in, and ideal clocks.
      - Value
    * - Die
      - 67.367 x 132.574 um
+   * - Synthesized cells
+     - 31,930 (4,067 um2)
    * - Placed cells
      - 31,475 and 1,451 taps, 4,398 um2
    * - Utilization
