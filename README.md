@@ -1,0 +1,77 @@
+# Zhytomyr-SCH crossbar scheduler
+
+Zhytomyr-SCH is the cell scheduler of a 12.8 Tb/s fabric chip. Every 18-cycle
+slot (20 ns at 900 MHz) it matches 128 inputs to 128 outputs, one 256-byte
+cell per port, by module-first matching with longest-queue-first selection.
+The top level `msched_top` sums the reported queue weights of eight input
+modules, runs an 8x8 module match, and hands each of eight hardened
+`msched_tile` tiles the 16x16 port weights of its module for a
+request-grant-accept port match. The block is implemented in ASAP7 with
+OpenROAD-flow-scripts.
+
+![Placed tile](doc/images/msched_tile_placed.png)
+
+The placed tile (run 002, commit 10bdfbf): staging registers green, weight
+matrix yellow, grant trees teal, accept trees pink, match control orange.
+
+**The design is not signed off.** It has reached placement of both levels;
+clock trees, routing, scan stitching and the full `signoff` run come next.
+
+## Targets and results
+
+The table gives each target of the specification against the latest
+measurement, with the run that made it (records in `runs/`).
+
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| Core clock at SS 0.63 V 100 C | 1.111 ns | tile placed: setup WNS +118.3 ps, TNS 0 (ideal clocks) | 002, 10bdfbf |
+| Slot period, sustained workload | 18 cycles | 18.000 cycles | 003, bench `workload` |
+| Report to first grant word | 44 cycles | 23 cycles | 003, bench `workload` |
+| One iteration with mask update | 4 cycles | 4 cycles (by construction, latency above) | 003 |
+| Mean match size, power virus | none | 15.66 of 16 pairs | 003, bench `workload` |
+| Tile outline | 1:2, 52% | 67.4 x 132.6 um (1:1.97), 51.7% | 002, 10bdfbf |
+| Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
+| SLVT share | at most 32% | tile 10.7% | 002 |
+| Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001 |
+| Top instances | about 16,000 | see `runs/` | 004 |
+| Insertion delay, skew, hold buffers | 600/700 ps, 100 ps, 8% | not built yet | |
+| IR drop | 3% at 1.25 x power | not run yet | |
+| Scan chains | 12 per tile within 2% | scan flip-flops in, chains not stitched yet | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (package, wrappers, ring stop), `tile/`, `top/` |
+| `tb/` | self-checking testbench `msched_tb` and the Icarus four-state check |
+| `model/` | Python reference model and its self-check |
+| `tests/` | vector generator and the generated vectors in `tests/cases/` |
+| `constraints/` | SDC of each level by mode: `func`, `shift`, `capture` |
+| `flow/` | ORFS configurations and the project's Tcl and Python hooks |
+| `signoff/` | sign-off configurations and the specification's locked limits |
+| `designs/` | design descriptions read by `signoff` |
+| `doc/` | specification, interface specification, design review, verification plan |
+| `runs/` | table of runs and a record of each run that decided something |
+| `scripts/` | CI driver and the project's own checks |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off),
+OpenROAD and OpenROAD-flow-scripts (`FLOW_HOME`, platform asap7), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.11. Nothing is
+fetched from outside.
+
+## Use
+
+| Command | Does |
+|---|---|
+| `make ci` | the test command: everything CI runs (`.ci/run` calls it) |
+| `make bench` | `signoff` lock, design and bench checks at both levels |
+| `make mutants` | bench and mutant runs at both levels |
+| `make model vectors-check xcheck` | model self-check, vectors against the generator, four-state run |
+| `make tile-place tile-views tile-early` | tile flow through placement, abstract and timing views, early sign-off |
+| `make top-place top-early` | top flow through placement |
+| `make floorplan-check` | placed tile against its floorplan and scan targets |
+
+A stage is rebuilt when the content of its inputs changes. `build/` holds all
+results and is not committed.
