@@ -18,6 +18,10 @@ module msched_tb;
   localparam int SHIFT_PERIOD_PS = 1250;
   localparam int HISTORY         = 16;
   localparam int MAX_REPORTS     = 24;
+  localparam int RING_STAGES     = 10;
+
+  // Group clock of each ring register, from ring_in to ring_out
+  localparam int RING_STAGE_GROUP [RING_STAGES] = '{0, 0, 0, 1, 1, 2, 2, 3, 3, 0};
 
   localparam logic [15:0] TOP_ID_VALUE  = 16'h5C00 + 16'(MATCHES_IN_FLIGHT);
   localparam logic [15:0] TILE_ID_VALUE = 16'h5C10 + 16'(MATCHES_IN_FLIGHT);
@@ -154,6 +158,16 @@ module msched_tb;
   longint scan3_rise_ps [$];
   longint scan3_fall_ps [$];
 
+  // Ring reference in the test modes, {valid, data} per register
+  bit         ring_clock_hold;
+  logic [8:0] ring_stage    [RING_STAGES];
+  logic [8:0] ring_feed     [$];
+  logic [8:0] ring_sent     [$];
+  logic [8:0] ring_returned [$];
+  logic [8:0] ring_expected [$];
+  bit         ring_feed_due;
+  bit         ring_group0_rose;
+
   // ==========================================================================
   // Time and failure helpers
   // ==========================================================================
@@ -223,14 +237,22 @@ module msched_tb;
 
   // Output checks, one place for every run
   always @(core_sample_event) begin
-    if (test_mode) check_sequencer();
-    else core_sample();
+    if (test_mode) begin
+      check_sequencer();
+      check_test_ring();
+    end else begin
+      core_sample();
+    end
     if (expect_check) compare_expected();
     stop_on_errors($sformatf("clk cycle %0d%s", core_edge, expect_where));
   end
 
   always @(posedge clk) begin
-    if (test_mode) sequencer_step();
+    if (test_mode) test_edge();
+  end
+
+  always @(negedge clk) begin
+    if (test_mode) feed_test_ring();
   end
 
   // ==========================================================================
@@ -620,6 +642,17 @@ module msched_tb;
     forever begin
       edge_ps = longint'(RING_OFFSET_PS) + (longint'(ring_edge) + 1) * longint'(RING_PERIOD_PS);
 
+      // Stopped low while the test run drives the ring pins itself
+      if (ring_clock_hold) begin
+        wait_until_ps(edge_ps - longint'(RING_PERIOD_PS) / 2);
+        ring_clk = 1'b0;
+        ring_in_history[ring_edge % 32]  = 1'b0;
+        ring_rst_history[ring_edge % 32] = 1'b0;
+        wait_until_ps(edge_ps);
+        ring_edge++;
+        continue;
+      end
+
       // Next byte from the file, the script or idle
       next           = '{rst_n: ring_idle_rst_n, valid: 1'b0, data: 8'h00};
       check_field    = 4'h0;
@@ -656,7 +689,7 @@ module msched_tb;
       ring_rst_history[ring_edge % 32] = next.rst_n && !test_mode;
 
       wait_until_ps(edge_ps);
-      ring_clk = 1'b1;
+      if (!ring_clock_hold) ring_clk = 1'b1;
       ring_edge++;
     end
   endtask
@@ -775,6 +808,115 @@ module msched_tb;
                              scan_clk0_out, scan_clk3_out));
   endfunction
 
+  // ==========================================================================
+  // Ring on the group clocks
+  // ==========================================================================
+
+  function automatic void ring_model_reset();
+    for (int s = 0; s < RING_STAGES; s++) ring_stage[s] = '0;
+    ring_feed.delete();
+    ring_sent.delete();
+    ring_returned.delete();
+    ring_expected.delete();
+    ring_feed_due    = 1'b1;
+    ring_group0_rose = 1'b0;
+  endfunction
+
+  // Every ring register takes its upstream neighbour on a rise of its group clock
+  function automatic void test_edge();
+    bit [3:0] previous;
+    bit [3:0] rising;
+
+    previous = sequencer_clock;
+    sequencer_step();
+    rising = sequencer_clock & ~previous;
+
+    for (int s = RING_STAGES - 1; s >= 0; s--) begin
+      if (rising[RING_STAGE_GROUP[s]])
+        ring_stage[s] = (s == 0) ? {ring_in_valid, ring_in_data} : ring_stage[s-1];
+    end
+    ring_group0_rose = rising[0];
+    if (rising[0]) begin
+      ring_feed_due = 1'b1;
+      if (ring_stage[RING_STAGES-1][8]) ring_expected.push_back(ring_stage[RING_STAGES-1]);
+    end
+  endfunction
+
+  // One byte for each rise of group 0, changed while clk is low
+  function automatic void feed_test_ring();
+    logic [8:0] next;
+
+    if (!ring_feed_due) return;
+    next          = (ring_feed.size() > 0) ? ring_feed.pop_front() : '0;
+    ring_in_valid = next[8];
+    ring_in_data  = next[7:0];
+    ring_feed_due = 1'b0;
+  endfunction
+
+  function automatic void check_test_ring();
+    logic [8:0] expected;
+
+    expected = ring_stage[RING_STAGES-1];
+    if (ring_out_valid !== expected[8] || ring_out_data !== expected[7:0])
+      report_error($sformatf("test edge %0d (state S%0d, scan_en %b): expected ring_out valid %b data %h, got %b %h",
+                             core_local, sequencer_state, scan_en, expected[8], expected[7:0],
+                             ring_out_valid, ring_out_data));
+    if (ring_group0_rose && ring_out_valid === 1'b1) ring_returned.push_back({1'b1, ring_out_data});
+    ring_group0_rose = 1'b0;
+  endfunction
+
+  // Acknowledged reads. Every byte carries the acknowledge bit, so a node
+  // that loses the frame position after a capture still passes it unchanged.
+  function automatic void queue_ring_frames(int first, int count);
+    logic [7:0] frame [4];
+
+    for (int f = first; f < first + count; f++) begin
+      frame = '{8'h40 | 8'(f % 16), 8'hC0 | 8'(8 * f + 1), 8'hC0 | 8'(8 * f + 2), 8'hC0 | 8'(8 * f + 3)};
+      foreach (frame[k]) begin
+        ring_feed.push_back({1'b1, frame[k]});
+        ring_sent.push_back({1'b1, frame[k]});
+      end
+    end
+  endfunction
+
+  // Shifting alone returns every byte once. A capture pulse moves every group
+  // at the same edge, so the bytes at the three group crossings can be lost
+  // or repeated, but never reordered.
+  function automatic void check_ring_returned(string where, bit lossless);
+    int position;
+
+    if (ring_feed.size() != 0)
+      report_error($sformatf("%s: %0d ring byte(s) never sampled at ring_in", where, ring_feed.size()));
+    if (ring_returned.size() != ring_expected.size() || (lossless && ring_returned.size() != ring_sent.size()))
+      report_error($sformatf("%s: ring returned %0d byte(s) of %0d sent, expected %0d",
+                             where, ring_returned.size(), ring_sent.size(), ring_expected.size()));
+    foreach (ring_returned[k]) begin
+      if (k < ring_expected.size() && ring_returned[k] !== ring_expected[k])
+        report_error($sformatf("%s: ring byte %0d returned as %h, expected %h", where, k, ring_returned[k][7:0], ring_expected[k][7:0]));
+    end
+
+    position = 0;
+    foreach (ring_returned[k]) begin
+      while (position < ring_sent.size() && ring_sent[position] !== ring_returned[k]) position++;
+      if (position == ring_sent.size()) begin
+        report_error($sformatf("%s: ring byte %0d (%h) reordered or never sent", where, k, ring_returned[k][7:0]));
+        break;
+      end
+    end
+    if (ring_returned.size() == 0) report_error($sformatf("%s: no ring byte returned", where));
+
+    ring_sent.delete();
+    ring_returned.delete();
+    ring_expected.delete();
+  endfunction
+
+  task automatic test_edges(int count);
+    repeat (count) begin
+      core_fall();
+      core_rise();
+    end
+  endtask
+
   always @(posedge scan_clk0_out) begin
     scan0_rises++;
     scan0_rise_ps.push_back(now_ps());
@@ -850,9 +992,16 @@ module msched_tb;
     stop_core_clock();
     if (message_total[0] < 4) finish_fail("no grant messages before the test mode");
 
+    // Ring clock stopped low for the whole test mode
+    repeat (4) @(posedge ring_clk);
+    ring_clock_hold = 1'b1;
+    #(RING_PERIOD_PS);
+    if (ring_clk !== 1'b0) finish_fail("ring_clk did not stop for the test mode");
+
     // Shift from the functional state
     disarm_core();
     sequencer_reset();
+    ring_model_reset();
     clear_edge_log();
     change_test_pins(1'b1, 1'b1);
     start_core_clock(SHIFT_PERIOD_PS);
@@ -918,8 +1067,43 @@ module msched_tb;
     stop_core_clock();
     stop_on_errors("capture with scan_en raised in S1");
 
+    // Ring frames while shifting, with ring_clk stopped
+    queue_ring_frames(0, 2);
+    start_core_clock(SHIFT_PERIOD_PS);
+    test_edges(64);
+    stop_core_clock();
+    check_ring_returned("ring frames while shifting", 1'b1);
+    stop_on_errors("ring frames while shifting");
+
+    // Ring frames across a capture left in each state
+    queue_ring_frames(2, 4);
+    start_core_clock(SHIFT_PERIOD_PS);
+    test_edges(12);
+    stop_core_clock();
+    for (int exit_state = 0; exit_state < 4; exit_state++) begin
+      change_test_pins(1'b1, 1'b0);
+      start_core_clock(SHIFT_PERIOD_PS);
+
+      // Setup edge, then two whole pulses or the start of one
+      test_edges((exit_state == 0) ? 9 : exit_state + 1);
+      stop_core_clock();
+      change_test_pins(1'b1, 1'b1);
+      start_core_clock(SHIFT_PERIOD_PS);
+      shift_after_capture((4 - exit_state) % 4 + 8);
+      stop_core_clock();
+      stop_on_errors($sformatf("ring frames with scan_en raised in S%0d", exit_state));
+    end
+    start_core_clock(SHIFT_PERIOD_PS);
+    test_edges(60);
+    stop_core_clock();
+    check_ring_returned("ring frames across captures", 1'b0);
+    stop_on_errors("ring frames across captures");
+
     // Back to the functional mode with both resets pulsed
     change_test_pins(1'b0, 1'b0);
+    ring_in_valid   = 1'b0;
+    ring_in_data    = '0;
+    ring_clock_hold = 1'b0;
     rst_n = 1'b0;
     repeat (6) ring_script.push_back('{rst_n: 1'b0, valid: 1'b0, data: 8'h00});
     repeat (3) ring_script.push_back('{rst_n: 1'b1, valid: 1'b0, data: 8'h00});
@@ -1005,6 +1189,7 @@ module msched_tb;
     port_grant_messages = 0;
     scan0_rises         = 0;
     scan3_rises         = 0;
+    ring_clock_hold     = 1'b0;
     for (int m = 0; m < 32; m++) begin
       ring_in_history[m]  = 1'b0;
       ring_rst_history[m] = 1'b0;
