@@ -154,8 +154,12 @@ def module_match(sums, rotation):
     return im_om
 
 
-def port_match(weights, seeds, pairing_key, seed_enable, pair_enable, iterations):
-    """16x16 port match; returns the granted port of each input or None."""
+def port_match(weights, seeds, pairing_key, seed_enable, pair_enable, iterations, trace=None):
+    """16x16 port match; returns the granted port of each input or None.
+
+    trace, if given, counts the first-iteration ties that the pairing bit
+    decides: in a grant tree (grant_ties) and in an accept tree (accept_ties).
+    """
     in_port = [None] * PORTS
     port_in = [None] * PORTS
 
@@ -173,6 +177,8 @@ def port_match(weights, seeds, pairing_key, seed_enable, pair_enable, iterations
                 if seeds[inp] == port and weights[inp][port]:
                     is_pair = pair_enable and inp == pair_input
                     key = (weights[inp][port], 1 if is_pair else 0)
+                    if trace is not None and best_key is not None and key[0] == best_key[0] and key[1] != best_key[1]:
+                        trace["grant_ties"] = trace.get("grant_ties", 0) + 1
                     if best_key is None or key > best_key:
                         best, best_key = inp, key
         if best is not None:
@@ -183,6 +189,8 @@ def port_match(weights, seeds, pairing_key, seed_enable, pair_enable, iterations
         best_key = None
         for port in offered:
             key = (weights[inp][port], 1 if (pair_enable and port == inp ^ pairing_key) else 0)
+            if trace is not None and best_key is not None and key[0] == best_key[0] and key[1] != best_key[1]:
+                trace["accept_ties"] = trace.get("accept_ties", 0) + 1
             if best_key is None or key > best_key:
                 best, best_key = port, key
         in_port[inp] = best
@@ -309,6 +317,7 @@ class Core:
         self.epoch = None
         self.epochs = []
         self.boundaries = []
+        self.trace = {}
 
     # Position of the next edge, given the rst_n it samples
     def next_position(self):
@@ -416,7 +425,7 @@ class Core:
                 seeds = [None] * PORTS
             results.append(port_match(record.port_weights[tile], seeds, key,
                                       tile_ctrl[tile] & 1, (tile_ctrl[tile] >> 1) & 1,
-                                      self.iterations))
+                                      self.iterations, self.trace))
         record.port_result = results
         record.pairs = [sum(port is not None for port in result) for result in results]
         record.pairing_key = key

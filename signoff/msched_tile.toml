@@ -72,3 +72,13 @@ input_ns  = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
+
+# Tile bench driving the tile's own pins
+[[extra_bench]]
+top      = "msched_tile_tb"
+files    = ["rtl/common/msched_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/clock_mux.sv",
+            "rtl/common/lockup_latch.sv", "rtl/common/ring_node.sv", "rtl/common/sync_2ff.sv",
+            "rtl/tile/accept_tree.sv", "rtl/tile/grant_tree.sv", "rtl/tile/match_ctl.sv",
+            "rtl/tile/max_of_four.sv", "rtl/tile/msched_tile.sv", "rtl/tile/req_mask.sv",
+            "rtl/tile/tile_csr.sv", "rtl/tile/wt_store.sv", "tb/msched_tile_tb.sv"]
+plusargs = ["+test=core_reset", "+test=traffic", "+test=ctrl", "+test=ring_reset"]

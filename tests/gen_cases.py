@@ -80,6 +80,10 @@ def frame_words(words, fault, rng):
         phases[2] = [0, 0, junk()]
     elif fault == "port_gap":
         phases[9] = [0, 0, junk()]
+    elif fault == "port_gap7":
+        phases[7] = [0, 0, junk()]
+    elif fault == "module_gap3":
+        phases[3] = [0, 0, junk()]
     elif fault == "word17":
         phases[17] = [0, 0, junk()]
     elif fault == "sof17":
@@ -97,8 +101,8 @@ def frame_words(words, fault, rng):
     return phases
 
 
-MODULE_FAULTS = {"late", "early", "module_gap", "sof_module", "no_sof", "idle"}
-PORT_FAULTS = {"late", "early", "port_gap", "word17", "sof17", "sof_mid", "idle"}
+MODULE_FAULTS = {"late", "early", "module_gap", "module_gap3", "sof_module", "no_sof", "idle"}
+PORT_FAULTS = {"late", "early", "port_gap", "port_gap7", "word17", "sof17", "sof_mid", "idle"}
 
 
 # -----------------------------------------------------------------------------
@@ -128,8 +132,13 @@ class Guards:
                     self.port.append((crossing.t_min - 3 * SLOT_NS, crossing.t_max + 3 * SLOT_NS, tile))
             config = new
 
+        # A tuple of modes gives one mode to each request of the node in turn
+        taken = {}
         for t_min, t_max, node in snap_requests:
             mode = "top" if node == 0 else snap_modes.get(node, "free")
+            if isinstance(mode, tuple):
+                mode = mode[taken.get(node, 0)]
+                taken[node] = taken.get(node, 0) + 1
             before = 5 if node == 0 else 6 + mif
             self.quiet.append((t_min - before * SLOT_NS, t_max + 4 * SLOT_NS, node, mode))
 
@@ -214,12 +223,17 @@ class Workload(Scenario):
 
 class EqualWeights(Scenario):
     name = "equal_weights"
-    description = "all weights 63, then a saturated seed, then a module tie"
+    description = "all weights 63, a saturated seed, a module tie, then weights of 62 and 63"
     covers = "R3, first-iteration tie rule, module tie rotation"
-    slots = 60
+    slots = 86
     seed = 12
     SEED_OM = 6
     SEED_PORT = 5
+    TIE_SLOT = 60
+    TIE_VALUES = (62, 63)
+
+    def tie_weight(self, rng):
+        return rng.choice(self.TIE_VALUES) if rng.random() < 0.85 else 0
 
     def report(self, ctx, im):
         slot = ctx.slot
@@ -241,14 +255,22 @@ class EqualWeights(Scenario):
                         module[g][om] = 63
             return module, self.port_weights(ctx, im, lambda: filled(16, 16, 63)), None
 
-        module = zeros(16, 8)
-        for g in range(16):
-            for om in range(8):
-                if im in (0, 1) and om == 0:
-                    module[g][om] = 63
-                elif im not in (0, 1) and om != 0:
-                    module[g][om] = 40
-        return module, self.port_weights(ctx, im, lambda: filled(16, 16, 63)), None
+        if slot < self.TIE_SLOT:
+            module = zeros(16, 8)
+            for g in range(16):
+                for om in range(8):
+                    if im in (0, 1) and om == 0:
+                        module[g][om] = 63
+                    elif im not in (0, 1) and om != 0:
+                        module[g][om] = 40
+            return module, self.port_weights(ctx, im, lambda: filled(16, 16, 63)), None
+
+        # Two adjacent values, so seed and pairing candidates often tie
+        rng = ctx.rng
+        module = [[self.tie_weight(rng) for _ in range(8)] for _ in range(16)]
+        ports = self.port_weights(ctx, im, lambda: [[self.tie_weight(rng) for _ in range(16)]
+                                                    for _ in range(16)])
+        return module, ports, None
 
 
 class ResetCore(Scenario):
@@ -281,11 +303,14 @@ class ResetCore(Scenario):
 
 class ResetRing(Scenario):
     name = "reset_ring"
-    description = "ring reset in mid-frame, first read at T0+3, defaults return"
-    covers = "ring reset, configuration crossing back to defaults"
-    slots = 56
+    description = "snapshots, ring reset in mid-frame, first read at T0+3, defaults return"
+    covers = "ring reset of registers and snapshots, configuration crossing back to defaults"
+    slots = 166
     seed = 14
-    RESET_CYCLE = 62
+    RESET_CYCLE = 152
+    snap_modes = {node: "full" for node in range(1, m.RING_NODES)}
+    FAULTS = {(0, 2): "port_gap7", (2, 3): "module_gap3", (6, 4): "sof_mid",
+              (7, 5): "late", (1, 6): "word17"}
 
     def __init__(self):
         super().__init__()
@@ -293,34 +318,48 @@ class ResetRing(Scenario):
         self.first_accepted = self.RESET_CYCLE + RING_RESET_CYCLES + 3
 
     def frames(self):
-        first = self.first_accepted
-        return [
+        frames = [
             (8, write_frame(0, 0x02, 0x00F7)),
             (12, write_frame(4, 0x01, 0x0001)),
             (16, write_frame(0, 0x03, 0xBEEF)),
             (20, read_frame(0, 0x02)),
             (24, read_frame(4, 0x01)),
             (28, read_frame(0, 0x03)),
-            (self.RESET_CYCLE - 1, write_frame(1, 0x03, 0x5A5A)),
-            (first, read_frame(0, 0x02)),
-            (first + 4, read_frame(4, 0x01)),
-            (first + 8, read_frame(0, 0x03)),
-            (first + 12, read_frame(1, 0x03)),
         ]
+        tiles = range(1, m.RING_NODES)
+
+        # Scratch values and snapshots with nonzero counters
+        frames += [(28 + 4 * node, write_frame(node, 0x03, 0x1111 * node + 0x0F00)) for node in tiles]
+        frames += [(64, write_frame(0, 0x04, 0x0001))]
+        frames += [(64 + 4 * node, write_frame(node, 0x04, 0x0001)) for node in tiles]
+        frames += [(104 + 4 * node, read_frame(node, 0x06)) for node in tiles]
+        frames += [(100, read_frame(0, 0x08)), (104, read_frame(0, 0x0A))]
+        frames += [(self.RESET_CYCLE - 1, write_frame(1, 0x03, 0x5A5A))]
+
+        # Every register back at its reset value
+        after = [read_frame(0, 0x02), read_frame(4, 0x01), read_frame(0, 0x03), read_frame(1, 0x03),
+                 read_frame(0, 0x01), read_frame(0, 0x05)]
+        after += [read_frame(0, 0x08 + k) for k in range(m.NUM_MODULES)]
+        after += [read_frame(node, 0x05) for node in tiles]
+        after += [read_frame(node, 0x06) for node in tiles]
+        after += [read_frame(node, 0x03) for node in tiles if node != 1]
+        after += [read_frame(1, 0x04), read_frame(1, 0x01)]
+        frames += [(self.first_accepted + 4 * k, frame) for k, frame in enumerate(after)]
+        return frames
 
     def report(self, ctx, im):
         rng = ctx.rng
         module = [[sparse_weight(rng, 0.7) for _ in range(8)] for _ in range(16)]
         ports = self.port_weights(ctx, im, lambda: [[sparse_weight(rng, 0.6) for _ in range(16)]
                                                     for _ in range(16)])
-        return module, ports, None
+        return module, ports, self.FAULTS.get((im, ctx.slot))
 
 
 class Framing(Scenario):
     name = "framing"
     description = "misaligned, gapped and cut reports, all-zero reports"
     covers = "framing check of both parts, R1 word 17, error counters"
-    slots = 62
+    slots = 86
     seed = 15
     FAULTS = {
         (1, 8): "late", (1, 9): "late",
@@ -334,12 +373,32 @@ class Framing(Scenario):
         (2, 26): "word17", (3, 26): "late", (4, 26): "sof_mid", (7, 26): "module_gap",
         (5, 28): "early", (6, 28): "port_gap",
     }
+    # One wrong middle word in otherwise clean reports
+    MIDDLE_FAULTS = {
+        43: ("port_gap7", (0, 2, 4, 6)),
+        44: ("sof_mid", (0, 3, 5, 7)),
+        45: ("module_gap3", (0, 1, 4, 6)),
+        47: ("port_gap7", (1, 3, 5, 7)),
+        48: ("module_gap3", (2, 3, 5, 7)),
+        49: ("sof_mid", (1, 2, 4, 6)),
+        51: ("port_gap7", (0,)),
+        52: ("sof_mid", (0,)),
+    }
     ZERO_REPORTS = {(7, 15), (7, 16), (7, 17), (1, 24), (2, 24)}
 
     def frames(self):
-        snap = slot_ring_cycle(35)
-        reads = [(snap + 10 + 4 * k, read_frame(0, 0x08 + k)) for k in range(8)]
-        return [(snap, write_frame(0, 0x04, 0x0001))] + reads
+        frames = []
+        for slot in (35, 59):
+            snap = slot_ring_cycle(slot)
+            frames += [(snap, write_frame(0, 0x04, 0x0001))]
+            frames += [(snap + 10 + 4 * k, read_frame(0, 0x08 + k)) for k in range(8)]
+        return frames
+
+    def fault(self, im, slot):
+        if slot in self.MIDDLE_FAULTS:
+            kind, ims = self.MIDDLE_FAULTS[slot]
+            return kind if im in ims else None
+        return self.FAULTS.get((im, slot))
 
     def report(self, ctx, im):
         rng = ctx.rng
@@ -348,22 +407,44 @@ class Framing(Scenario):
         module = [[sparse_weight(rng, 0.5) for _ in range(8)] for _ in range(16)]
         ports = self.port_weights(ctx, im, lambda: [[sparse_weight(rng, 0.5) for _ in range(16)]
                                                     for _ in range(16)])
-        return module, ports, self.FAULTS.get((im, ctx.slot))
+        return module, ports, self.fault(im, ctx.slot)
 
 
 class RingConfig(Scenario):
     name = "ring_config"
     description = "register access, hop counts, configuration and snapshots"
     covers = "register ring, configuration crossing, status snapshots"
-    slots = 66
+    slots = 266
     seed = 16
     initial_reset = 160
-    snap_modes = {7: "zero", 2: "full"}
+    snap_modes = {7: ("zero", "zero", "full"), 2: ("full", "zero", "full")}
+    snap_modes.update({node: ("zero", "full") for node in (1, 3, 4, 5, 6, 8)})
     FAULTS = {(1, 2): "module_gap", (4, 3): "port_gap", (4, 4): "word17",
               (1, 5): "late", (6, 5): "sof_mid"}
 
+    # Tile CTRL rounds: seeding only, pairing only, neither, then both again
+    CTRL_START = 144
+    CTRL_VALUES = (0x0001, 0x0002, 0x0000)
+    TIE_VALUES = (62, 63)
+
+    def ctrl_rounds(self):
+        frames = []
+        for round_index in range(4):
+            for node in range(1, m.RING_NODES):
+                if round_index < 3:
+                    value = self.CTRL_VALUES[(round_index + node) % 3]
+                else:
+                    value = m.TILE_CTRL_RESET
+                cycle = self.CTRL_START + 32 * round_index + 4 * (node - 1)
+                frames.append((cycle, write_frame(node, 0x01, value)))
+        return frames
+
+    def ctrl_phase(self, time_ns):
+        cycle = (time_ns - m.RING_OFFSET_NS) / m.RING_PERIOD_NS
+        return self.CTRL_START - 8 <= cycle <= self.CTRL_START + 136
+
     def frames(self):
-        return [
+        frames = [
             (8, write_frame(0, 0x04, 0x0001)),
             (12, read_frame(0, 0x04)),
             (16, read_frame(1, 0x00)),
@@ -398,12 +479,32 @@ class RingConfig(Scenario):
             (132, read_frame(0, 0x06)),
             (136, read_frame(3, 0x02)),
         ]
+        nodes = range(m.RING_NODES)
+        tiles = range(1, m.RING_NODES)
+        frames += self.ctrl_rounds()
+
+        # Scratch of every node, written and read back
+        frames += [(272 + 4 * node, write_frame(node, 0x03, 0xA5C3 ^ (0x0101 * node))) for node in nodes]
+        frames += [(308 + 4 * node, read_frame(node, 0x03)) for node in nodes]
+
+        # Snapshots of every node with the tile ports quiet, then with them full
+        frames += [(344 + 4 * node, write_frame(node, 0x04, 0x0001)) for node in nodes]
+        frames += [(380, read_frame(0, 0x05))]
+        frames += [(384 + 4 * k, read_frame(0, 0x08 + k)) for k in range(m.NUM_MODULES)]
+        frames += [(412 + 4 * node, read_frame(node, 0x05)) for node in tiles]
+        frames += [(448 + 4 * node, write_frame(node, 0x04, 0x0001)) for node in tiles]
+        frames += [(484 + 4 * node, read_frame(node, 0x06)) for node in tiles]
+        frames += [(524 + 4 * k, read_frame(node, 0x04)) for k, node in enumerate((1, 5, 8))]
+        return frames
 
     def report(self, ctx, im):
         rng = ctx.rng
+        if self.ctrl_phase(ctx.time_ns):
+            weight = lambda: rng.choice(self.TIE_VALUES) if rng.random() < 0.7 else 0
+        else:
+            weight = lambda: sparse_weight(rng, 0.5)
         module = [[sparse_weight(rng, 0.6) for _ in range(8)] for _ in range(16)]
-        ports = self.port_weights(ctx, im, lambda: [[sparse_weight(rng, 0.5) for _ in range(16)]
-                                                    for _ in range(16)])
+        ports = self.port_weights(ctx, im, lambda: [[weight() for _ in range(16)] for _ in range(16)])
         return module, ports, self.FAULTS.get((im, ctx.slot))
 
 
@@ -449,7 +550,7 @@ class RandomTraffic(Scenario):
     covers = "mixed operation"
     slots = 56
     seed = 18
-    FAULT_CHOICES = sorted(MODULE_FAULTS | PORT_FAULTS)
+    FAULT_CHOICES = sorted((MODULE_FAULTS | PORT_FAULTS) - {"module_gap3", "port_gap7"})
 
     def frames(self):
         rng = random.Random(self.seed + 1000)
@@ -572,6 +673,8 @@ def build_slot(scenario, core, rng, epoch, slot, time_ns, guards, reported, faul
                 raise RuntimeError(f"{scenario.name}: slot {slot} IM {im} needs a guard inside a quiet window")
             if fault is not None and ("top" in modes or fault in PORT_FAULTS):
                 raise RuntimeError(f"{scenario.name}: slot {slot} IM {im} fault {fault} inside a quiet window")
+            if {"zero", "full"} <= modes:
+                raise RuntimeError(f"{scenario.name}: slot {slot} IM {im} inside a zero and a full snapshot window")
             if "zero" in modes:
                 ports = zeros(16, 16)
             if "full" in modes:
@@ -790,17 +893,382 @@ def goals(name, result, mif):
         assert {2, 3} <= inputs, f"saturated seed case served {sorted(inputs)}"
         notes.append(f"saturated seed: IM 0 inputs served {sorted(inputs)}")
         winners = {}
-        for record in epoch.slots[40:]:
+        for record in epoch.slots[40:EqualWeights.TIE_SLOT]:
             for im in (0, 1):
                 if record.module_grant[im] == 0:
                     winners.setdefault(im, []).append(record.slot)
         assert winners.get(0) and winners.get(1), f"module tie served {winners}"
         notes.append(f"module tie: OM 0 to IM 1 in reports {winners[1]}")
+        ties = core.trace
+        assert ties.get("accept_ties", 0) >= 20 and ties.get("grant_ties", 0) >= 20, f"tie phase reached {ties}"
+        notes.append(f"first-iteration ties decided by the pairing bit: {ties.get('grant_ties', 0)} in grant trees, "
+                     f"{ties.get('accept_ties', 0)} in accept trees")
 
     if name == "workload":
         notes.append(f"mean match size {result['mean_match']:.2f} of 16 over {result['matches']} granted matches")
 
     return notes
+
+
+# -----------------------------------------------------------------------------
+# Tile vectors
+# -----------------------------------------------------------------------------
+
+TILE_FIELDS = ("srst_n slot_start wld_valid wld_word wld_data wld_drop ring_srst_n ring_in_valid ring_in_data "
+               "test_mode check exp_pm_valid exp_pm_match exp_pm_port ring_check exp_ring_out_valid "
+               "exp_ring_out_data")
+
+# The tile bench derives ring_clk from clk: one rising edge a quarter period
+# after the clk edge of every line whose index is a multiple of RING_DIVIDE.
+RING_DIVIDE = 9
+RING_EDGE_DELAY = 0.25
+TILE_FIRST_SLOT = 19
+TILE_RESULT_DELAY = {1: 19, 2: 35}
+TILE_CHECK_FROM = 4
+TILE_INITIAL_RESET = 18
+TILE_RING_RESET = 5
+
+
+class TileRun:
+    """Traffic and ring frames at the pins of one msched_tile."""
+
+    name = ""
+    description = ""
+    seed = 1
+    lines = 900
+    core_resets = ()        # (first line with srst_n low, length)
+    ring_resets = ()        # (first ring edge with ring_srst_n low, length in ring edges)
+    test_from = None        # first line in the test mode
+    test_ring_resets = ()   # (first line with ring_srst_n low, length) in the test mode
+
+    def __init__(self):
+        self.rng = random.Random(self.seed)
+
+    def frames(self):
+        """(ring edge, bytes) before the test mode."""
+        return []
+
+    def test_frames(self):
+        """(line, bytes) in the test mode."""
+        return []
+
+    def report(self, epoch, index, rng):
+        """Kind (clean, drop or none) and port weights of report index of an epoch."""
+        raise NotImplementedError
+
+
+def tile_word(weights, word):
+    return m.pack_report(zeros(16, 8), weights)[6 + word]
+
+
+def random_matrix(rng, make):
+    return [[make() for _ in range(m.PORTS)] for _ in range(m.PORTS)]
+
+
+class TileCoreReset(TileRun):
+    name = "core_reset"
+    description = "core resets in mid-match and in mid-report, slot start without a report after each"
+    seed = 31
+    lines = 1100
+    core_resets = ((TILE_INITIAL_RESET + 19 + 18 * 7 + 8, 5), (TILE_INITIAL_RESET + 19 + 18 * 7 + 8 + 27 + 19 + 18 * 8 + 3, 12))
+
+    def report(self, epoch, index, rng):
+        if index == 0 and epoch > 0:
+            return "none", zeros(16, 16)
+        if index == 3:
+            return "drop", random_matrix(rng, lambda: sparse_weight(rng, 0.6))
+        return "clean", random_matrix(rng, lambda: sparse_weight(rng, 0.6))
+
+
+class TileTraffic(TileRun):
+    name = "traffic"
+    description = "random, equal, tie-heavy and dropped reports"
+    seed = 32
+    lines = 1000
+
+    def report(self, epoch, index, rng):
+        phase = index // 8
+        if phase == 0:
+            weights = random_matrix(rng, lambda: sparse_weight(rng, 0.4))
+        elif phase == 1:
+            weights = filled(16, 16, 63)
+        elif phase == 2:
+            weights = random_matrix(rng, lambda: rng.choice((62, 63)))
+        elif phase == 3:
+            weights = random_matrix(rng, lambda: rng.choice((0, 62, 63)))
+        else:
+            weights = random_matrix(rng, lambda: sparse_weight(rng, 0.15))
+        if rng.random() < 0.1:
+            return "drop", weights
+        return "clean", weights
+
+
+class TileCtrl(TileRun):
+    name = "ctrl"
+    description = "CTRL written through the ring just after and between slot starts"
+    seed = 33
+    lines = 1350
+    # (slot start index, value, byte 3 just after the slot start)
+    WRITES = ((4, 0x0000, True), (8, 0x0002, False), (12, 0x0001, True), (16, 0x0003, False),
+              (20, 0x0002, True), (24, 0x0000, False), (28, 0x0001, True), (32, 0x0000, True),
+              (44, 0x0002, False), (54, 0x0003, True), (58, 0x0001, False), (62, 0x0003, True))
+    STEER = (range(36, 44), range(46, 54))
+
+    def frames(self):
+        frames = []
+        busy = set()
+        for index, value, early in self.WRITES:
+            # Slot start index i is sampled at line 9 (4 + 2i) + 1 after the first release
+            byte3 = 4 + 2 * index + (0 if early else 1)
+            frames.append((byte3 - 3, write_frame(0, 0x01, value)))
+            busy |= set(range(byte3 - 3, byte3 + 1))
+        # Read CTRL back after each write where the ring is free
+        for index, value, early in self.WRITES:
+            start = 4 + 2 * index + (0 if early else 1) + 1
+            if not busy & set(range(start, start + 4)):
+                frames.append((start, read_frame(0, 0x01)))
+                busy |= set(range(start, start + 4))
+        return frames + [(134, write_frame(0, 0x03, 0x6C39)), (138, read_frame(0, 0x03)), (142, read_frame(0, 0x00))]
+
+    def report(self, epoch, index, rng):
+        # Input 2 held on port 8, then a report where a seed on port 8 would change the result
+        for steer in self.STEER:
+            if index in steer:
+                weights = zeros(16, 16)
+                if (index - steer.start) % 2 == 0:
+                    weights[2][8] = 63
+                else:
+                    weights[2][8] = 10
+                    weights[2][9] = 20
+                    weights[3][8] = 30
+                return "clean", weights
+        return "clean", random_matrix(rng, lambda: rng.choice((0, 62, 63)))
+
+
+class TileRingReset(TileRun):
+    name = "ring_reset"
+    description = "ring reset in mid-frame during traffic, then the ring on clk in the test mode"
+    seed = 34
+    lines = 1000
+    ring_resets = ((60, TILE_RING_RESET),)
+    test_from = 860
+    test_ring_resets = ((864, 6),)
+
+    def frames(self):
+        return [(8, write_frame(0, 0x01, 0x0001)), (12, write_frame(0, 0x03, 0x0FF0)),
+                (16, read_frame(0, 0x01)), (20, read_frame(0, 0x03)),
+                (59, write_frame(0, 0x03, 0x1234)),
+                (68, read_frame(0, 0x01)), (72, read_frame(0, 0x03)), (76, read_frame(0, 0x00)),
+                (80, read_frame(0, 0x04)), (84, read_frame(0, 0x05)), (88, read_frame(0, 0x06))]
+
+    def test_frames(self):
+        start = self.test_ring_resets[0][0] + 10
+        return [(start, read_frame(0, 0x00)), (start + 4, write_frame(0, 0x03, 0xC0DE)),
+                (start + 9, read_frame(0, 0x03)), (start + 13, read_frame(1, 0x03))]
+
+    def report(self, epoch, index, rng):
+        return "clean", random_matrix(rng, lambda: rng.choice((0, 0, 62, 63)))
+
+
+TILE_RUNS = [TileCoreReset, TileTraffic, TileCtrl, TileRingReset]
+
+
+def tile_line_time(line, period_ns=PERIOD_NS):
+    return (line + 1) * period_ns
+
+
+def tile_ring(run, count, mif):
+    """Per-line ring inputs and expected outputs of a tile run, and the CTRL crossing windows."""
+    test_from = run.test_from if run.test_from is not None else count
+    edges = [n for n in range(0, test_from, RING_DIVIDE)] + list(range(test_from, count))
+
+    # Inputs at each edge
+    stimulus = {}
+    for index, line in enumerate(edges):
+        stimulus[line] = [1, 0, 0]
+        if line < test_from:
+            for start, length in run.ring_resets:
+                if start <= index < start + length:
+                    stimulus[line][0] = 0
+            if index < TILE_RING_RESET:
+                stimulus[line][0] = 0
+        else:
+            for start, length in run.test_ring_resets:
+                if start <= line < start + length:
+                    stimulus[line][0] = 0
+    frames = [(edges[edge], data) for edge, data in run.frames()] + \
+             [(line, data) for line, data in run.test_frames()]
+    for first, data in frames:
+        position = edges.index(first)
+        for k, byte in enumerate(data):
+            line = edges[position + k]
+            if stimulus[line][1]:
+                raise RuntimeError(f"tile {run.name}: frames overlap at line {line}")
+            stimulus[line][1] = 1
+            stimulus[line][2] = byte
+
+    node = m.RingNode(1, mif)
+    no_snapshot = lambda index, address: {0}
+    outputs = {}
+    windows = []
+    reset_from = None
+    previous_rst = 0
+    for index, line in enumerate(edges):
+        rst_n, valid, data = stimulus[line]
+        time_ns = tile_line_time(line) + (RING_EDGE_DELAY * PERIOD_NS if line < test_from else 0.0)
+        if not previous_rst:
+            if reset_from is None:
+                reset_from = time_ns
+            node.reset_registers()
+            node.reset_frame()
+            node.out = (0, 0, False)
+        else:
+            # A ring reset may load the reset CTRL anywhere from its start to the first edge out of it
+            if reset_from is not None and index > TILE_RING_RESET + 1 and line < test_from:
+                windows.append((reset_from, time_ns, node.ctrl))
+            reset_from = None
+            node.out, event = node.process((valid, data, False), no_snapshot)
+            if event is not None and event[0] == "tile_ctrl":
+                windows.append((time_ns, time_ns, event[2]))
+        previous_rst = rst_n
+        outputs[line] = node.out[:2]
+
+    # Per-line ring inputs, held until the edge that samples them
+    inputs = []
+    pending = [1, 0, 0]
+    for line in range(count - 1, -1, -1):
+        if line in stimulus:
+            pending = stimulus[line]
+        inputs.append(tuple(pending))
+    inputs.reverse()
+
+    expected = []
+    current = (0, 0)
+    first_checked = edges[TILE_RING_RESET + 2]
+    for line in range(count):
+        expected.append((current, line > first_checked))
+        if line in outputs:
+            current = outputs[line]
+    return inputs, expected, windows
+
+
+def tile_configs(starts, windows):
+    """CTRL of the match at each slot start, or None where either value may govern it."""
+    configs = {}
+    value = m.TILE_CTRL_RESET
+    pending = sorted(windows)
+    times = [tile_line_time(line - 1) for line in starts]
+    for line, start_ns in zip(starts, times):
+        uncertain = False
+        for lo, hi, new in list(pending):
+            later = [t for t in times if t > hi]
+            first = later[0] if later else float("inf")
+            if start_ns > first:
+                value = new
+                pending.remove((lo, hi, new))
+            elif start_ns > lo and new != value:
+                uncertain = True
+        configs[line] = None if uncertain else value
+    return configs
+
+
+def generate_tile(run, mif, out_dir):
+    count = run.lines
+    rng = run.rng
+
+    # Core reset lines and epochs
+    low = set(range(TILE_INITIAL_RESET))
+    for start, length in run.core_resets:
+        low |= set(range(start, start + length))
+    releases = [line for line in range(1, count) if line not in low and line - 1 in low]
+    asserts = [line for line in range(1, count) if line in low and line - 1 not in low] + [count]
+    epochs = []
+    for release in releases:
+        stop = min(a for a in asserts if a > release)
+        starts = list(range(release + TILE_FIRST_SLOT, stop, m.SLOT_CYCLES))
+        starts = [line for line in starts if line + 1 < min(stop, count)]
+        epochs.append((release, stop, starts))
+
+    ring_inputs, ring_expected, windows = tile_ring(run, count, mif)
+    configs = tile_configs([line for _, _, starts in epochs for line in starts], windows)
+
+    # Reports at the pins
+    lines = [{"srst_n": 0 if line in low else 1, "slot_start": 0, "wld_valid": 0,
+              "wld_word": rng.getrandbits(4), "wld_data": rng.getrandbits(128), "wld_drop": 0}
+             for line in range(count)]
+    matches = []
+    for epoch, (release, stop, starts) in enumerate(epochs):
+        for index, line in enumerate(starts):
+            kind, weights = run.report(epoch, index, rng)
+            if configs[line] is None and kind == "clean":
+                kind = "drop"
+            if kind != "none":
+                for word in range(12):
+                    target = lines[line - 11 + word]
+                    target.update(wld_valid=1, wld_word=word, wld_data=tile_word(weights, word))
+            lines[line]["slot_start"] = 1
+            lines[line]["wld_drop"] = 1 if kind == "drop" else 0
+            matrix = weights if kind == "clean" else zeros(16, 16)
+            matches.append((epoch, line, matrix, configs[line]))
+
+    # Port matches and the result at the pins
+    delay = TILE_RESULT_DELAY[mif]
+    emitted = {}
+    pairs = []
+    for epoch, (release, stop, starts) in enumerate(epochs):
+        lfsr = 0x0001
+        history = []
+        for _, line, matrix, config in [entry for entry in matches if entry[0] == epoch]:
+            lfsr = m.lfsr_next(lfsr)
+            seeds = history[-mif] if len(history) >= mif else [None] * m.PORTS
+            ctrl = config if config is not None else m.TILE_CTRL_RESET
+            result = m.port_match(matrix, seeds, lfsr & 0xF, ctrl & 1, (ctrl >> 1) & 1, 4 * mif)
+            if config is None and any(port is not None for port in result):
+                raise RuntimeError(f"tile {run.name}: uncertain CTRL at line {line} with a nonzero matrix")
+            launch = line + delay
+            history.append(result)
+            if launch <= stop and launch < count - 1:
+                emitted[launch] = result
+                pairs.append(sum(port is not None for port in result))
+
+    reset_edges = {line + 1 for line in low}
+    out = [f"# Generated by tests/gen_cases.py; do not edit, run the generator again.",
+           f"# tile run {run.name}: {run.description}",
+           f"# MATCHES_IN_FLIGHT {mif}, ring_clk one edge every {RING_DIVIDE} clk lines, seed {run.seed}",
+           f"# fields: {TILE_FIELDS}"]
+    match_value = 0
+    port_value = 0
+    port_known = False
+    checked = 0
+    for line in range(count):
+        launch = line - 1
+        valid = 0
+        if launch in reset_edges:
+            match_value = 0
+            port_known = False
+        if launch in emitted:
+            valid = 1
+            result = emitted[launch]
+            match_value = sum(1 << g for g, port in enumerate(result) if port is not None)
+            port_value = sum((port or 0) << (4 * g) for g, port in enumerate(result))
+            port_known = True
+        check = 0
+        if line >= TILE_CHECK_FROM:
+            check = 3 if port_known else 1
+            checked += 1
+        (ring_valid, ring_data), ring_check = ring_expected[line]
+        rst_n, in_valid, in_data = ring_inputs[line]
+        test_mode = 1 if run.test_from is not None and line >= run.test_from else 0
+        entry = lines[line]
+        out.append(f"{entry['srst_n']:x} {entry['slot_start']:x} {entry['wld_valid']:x} {entry['wld_word']:x} "
+                   f"{entry['wld_data']:032x} {entry['wld_drop']:x} {rst_n:x} {in_valid:x} {in_data:02x} "
+                   f"{test_mode:x} {check:x} {valid:x} {match_value:04x} {port_value:016x} "
+                   f"{1 if ring_check else 0:x} {ring_valid:x} {ring_data:02x}")
+    path = out_dir / f"tile_{run.name}.vec"
+    path.write_text("\n".join(out) + "\n")
+    dropped = sum(1 for _, _, _, config in matches if config is None)
+    return {"lines": count, "bytes": path.stat().st_size, "matches": len(matches), "results": len(emitted),
+            "pairs": pairs, "uncertain": dropped, "checked": checked}
 
 
 def main():
@@ -829,6 +1297,16 @@ def main():
               f"latency {sorted(result['latency'])}")
         for note in goals(scenario.name, result, mif):
             print(f"{'':14s} {note}")
+
+    for cls in TILE_RUNS:
+        run = cls()
+        if args.only and f"tile_{run.name}" not in args.only:
+            continue
+        result = generate_tile(run, mif, out_dir)
+        total += result["bytes"]
+        print(f"tile_{run.name:14s} {result['lines']:5d} lines {result['bytes'] / 1024:6.0f} KiB, "
+              f"{result['matches']} matches ({result['uncertain']} dropped around a CTRL change), "
+              f"{result['results']} results, pairs {sum(result['pairs'])}")
     print(f"total {total / 1024:.0f} KiB, MATCHES_IN_FLIGHT {mif}")
 
 
