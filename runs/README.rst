@@ -1,0 +1,67 @@
+==============
+Run Table
+==============
+
+The table lists every run that decided something. Timing is setup WNS and TNS
+at SS and hold WNS at FF, in ps, with the functional SDC. Before the clock
+tree, clocks are ideal and parasitics are estimated from placement. Overflow
+and DRC count are blank where routing was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - tile
+     - 3ca4192
+     - synthesis, both matching depths
+     -
+     -
+     -
+     -
+     -
+     - 4,067
+     - ``001_tile_first_synthesis.rst``
+   * - 002
+     - tile
+     - 10bdfbf
+     - placement with repair
+     - +118.3
+     - 0
+     - -2.5
+     -
+     -
+     - 4,398
+     - ``002_tile_placement.rst``
+   * - 003
+     - both
+     - f2c1c2c
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``003_bench_first_integration.rst``
+   * - 004
+     - both
+     - 8baa50e
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``004_mutants.rst``
