@@ -41,8 +41,8 @@ step vectors         make --no-print-directory vectors-check
 step xcheck          make --no-print-directory xcheck
 
 # Bench and mutants at both levels
-signoff_step bench_top  signoff/msched_top.toml  --only lock,design,bench,mutants
-signoff_step bench_tile signoff/msched_tile.toml --only lock,design,bench,mutants
+signoff_step bench_top  signoff/msched_top.toml  --only lock,design,bench,mutants,coverage
+signoff_step bench_tile signoff/msched_tile.toml --only lock,design,bench,mutants,coverage
 
 # Tile flow through global placement, its constraints and floorplan targets
 step tile_place      make --no-print-directory tile-place

@@ -5,10 +5,13 @@
 include = "signoff/msched_tile.limits.toml"
 design  = "designs/msched_tile.json"
 
+[vars]
+work = "build/tile"
+
 [files]
-synth = "build/tile/results/asap7/msched_tile/base/1_2_yosys.v"
-odb   = "build/tile/results/asap7/msched_tile/base/6_final.odb"
-gds   = "build/tile/results/asap7/msched_tile/base/6_final.gds"
+synth = "$work/results/asap7/msched_tile/base/1_2_yosys.v"
+odb   = "$work/results/asap7/msched_tile/base/6_final.odb"
+gds   = "$work/results/asap7/msched_tile/base/6_final.gds"
 
 # Modes
 [[mode]]
