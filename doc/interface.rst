@@ -790,6 +790,12 @@ report s in the top and the port match of report s-1 in a tile (specification,
 sections 3 and 4.2). A write whose byte 3 reaches its node more than 25 ns
 before the start of slot 0 is taken by slot 0.
 
+At a tile, byte 3 reaches the node at the ``ring_clk`` edge that samples it at
+the tile's ``ring_in``, and a slot starts at the ``clk`` edge that launches
+``slot_start``. A match started by an earlier ``slot_start`` runs with the old
+value. A ring reset acts as a write of the reset values that is in flight from
+its first ``ring_clk`` edge in reset to its first edge out of reset.
+
 6.7 Snapshot crossing
 ---------------------
 
