@@ -6,17 +6,22 @@ include = "signoff/msched_top.limits.toml"
 design  = "designs/msched_top.json"
 patience = 4
 
+[vars]
+work    = "build/top"
+variant = "base"
+tile    = "build/tile"
+
 [files]
-synth = "build/top/results/asap7/msched_top/base/1_2_yosys.v"
-odb   = "build/top/results/asap7/msched_top/base/6_final.odb"
-gds   = "build/top/results/asap7/msched_top/base/6_final.gds"
+synth = "$work/results/asap7/msched_top/$variant/1_2_yosys.v"
+odb   = "$work/results/asap7/msched_top/$variant/6_final.odb"
+gds   = "$work/results/asap7/msched_top/$variant/6_final.gds"
 
 # Hardened tile
 [[macro]]
 name = "msched_tile"
-lef  = "build/tile/views/msched_tile.lef"
-gds  = "build/tile/results/asap7/msched_tile/base/6_final.gds"
-lib  = { slow = "build/tile/views/msched_tile_ss.lib", fast = "build/tile/views/msched_tile_ff.lib" }
+lef  = "$tile/views/msched_tile.lef"
+gds  = "$tile/results/asap7/msched_tile/base/6_final.gds"
+lib  = { slow = "$tile/views/msched_tile_slow.lib", typical = "$tile/views/msched_tile_typical.lib", fast = "$tile/views/msched_tile_fast.lib" }
 
 # Modes
 [[mode]]
@@ -30,6 +35,30 @@ sdc  = ["constraints/msched_top.shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/msched_top.capture.sdc"]
+
+# Port budgets beyond the specification's: scan ports in the functional mode
+# share the report streams' budget, and in the test modes every port is timed
+# against the forwarded scan clocks with a quarter of the group period each way.
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift", "capture"]
+input_ns  = [1.25, 2.5]
+output_ns = [0.0, 1.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
 
 # Scan added by the layout flow
 [[inserted]]

@@ -1,0 +1,95 @@
+# ============================================================================
+# config.mk : ORFS settings for msched_top
+# ============================================================================
+
+PROJECT_DIR  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export TOP_FLOW_DIR := $(PROJECT_DIR)/flow/top
+export COMMON_DIR   := $(PROJECT_DIR)/flow/common
+
+export DESIGN_NAME     = msched_top
+export DESIGN_NICKNAME = msched_top
+export PLATFORM        = asap7
+
+export NUM_CORES = 4
+
+# ----------------------------------------------------------------------------
+# Tile views
+# ----------------------------------------------------------------------------
+
+TILE_VIEWS    ?= $(PROJECT_DIR)/build/tile/views
+TILE_LEF      ?= $(TILE_VIEWS)/msched_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/msched_tile_slow.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/msched_tile_fast.lib
+
+export ADDITIONAL_LEFS += $(TILE_LEF)
+export ADDITIONAL_LIBS += $(TILE_LIB_SLOW)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/common/msched_pkg.sv \
+                        $(filter-out %/msched_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
+                        $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
+export SDC_FILE      ?= $(PROJECT_DIR)/constraints/msched_top.func.sdc
+
+# The tile comes in as its Liberty cell, so its RTL is left out
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_BLACKBOXES        = msched_tile
+export SYNTH_CANONICALIZE_TCL  = $(COMMON_DIR)/map_wrappers.tcl
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 0
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# Cells keep their unit's name, which the placement regions select on
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+# DFFHQx4 has no scan twin. The platform assigns this list, so override it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+export POST_SYNTH_TCL        = $(TOP_FLOW_DIR)/scan_swap.tcl
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/asap7_rc.tcl
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export DIE_AREA  = $(shell python3 $(TOP_FLOW_DIR)/die_area.py $(TILE_LEF) die)
+export CORE_AREA = $(shell python3 $(TOP_FLOW_DIR)/die_area.py $(TILE_LEF) core)
+
+# Pins are placed FIRM right after the die, so the flow's pin placer keeps them
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pin_place.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_regions.tcl
+export PLACE_DENSITY        = 0.65
+export TNS_END_PERCENT      = 100
+
+# repair_design buffers the report and grant wires where they cross the tiles,
+# so legalization must be free to move those buffers to the nearest spine,
+# channel or edge row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legalize.tcl

@@ -1,0 +1,118 @@
+# ============================================================================
+# pin_place.tcl : top pins by edge, column and bus index
+# ============================================================================
+
+source $::env(TOP_FLOW_DIR)/floorplan_geometry.tcl
+
+set block [ord::get_db_block]
+
+# Bit index of a port name, or 0 for a scalar
+proc bit_index {name} {
+  if {[regexp {\[(\d+)\]$} $name -> index]} {
+    return $index
+  }
+  return 0
+}
+
+# Spread pins evenly between two coordinates, each centred on a routing track
+proc spread_pins {names layer edge low high} {
+  set block [ord::get_db_block]
+  set dbu $floorplan::dbu
+  set layer_object [[$block getTech] findLayer $layer]
+  set grid [$block findTrackGrid $layer_object]
+  if {$edge in {south north}} {
+    set pitch [lindex [$grid getGridPatternX 0] 2]
+    set origin [lindex [$grid getGridPatternX 0] 0]
+  } else {
+    set pitch [lindex [$grid getGridPatternY 0] 2]
+    set origin [lindex [$grid getGridPatternY 0] 0]
+  }
+  set count [llength $names]
+  set step [expr {max(1, int(floor(double($high - $low) / $count / $pitch))) * $pitch}]
+  set start [expr {($low + $high - ($count - 1) * $step) / 2}]
+  set start [expr {$origin + int(round(double($start - $origin) / $pitch)) * $pitch}]
+  set width [expr {2 * [$layer_object getWidth]}]
+  set depth [expr {[$layer_object getWidth] * 16}]
+
+  foreach name $names {
+    switch $edge {
+      south { set location [list $start [$floorplan::die yMin]] ; set size [list $width $depth] }
+      north { set location [list $start [$floorplan::die yMax]] ; set size [list $width $depth] }
+      west  { set location [list [$floorplan::die xMin] $start] ; set size [list $depth $width] }
+      east  { set location [list [$floorplan::die xMax] $start] ; set size [list $depth $width] }
+    }
+    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+      -location [lmap value $location {expr {double($value) / $dbu}}] \
+      -pin_size [lmap value $size {expr {double($value) / $dbu}}]
+    set start [expr {$start + $step}]
+  }
+  if {$start - $step > $high} {
+    utl::error FLW 10 "[llength $names] pins do not fit on the $edge edge"
+  }
+}
+
+# Pins of input module im on a streaming bus: valid, sof, then data by index
+proc module_pins {prefix im data_width} {
+  set names [list ${prefix}_valid\[$im\] ${prefix}_sof\[$im\]]
+  set data {}
+  foreach port [get_ports ${prefix}_data*] {
+    set index [bit_index [get_full_name $port]]
+    if {$index / $data_width == $im} {
+      lappend data [list $index [get_full_name $port]]
+    }
+  }
+  foreach entry [lsort -integer -index 0 $data] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
+# Report and grant streams
+# ----------------------------------------------------------------------------
+
+# IM k in the west half of column k and IM k+4 in the east half, on M7 so that
+# the streams cross the tiles to the spine
+set margin [expr {int(1.0 * $floorplan::dbu)}]
+set half [expr {$floorplan::tile_width / 2}]
+for {set column 0} {$column < 4} {incr column} {
+  set x [floorplan::column_x $column]
+  foreach im [list $column [expr {$column + 4}]] low [list [expr {$x + $margin}] [expr {$x + $half + $margin}]] {
+    set high [expr {$low + $half - 2 * $margin}]
+    spread_pins [module_pins rpt $im 128] M7 south $low $high
+    spread_pins [module_pins gnt $im 64]  M7 north $low $high
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clocks, resets, ring and test
+# ----------------------------------------------------------------------------
+
+# West edge, over the spine
+set west {}
+foreach pattern {ring_in_* ring_out_* ring_rst_n ring_clk clk rst_n test_mode scan_en scan_clk0_out scan_in*} {
+  set ports {}
+  foreach port [get_ports $pattern] {
+    lappend ports [list [bit_index [get_full_name $port]] [get_full_name $port]]
+  }
+  foreach entry [lsort -integer -index 0 $ports] {
+    lappend west [lindex $entry 1]
+  }
+}
+spread_pins $west M6 west [expr {$floorplan::spine_bottom + $margin}] [expr {$floorplan::spine_top - $margin}]
+
+# East edge, over the spine
+set east {}
+foreach port [get_ports scan_out*] {
+  lappend east [list [bit_index [get_full_name $port]] [get_full_name $port]]
+}
+set east [lmap entry [lsort -integer -index 0 $east] {lindex $entry 1}]
+lappend east scan_clk3_out
+spread_pins $east M6 east [expr {$floorplan::spine_bottom + $margin}] [expr {$floorplan::spine_top - $margin}]
+
+# Every port must have been placed by now
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] == "NONE"} {
+    utl::error FLW 11 "port [$bterm getName] has no place"
+  }
+}
