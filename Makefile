@@ -15,7 +15,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
-        top-early floorplan-check views signoff clean
+        top-early top-picture floorplan-check views signoff clean
 
 all: bench tile-place
 
@@ -96,6 +96,10 @@ top-place: tile-views
 	else \
 	  $(TOP_ORFS) clean_all && $(TOP_ORFS) place && echo $$hash > $$stamp; \
 	fi
+
+top-picture: top-place
+	PICTURE=$(BUILD)/top/msched_top_placed.png QT_QPA_PLATFORM=offscreen PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
+	  openroad -no_init -exit -threads 1 -gui flow/top/save_picture.tcl
 
 top-early: top-place
 	signoff run signoff/msched_top.toml --early $(TOP_RESULTS)/3_place.odb
