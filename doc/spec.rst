@@ -97,8 +97,7 @@ The latency seen at the pins is given in the interface specification, section
 4.4, and its limit is listed in section 10.
 
 The internal schedule of report r with one matching in flight is shown below,
-counted from E(r, 17). The module match of report r runs in parallel, from
-its sums taken with word 5, and registers g(r) by E(r+1, 4).
+counted from E(r, 17).
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +126,31 @@ its sums taken with word 5, and registers g(r) by E(r+1, 4).
 With two matchings in flight the iterations run from +5 to +36, the result
 registers are loaded at +37 and +38, and grant word 0 is launched at +41.
 
+The module match of report r runs in parallel with the port words. Its
+schedule is listed below in edges of slot r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - E(r, 6)
+     - module sums and clean flag registered in ``rpt_rx`` with word 5
+   * - E(r, 7)
+     - sums, request enables and tie order copied into ``mod_match``
+   * - E(r, 8)
+     - requests and pairwise orders registered, matched masks cleared
+   * - E(r, 9) to E(r, 16)
+     - eight iterations of one cycle, g(r) final at E(r, 16)
+   * - E(r+1, 5)
+     - g(r) taken into the history of ``gnt_fmt``
+
+g(r) is final six edges before E(r+1, 4) and is held until E(r+1, 8), when
+the match of report r+1 clears it. The units along the spine decode their phase strobes one cycle
+early from the slot timer's phase and register them locally, and
+``gnt_fmt`` and ``mod_match`` keep registered copies of the slot count bits
+they use, because the slot timer sits at the west end of the spine.
+
 3 Module Match
 ==============
 
@@ -138,7 +162,10 @@ module match of report r uses the values of ``CTRL`` and ``IM_ENABLE`` that
 the core loaded at the start of slot r.
 
 The module match of report r runs eight request-grant-accept iterations on
-S. IM i requests OM j when S[i][j] is not zero. In each iteration every
+S, one per cycle (section 2.5). The weights are compared once per match,
+for every pair of IMs at each OM and every pair of OMs at each IM, and each
+iteration selects its grants and accepts from these registered orders. IM i
+requests OM j when S[i][j] is not zero. In each iteration every
 unmatched OM grants the requesting unmatched IM of largest S[i][j], and every
 IM that received grants accepts the granting OM of largest S[i][j]. Accepted
 pairs are matched and leave the match. Equal weights are broken by a rotating

@@ -41,10 +41,42 @@ module gnt_fmt
   localparam logic [PHASE_BITS-1:0] WORD2_PHASE = PHASE_BITS'(GRANT_PHASE + 2);
 
   // ==========================================================================
+  // Phase strobes
+  // ==========================================================================
+
+  // The strobes are decoded a cycle early and registered here with a copy of
+  // the sequence number, because the slot timer sits at the west end of the
+  // spine and cannot reach the message registers of every column in one
+  // cycle.
+  logic       drop_strobe;
+  logic       word0_strobe;
+  logic       word1_strobe;
+  logic       word2_strobe;
+  logic [7:0] sequence_copy;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      drop_strobe  <= 1'b0;
+      word0_strobe <= 1'b0;
+      word1_strobe <= 1'b0;
+      word2_strobe <= 1'b0;
+    end else begin
+      drop_strobe  <= (phase == DROP_PHASE - 1'b1);
+      word0_strobe <= (phase == WORD0_PHASE - 1'b1);
+      word1_strobe <= (phase == WORD1_PHASE - 1'b1);
+      word2_strobe <= (phase == WORD2_PHASE - 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sequence_copy <= sequence_number;
+  end
+
+  // ==========================================================================
   // Module grant history
   // ==========================================================================
 
-  // g(r) is final in mod_match from E(r+1, 4) and is taken here at E(r+1, 5),
+  // g(r) is final in mod_match from E(r, 16) and is taken here at E(r+1, 5),
   // the edge that also launches word 1 from the older entries.
   logic [HISTORY-1:0]                  history_valid;
   logic [HISTORY-1:0][MODULE_BITS-1:0] history_om;
@@ -53,13 +85,13 @@ module gnt_fmt
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       history_valid <= '0;
-    end else if (phase == WORD1_PHASE) begin
+    end else if (word1_strobe) begin
       history_valid <= {history_valid[HISTORY-2:0], grant_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (phase == WORD1_PHASE) begin
+    if (word1_strobe) begin
       history_om   <= {history_om[HISTORY-2:0], grant_om};
       last_enabled <= im_enabled;
     end
@@ -74,7 +106,7 @@ module gnt_fmt
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       drop_history <= '0;
-    end else if (phase == DROP_PHASE) begin
+    end else if (drop_strobe) begin
       drop_history <= {drop_history[DROPS-2:0], wld_drop};
     end
   end
@@ -106,7 +138,7 @@ module gnt_fmt
   // The OM whose port weights the result was matched on
   assign matched_valid = history_valid[HISTORY-1];
   assign matched_om    = history_om[HISTORY-1];
-  assign upper_half    = (phase == WORD1_PHASE);
+  assign upper_half    = word1_strobe;
 
   always_comb begin
     for (int byte_index = 0; byte_index < 8; byte_index++) begin
@@ -122,7 +154,7 @@ module gnt_fmt
     status_word        = '0;
     status_word[3]     = history_valid[0];
     status_word[2:0]   = history_valid[0] ? history_om[0] : '0;
-    status_word[15:8]  = sequence_number;
+    status_word[15:8]  = sequence_copy;
     status_word[16]    = module_reject;
     status_word[17]    = drop_history[DROPS-1];
     status_word[18]    = last_enabled;
@@ -138,11 +170,11 @@ module gnt_fmt
       gnt_sof   <= 1'b0;
       gnt_data  <= '0;
     end else begin
-      gnt_valid <= (phase == WORD0_PHASE) || (phase == WORD1_PHASE) || (phase == WORD2_PHASE);
-      gnt_sof   <= (phase == WORD0_PHASE);
-      if (phase == WORD0_PHASE || phase == WORD1_PHASE) begin
+      gnt_valid <= word0_strobe || word1_strobe || word2_strobe;
+      gnt_sof   <= word0_strobe;
+      if (word0_strobe || word1_strobe) begin
         gnt_data <= port_word;
-      end else if (phase == WORD2_PHASE) begin
+      end else if (word2_strobe) begin
         gnt_data <= status_word;
       end else begin
         gnt_data <= '0;

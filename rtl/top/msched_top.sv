@@ -81,19 +81,15 @@ module msched_top
   // ==========================================================================
 
   logic [PHASE_BITS-1:0] phase;
-  logic [PHASE_BITS-1:0] word_phase;
-  logic                  word_active;
   logic [15:0]           slot_count;
   logic                  slot_start;
 
   slot_timer u_slot_timer (
-    .clk         (core_clk),
-    .srst_n      (srst_n),
-    .phase       (phase),
-    .word_phase  (word_phase),
-    .word_active (word_active),
-    .slot_count  (slot_count),
-    .slot_start  (slot_start)
+    .clk        (core_clk),
+    .srst_n     (srst_n),
+    .phase      (phase),
+    .slot_count (slot_count),
+    .slot_start (slot_start)
   );
 
   // ==========================================================================
@@ -124,8 +120,6 @@ module msched_top
       .clk           (core_clk),
       .srst_n        (srst_n),
       .phase         (phase),
-      .word_active   (word_active),
-      .word_phase    (word_phase),
       .rpt_valid     (rpt_valid[im]),
       .rpt_sof       (rpt_sof[im]),
       .rpt_data      (rpt_data[REPORT_WORD_BITS*im+:REPORT_WORD_BITS]),
@@ -170,8 +164,7 @@ module msched_top
   mod_match u_mod_match (
     .clk          (core_clk),
     .srst_n       (srst_n),
-    .word_active  (word_active),
-    .word_phase   (word_phase),
+    .phase        (phase),
     .tie_order    (slot_count[MODULE_BITS-1:0]),
     .module_sum   (module_sum),
     .module_clean (module_clean),

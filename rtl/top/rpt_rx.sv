@@ -10,15 +10,13 @@ module rpt_rx
 
   // Slot timing
   input  logic [PHASE_BITS-1:0]                phase,
-  input  logic                                 word_active,
-  input  logic [PHASE_BITS-1:0]                word_phase,
 
   // Report stream
   input  logic                                 rpt_valid,
   input  logic                                 rpt_sof,
   input  logic [REPORT_WORD_BITS-1:0]          rpt_data,
 
-  // Module sums, complete in the cycle of word 5
+  // Module sums, final from E(r, 6) until E(r+1, 1)
   output logic [NUM_MODULES-1:0][SUM_BITS-1:0] module_sum,
   output logic                                 module_clean,
   output logic                                 module_reject,
@@ -55,6 +53,23 @@ module rpt_rx
   localparam logic [PHASE_BITS-1:0] LAST_MODULE_PHASE = PHASE_BITS'(MODULE_WORDS - 1);
   localparam logic [PHASE_BITS-1:0] FIRST_PORT_PHASE  = PHASE_BITS'(MODULE_WORDS);
   localparam logic [PHASE_BITS-1:0] LAST_PHASE        = PHASE_BITS'(SLOT_CYCLES - 1);
+
+  // Own copy of the word phase, taken from the slot timer's phase a cycle
+  // early, so the decodes below stay within the column
+  logic                  word_active;
+  logic [PHASE_BITS-1:0] word_phase;
+
+  always_ff @(posedge clk) begin
+    word_phase <= phase;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      word_active <= 1'b0;
+    end else begin
+      word_active <= 1'b1;
+    end
+  end
 
   logic module_word;
   logic first_word;
@@ -104,7 +119,7 @@ module rpt_rx
     end
   end
 
-  assign module_clean = module_ok_next;
+  assign module_clean = module_ok;
 
   // ==========================================================================
   // Module sums
@@ -139,11 +154,11 @@ module rpt_rx
   endfunction
 
   // Layout and first-word selects are registered here from the next-word
-  // phase, which keeps the decode and its fanout out of the take path.
+  // phase, which keeps the decode and its fanout off the adder path.
   logic [2:0]                           layout_select;
   logic                                 sum_restart;
   term_array_t                          terms;
-  logic [NUM_MODULES-1:0][SUM_BITS-1:0] accumulator;
+  logic [NUM_MODULES-1:0][SUM_BITS-1:0] sum_next;
 
   always_ff @(posedge clk) begin
     layout_select[0] <= (phase == PHASE_BITS'(0)) || (phase == PHASE_BITS'(3));
@@ -166,12 +181,12 @@ module rpt_rx
                       (WEIGHT_BITS+2)'(pieces[2*WEIGHT_BITS+:WEIGHT_BITS]) +
                       (WEIGHT_BITS+2)'(pieces[3*WEIGHT_BITS+:WEIGHT_BITS]);
 
-    assign module_sum[om] = (sum_restart ? '0 : accumulator[om]) + SUM_BITS'(word_sum);
+    assign sum_next[om] = (sum_restart ? '0 : module_sum[om]) + SUM_BITS'(word_sum);
   end
 
   always_ff @(posedge clk) begin
     if (module_word) begin
-      accumulator <= module_sum;
+      module_sum <= sum_next;
     end
   end
 

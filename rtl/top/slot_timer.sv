@@ -8,13 +8,14 @@ module slot_timer
   input  logic                  clk,
   input  logic                  srst_n,
   output logic [PHASE_BITS-1:0] phase,
-  output logic [PHASE_BITS-1:0] word_phase,
-  output logic                  word_active,
   output logic [15:0]           slot_count,
   output logic                  slot_start
 );
 
   localparam logic [PHASE_BITS-1:0] LAST_PHASE = PHASE_BITS'(SLOT_CYCLES - 1);
+
+  logic [PHASE_BITS-1:0] word_phase;
+  logic                  word_active;
 
   // Phase of the word sampled at the next edge
   always_ff @(posedge clk) begin
