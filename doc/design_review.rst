@@ -188,3 +188,15 @@ The faults below were found in the plan while the specification was written.
      - The update flag of every node toggles once when the ring leaves
        reset.
      - ``reset_ring``
+   * - S4
+     - The plan's module match compared 10-bit sums inside each 2-cycle
+       iteration and took the sums across the spine in the cycle that formed
+       them. Placement of the top missed 1.111 ns at SS by 812 ps on 738
+       endpoints of ``mod_match``.
+     - High
+     - The sums are registered in their column, copied one cycle later, and
+       the pairwise order of every two IMs at each OM and every two OMs at
+       each IM is stored once per match. An iteration is then an AND-OR
+       selection of one cycle, and g(r) is final at E(r,16).
+     - Top placement (run 005); every bench run, since the ports see no
+       change
