@@ -1,6 +1,6 @@
-=====================================
+======================================
 Zhytomyr-SCH Design Review of the Plan
-=====================================
+======================================
 
 1 Scope
 =======
@@ -150,10 +150,11 @@ The cases of the second reading are listed below. Each held for the plan.
        a core reset and advances every slot.
      - ``equal_weights`` (module-tie case: both IMs are served)
 
-4 Faults Found While Specifying
-===============================
+4 Faults Found While Specifying and Implementing
+================================================
 
-The faults below were found in the plan while the specification was written.
+The faults below were found in the plan while the specification was written
+and the levels were first placed.
 
 .. list-table::
    :header-rows: 1
