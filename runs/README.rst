@@ -65,3 +65,14 @@ and DRC count are blank where routing was not reached.
      -
      -
      - ``004_mutants.rst``
+   * - 005
+     - top
+     - 310391d
+     - placement with repair
+     - +234.7
+     - 0
+     - +13.1
+     -
+     -
+     - 5,590
+     - ``005_top_placement.rst``
