@@ -9,10 +9,12 @@ modules, runs an 8x8 module match, and hands each of eight hardened
 request-grant-accept port match. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts.
 
-![Placed tile](doc/images/msched_tile_placed.png)
+![Placed top](doc/images/msched_top_placed.png)
 
-The placed tile (run 002, commit 10bdfbf): staging registers green, weight
-matrix yellow, grant trees teal, accept trees pink, match control orange.
+The placed top (run 005, commit 310391d): eight tiles in two rows with the
+north row mirrored, and the spine between them holding the west-end units,
+the receivers and grant formatters of each column, and the module match at
+the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 
 **The design is not signed off.** It has reached placement of both levels;
 clock trees, routing, scan stitching and the full `signoff` run come next.
@@ -25,15 +27,21 @@ measurement, with the run that made it (records in `runs/`).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C | 1.111 ns | tile placed: setup WNS +118.3 ps, TNS 0 (ideal clocks) | 002, 10bdfbf |
+| Core clock at SS, top's own paths | 1.111 ns | top placed: setup WNS +234.7 ps, TNS 0 (ideal clocks) | 005, 310391d |
+| Hold at FF before the tree | 0 | tile -2.5 ps (repaired after the tree), top +13.1 ps | 002, 005 |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 003, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles | 003, bench `workload` |
 | One iteration with mask update | 4 cycles | 4 cycles (by construction, latency above) | 003 |
 | Mean match size, power virus | none | 15.66 of 16 pairs | 003, bench `workload` |
+| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16; 29 and 19 | 004, 310391d |
+| RTL coverage, lines and branches | 90% | 100% and 100% at both levels | CI, 8baa50e |
 | Tile outline | 1:2, 52% | 67.4 x 132.6 um (1:1.97), 51.7% | 002, 10bdfbf |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% | tile 10.7% | 002 |
+| SLVT share | at most 32% | tile 10.7% of instances | 002 |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001 |
-| Top instances | about 16,000 | see `runs/` | 004 |
+| Top instances | about 16,000 | 38,495 after synthesis, 5,590 um2 of cells | 005, 310391d |
+| Top outline | near-square, channels at most 10 um | 309.1 x 309.2 um, channels 9.9 um, spine 34 um | 005, floorplan check |
+| Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
 | Insertion delay, skew, hold buffers | 600/700 ps, 100 ps, 8% | not built yet | |
 | IR drop | 3% at 1.25 x power | not run yet | |
 | Scan chains | 12 per tile within 2% | scan flip-flops in, chains not stitched yet | |
