@@ -33,8 +33,8 @@ measurement, with the run that made it (records in `runs/`).
 | Report to first grant word | 44 cycles | 23 cycles | 003, bench `workload` |
 | One iteration with mask update | 4 cycles | 4 cycles (by construction, latency above) | 003 |
 | Mean match size, power virus | none | 15.66 of 16 pairs | 003, bench `workload` |
-| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16; 29 and 19 | 004, 310391d |
-| RTL coverage, lines and branches | 90% | 100% and 100% at both levels | CI, 8baa50e |
+| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16; 29 and 19 | CI run at 84e22a9 |
+| RTL coverage, lines and branches | 90% | 100% and 100% at both levels | CI run at 84e22a9 |
 | Tile outline | 1:2, 52% | 67.4 x 132.6 um (1:1.97), 51.7% | 002, 10bdfbf |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
 | SLVT share | at most 32% | tile 10.7% of instances | 002 |
