@@ -15,7 +15,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
-        top-early top-picture floorplan-check views signoff clean
+        top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean
 
 all: bench tile-place
 
@@ -89,6 +89,10 @@ TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile/views/msched_tile.lef | sha256s
 top-synth: tile-views
 	$(TOP_ORFS) synth
 
+# The top's constraints against its synthesized netlist, as CI runs them
+top-early-synth: top-synth
+	signoff run signoff/msched_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
 top-place: tile-views
 	@hash=$(TOP_HASH); stamp=$(BUILD)/top/place.stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -f $(TOP_RESULTS)/3_place.odb ]; then \
@@ -109,6 +113,15 @@ top-early: top-place
 # ----------------------------------------------------------------------------
 floorplan-check: tile-place
 	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py -- tile $(BUILD)/tile/msched_tile_placed.odb
+
+chain-check: tile-place
+	cd flow/tile && CHAIN_ODB=$(BUILD)/tile/msched_tile_placed.odb CHAIN_FILE=$(BUILD)/tile/msched_tile_placed.chains \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
+	  openroad -no_init -exit -threads 4 write_chains.tcl
+	$(PYTHON) scripts/check_chains.py $(BUILD)/tile/msched_tile_placed.chains
+
+top-floorplan-check: top-place
+	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py -- top $(TOP_RESULTS)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Continuous integration

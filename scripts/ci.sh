@@ -48,6 +48,10 @@ signoff_step bench_tile signoff/msched_tile.toml --only lock,design,bench,mutant
 step tile_place      make --no-print-directory tile-place
 step tile_early      signoff run signoff/msched_tile.toml --early build/tile/msched_tile_placed.odb
 step tile_floorplan  make --no-print-directory floorplan-check
+step tile_chains     make --no-print-directory chain-check
+
+# Top constraints on its synthesized netlist, with the placed tile's views
+step top_early       make --no-print-directory top-early-synth
 
 echo
 for name in "${failures[@]}"; do

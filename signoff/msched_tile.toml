@@ -33,11 +33,23 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
-# Asynchronous inputs
+# Crossings between the core and the ring domain
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_clk"]
-reason = "register ring configuration and status toggles"
+from   = ["u_tile_csr.ctrl_update", "u_tile_csr.snap_ack", "u_tile_csr.snap_request"]
+reason = "configuration update, snapshot request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tile_csr.ring_ctrl"]
+to     = ["u_tile_csr.core_ctrl"]
+reason = "CTRL is held since the write that toggled ctrl_update and is loaded at a slot boundary after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tile_csr.snap_pair_count", "u_tile_csr.snap_last_pairs"]
+to     = ["u_tile_csr.ring_pair_count", "u_tile_csr.ring_last_pairs"]
+reason = "snapshot registers hold still from the core's copy until the next request, and the ring copies them on the synchronized acknowledge"
 
 [power]
 mode     = "func"

@@ -1,23 +1,26 @@
 # ============================================================================
-# Makefile : tile flow stages, views, picture and early check
+# Makefile : tile flow stages, views, chains and pictures
 # ============================================================================
 
 PROJECT_DIR := $(abspath $(CURDIR)/../..)
-BUILD_DIR   := $(PROJECT_DIR)/build/tile
+BUILD_DIR   ?= $(PROJECT_DIR)/build/tile
 RESULTS_DIR := $(BUILD_DIR)/results/asap7/msched_tile/base
 PLACED_ODB  := $(BUILD_DIR)/msched_tile_placed.odb
+FINAL_ODB   := $(RESULTS_DIR)/6_final.odb
 THREADS     := 6
 
-ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD_DIR)
+ORFS     = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(BUILD_DIR) \
+           NUM_CORES=$(THREADS)
 OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
            PLACED_ODB=$(PLACED_ODB) openroad -no_init -exit
 
-.PHONY: synth floorplan place clean placed views picture early
+.PHONY: synth floorplan place cts grt route finish clean placed views picture early \
+        final_views final_picture chains clocks
 
 # ----------------------------------------------------------------------------
 # ORFS stages
 # ----------------------------------------------------------------------------
-synth floorplan place:
+synth floorplan place cts grt route finish:
 	$(ORFS) $@
 
 clean:
@@ -32,8 +35,9 @@ $(PLACED_ODB): $(RESULTS_DIR)/3_place.odb
 	cp $< $@
 
 views: $(PLACED_ODB)
-	VIEW_CORNER=slow VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) -threads $(THREADS) write_views.tcl
-	VIEW_CORNER=fast VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) -threads $(THREADS) write_views.tcl
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) -threads $(THREADS) write_views.tcl || exit 1; \
+	done
 
 picture: $(PLACED_ODB)
 	PICTURE=$(BUILD_DIR)/msched_tile_placed.png QT_QPA_PLATFORM=offscreen \
@@ -41,3 +45,29 @@ picture: $(PLACED_ODB)
 
 early: $(PLACED_ODB)
 	cd $(PROJECT_DIR) && signoff run signoff/msched_tile.toml --early build/tile/msched_tile_placed.odb
+
+# ----------------------------------------------------------------------------
+# Routed tile
+# ----------------------------------------------------------------------------
+final_views: $(BUILD_DIR)/views/msched_tile_slow.spef
+
+$(BUILD_DIR)/views/msched_tile_slow.spef: $(FINAL_ODB)
+	for corner in slow typical fast; do \
+	  VIEW_ODB=$< VIEW_CORNER=$$corner VIEWS_DIR=$(BUILD_DIR)/views $(OPENROAD) -threads $(THREADS) write_views.tcl || exit 1; \
+	done
+
+final_picture: $(FINAL_ODB)
+	PICTURE_ODB=$< PICTURE=$(BUILD_DIR)/msched_tile_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads 1 -gui save_picture.tcl
+
+chains: $(FINAL_ODB)
+	CHAIN_ODB=$< CHAIN_FILE=$(BUILD_DIR)/msched_tile.chains $(OPENROAD) -threads $(THREADS) write_chains.tcl
+	python3 $(PROJECT_DIR)/scripts/check_chains.py $(BUILD_DIR)/msched_tile.chains
+
+clocks: $(BUILD_DIR)/views/msched_tile_slow.spef
+	for mode in func shift capture; do \
+	  for corner in slow fast; do \
+	    CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(BUILD_DIR)/views/msched_tile_$$corner.spef CLOCK_MODE=$$mode \
+	      VIEW_CORNER=$$corner $(OPENROAD) -threads $(THREADS) report_clocks.tcl; \
+	  done; \
+	done | tee $(BUILD_DIR)/msched_tile.clocks.log

@@ -63,3 +63,21 @@ export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pin_groups.tcl
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY = 0.60
+
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Timing repair runs in POST_CTS_TCL once the SDC has been read again on the
+# built tree, because the port budgets follow the mean clock arrival.
+export TILE_SDC               = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -apply_ndr none -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+export HOLD_SLACK_MARGIN  = 8
+export SETUP_SLACK_MARGIN = 5

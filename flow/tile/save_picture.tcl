@@ -1,10 +1,12 @@
 # ============================================================================
-# save_picture.tcl : placed tile with its units highlighted
+# save_picture.tcl : tile layout with its units highlighted
 # ============================================================================
 
-read_db $::env(PLACED_ODB)
+read_db [expr {[info exists ::env(PICTURE_ODB)] ? $::env(PICTURE_ODB) : $::env(PLACED_ODB)}]
 
+# Signal wires would hide the units, so only the clock nets are drawn.
 gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Units by instance name

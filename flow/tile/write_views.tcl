@@ -1,22 +1,43 @@
 # ============================================================================
-# write_views.tcl : placed-tile LEF abstract and Liberty model
+# write_views.tcl : tile abstract, Liberty model, netlist and SPEF
 # ============================================================================
 
 # One corner a session, so that each model carries its own clock-to-output.
 set corner  $::env(VIEW_CORNER)
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set views   $::env(VIEWS_DIR)
+set odb     [expr {[info exists ::env(VIEW_ODB)] ? $::env(VIEW_ODB) : $::env(PLACED_ODB)}]
 
 file mkdir $views
 
 # Liberty of one corner
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${process}_nldm_*.lib*]] {
   read_liberty $lib
 }
 
-read_db $::env(PLACED_ODB)
+read_db $odb
+source $::env(COMMON_DIR)/asap7_rc.tcl
+
+# Parasitics
+# A routed tile is extracted. A placed one has no wires and gets estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $views/msched_tile_$corner.spef
+  read_spef $views/msched_tile_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Functional constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc of the model,
@@ -31,14 +52,17 @@ foreach line [split [read $sdc_in] "\n"] {
 }
 close $sdc_in
 close $sdc_out
-read_sdc $view_sdc
 
-source $::env(COMMON_DIR)/asap7_rc.tcl
-estimate_parasitics -placement
+# The model carries the tile's own clock latency once the tree is built.
+set ::clock_tree_built $routed
+read_sdc $view_sdc
 
 # Views
 write_timing_model -library_name msched_tile_$corner -cell_name msched_tile \
   $views/msched_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/msched_tile.lef
+  write_verilog $views/msched_tile.v
 }
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
