@@ -76,3 +76,14 @@ and DRC count are blank where routing was not reached.
      -
      - 5,590
      - ``005_top_placement.rst``
+   * - 006
+     - tile
+     - 44d6ae2
+     - routed, GDS, whole sign-off
+     - +41.6
+     - 0
+     - -1.4
+     - 0
+     - 0
+     - 4,805
+     - ``006_tile_routed_signoff.rst``
