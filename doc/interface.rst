@@ -167,7 +167,7 @@ clock of the functional mode.
      - 12
      -
      - east
-     - output of top chain c at bit c, low until the layout adds the chains
+     - output of top chain c at bit c, low while ``test_mode`` is low
    * - ``scan_clk3_out``
      - out
      - 1
@@ -494,7 +494,7 @@ of the tile is timed on its ``clk``, which is then the group clock of the tile
      - out
      - 12
      - ``clk``
-     - output of tile chain c at bit c, low until the layout adds the chains
+     - output of tile chain c at bit c, low while ``test_mode`` is low
 
 5.2 Timing at the tile ports
 ----------------------------
