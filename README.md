@@ -16,8 +16,11 @@ north row mirrored, and the spine between them holding the west-end units,
 the receivers and grant formatters of each column, and the module match at
 the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 
-**The design is not signed off.** It has reached placement of both levels;
-clock trees, routing, scan stitching and the full `signoff` run come next.
+**The design is not signed off.** Both levels are placed at 900 MHz. The tile
+is also routed to GDS with its scan chains and clock tree, and its first whole
+`signoff` run failed on one 1.4 ps hold path, the testmode run at gate level
+and the missing record row (`signoff/pending`). The top's clock tree, routing
+and whole sign-off come next.
 
 ## Targets and results
 
@@ -42,9 +45,14 @@ measurement, with the run that made it (records in `runs/`).
 | Top instances | about 16,000 | 38,495 after synthesis, 5,590 um2 of cells | 005, 310391d |
 | Top outline | near-square, channels at most 10 um | 309.1 x 309.2 um, channels 9.9 um, spine 34 um | 005, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay, skew, hold buffers | 600/700 ps, 100 ps, 8% | not built yet | |
-| IR drop | 3% at 1.25 x power | not run yet | |
-| Scan chains | 12 per tile within 2% | scan flip-flops in, chains not stitched yet | |
+| Tile routed, setup and hold at SS/FF, func | 0 | +41.6 ps setup, +1.0 ps hold | 006, 44d6ae2 |
+| Tile hold in shift and capture at FF | 0 | -1.4 ps on one endpoint (pending) | 006 |
+| Insertion delay on clk | 600 ps (tile share 250 planned) | tile 239.5 ps at SS; top tree not built | 006 |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat skew not measured | 006 |
+| Hold buffers | under 8% of cell area | tile 5.1% | 006 |
+| IR drop at the functional workload | tile share 0.7% | tile 0.48% (7.52 mW); shift run and top not run | 006 |
+| Scan chains | 12 per tile within 2% | tile 12 chains of 405 to 406 flops (0.25%); top chains not stitched | 006 |
+| Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 006 |
 
 ## Layout of the repository
 
