@@ -20,6 +20,14 @@ module msched_tb;
   localparam int MAX_REPORTS     = 24;
   localparam int RING_STAGES     = 10;
 
+  // A capture window opens with invalid bytes until the ring reset pipeline
+  // (two synchronizer flops, the distribution register and the tile's
+  // register) and every node's frame position have been reloaded after the
+  // chains filled them with scan data.
+  localparam int RING_FLUSH      = 4;
+  localparam int RING_FRAMES     = 2;
+  localparam int CAPTURE_PULSES  = RING_FLUSH + 4 * RING_FRAMES + RING_STAGES;
+
   // Group clock of each ring register, from ring_in to ring_out
   localparam int RING_STAGE_GROUP [RING_STAGES] = '{0, 0, 0, 1, 1, 2, 2, 3, 3, 0};
 
@@ -161,12 +169,13 @@ module msched_tb;
   // Ring reference in the test modes, {valid, data} per register
   bit         ring_clock_hold;
   logic [8:0] ring_stage    [RING_STAGES];
+  bit         ring_known    [RING_STAGES];
   logic [8:0] ring_feed     [$];
   logic [8:0] ring_sent     [$];
   logic [8:0] ring_returned [$];
-  logic [8:0] ring_expected [$];
   bit         ring_feed_due;
   bit         ring_group0_rose;
+  int         capture_pulses;
 
   // ==========================================================================
   // Time and failure helpers
@@ -813,16 +822,21 @@ module msched_tb;
   // ==========================================================================
 
   function automatic void ring_model_reset();
-    for (int s = 0; s < RING_STAGES; s++) ring_stage[s] = '0;
+    for (int s = 0; s < RING_STAGES; s++) begin
+      ring_stage[s] = '0;
+      ring_known[s] = 1'b0;
+    end
     ring_feed.delete();
     ring_sent.delete();
     ring_returned.delete();
-    ring_expected.delete();
-    ring_feed_due    = 1'b1;
+    ring_feed_due    = 1'b0;
     ring_group0_rose = 1'b0;
+    capture_pulses   = 0;
   endfunction
 
-  // Every ring register takes its upstream neighbour on a rise of its group clock
+  // A shift edge loads every ring register of a rising group with chain data
+  // on a netlist, so the model forgets it. On a capture pulse every group
+  // rises together and the ring moves one register.
   function automatic void test_edge();
     bit [3:0] previous;
     bit [3:0] rising;
@@ -832,41 +846,55 @@ module msched_tb;
     rising = sequencer_clock & ~previous;
 
     for (int s = RING_STAGES - 1; s >= 0; s--) begin
-      if (rising[RING_STAGE_GROUP[s]])
-        ring_stage[s] = (s == 0) ? {ring_in_valid, ring_in_data} : ring_stage[s-1];
+      if (!rising[RING_STAGE_GROUP[s]]) continue;
+      if (scan_en) begin
+        ring_known[s] = 1'b0;
+      end else if (s == 0) begin
+        ring_stage[0] = {ring_in_valid, ring_in_data};
+        ring_known[0] = 1'b1;
+      end else begin
+        ring_stage[s] = ring_stage[s-1];
+        ring_known[s] = ring_known[s-1];
+      end
     end
-    ring_group0_rose = rising[0];
-    if (rising[0]) begin
-      ring_feed_due = 1'b1;
-      if (ring_stage[RING_STAGES-1][8]) ring_expected.push_back(ring_stage[RING_STAGES-1]);
-    end
+
+    if (scan_en) capture_pulses = 0;
+    else if (rising[0]) capture_pulses++;
+    ring_group0_rose = rising[0] && !scan_en;
+    if (rising[0]) ring_feed_due = 1'b1;
   endfunction
 
-  // One byte for each rise of group 0, changed while clk is low
+  // One byte for each rise of group 0, changed while clk is low. Shifting
+  // and the start of each capture window get invalid bytes.
   function automatic void feed_test_ring();
     logic [8:0] next;
 
     if (!ring_feed_due) return;
-    next          = (ring_feed.size() > 0) ? ring_feed.pop_front() : '0;
+    next = '0;
+    if (!scan_en && capture_pulses >= RING_FLUSH && ring_feed.size() > 0) next = ring_feed.pop_front();
     ring_in_valid = next[8];
     ring_in_data  = next[7:0];
     ring_feed_due = 1'b0;
   endfunction
 
+  // ring_out is judged only in capture, once the last register holds a byte
+  // that entered the ring in the same capture window.
   function automatic void check_test_ring();
     logic [8:0] expected;
 
-    expected = ring_stage[RING_STAGES-1];
-    if (ring_out_valid !== expected[8] || ring_out_data !== expected[7:0])
-      report_error($sformatf("test edge %0d (state S%0d, scan_en %b): expected ring_out valid %b data %h, got %b %h",
-                             core_local, sequencer_state, scan_en, expected[8], expected[7:0],
-                             ring_out_valid, ring_out_data));
-    if (ring_group0_rose && ring_out_valid === 1'b1) ring_returned.push_back({1'b1, ring_out_data});
+    if (!scan_en && ring_known[RING_STAGES-1]) begin
+      expected = ring_stage[RING_STAGES-1];
+      if (ring_out_valid !== expected[8] || ring_out_data !== expected[7:0])
+        report_error($sformatf("test edge %0d (state S%0d, capture pulse %0d): expected ring_out valid %b data %h, got %b %h",
+                               core_local, sequencer_state, capture_pulses, expected[8], expected[7:0],
+                               ring_out_valid, ring_out_data));
+      if (ring_group0_rose && ring_out_valid === 1'b1) ring_returned.push_back({1'b1, ring_out_data});
+    end
     ring_group0_rose = 1'b0;
   endfunction
 
-  // Acknowledged reads. Every byte carries the acknowledge bit, so a node
-  // that loses the frame position after a capture still passes it unchanged.
+  // Every byte of these read frames carries the acknowledge bit, which makes
+  // each node pass it unchanged.
   function automatic void queue_ring_frames(int first, int count);
     logic [7:0] frame [4];
 
@@ -879,35 +907,19 @@ module msched_tb;
     end
   endfunction
 
-  // Shifting alone returns every byte once. A capture pulse moves every group
-  // at the same edge, so the bytes at the three group crossings can be lost
-  // or repeated, but never reordered.
-  function automatic void check_ring_returned(string where, bit lossless);
-    int position;
-
+  // Bytes returned against bytes sent
+  function automatic void check_ring_returned(string where);
     if (ring_feed.size() != 0)
       report_error($sformatf("%s: %0d ring byte(s) never sampled at ring_in", where, ring_feed.size()));
-    if (ring_returned.size() != ring_expected.size() || (lossless && ring_returned.size() != ring_sent.size()))
-      report_error($sformatf("%s: ring returned %0d byte(s) of %0d sent, expected %0d",
-                             where, ring_returned.size(), ring_sent.size(), ring_expected.size()));
+    if (ring_returned.size() != ring_sent.size())
+      report_error($sformatf("%s: ring returned %0d byte(s) of %0d sent", where, ring_returned.size(), ring_sent.size()));
     foreach (ring_returned[k]) begin
-      if (k < ring_expected.size() && ring_returned[k] !== ring_expected[k])
-        report_error($sformatf("%s: ring byte %0d returned as %h, expected %h", where, k, ring_returned[k][7:0], ring_expected[k][7:0]));
+      if (k < ring_sent.size() && ring_returned[k] !== ring_sent[k])
+        report_error($sformatf("%s: ring byte %0d returned as %h, expected %h", where, k, ring_returned[k][7:0], ring_sent[k][7:0]));
     end
-
-    position = 0;
-    foreach (ring_returned[k]) begin
-      while (position < ring_sent.size() && ring_sent[position] !== ring_returned[k]) position++;
-      if (position == ring_sent.size()) begin
-        report_error($sformatf("%s: ring byte %0d (%h) reordered or never sent", where, k, ring_returned[k][7:0]));
-        break;
-      end
-    end
-    if (ring_returned.size() == 0) report_error($sformatf("%s: no ring byte returned", where));
 
     ring_sent.delete();
     ring_returned.delete();
-    ring_expected.delete();
   endfunction
 
   task automatic test_edges(int count);
@@ -998,6 +1010,11 @@ module msched_tb;
     #(RING_PERIOD_PS);
     if (ring_clk !== 1'b0) finish_fail("ring_clk did not stop for the test mode");
 
+    // Ring checks restart from the ring reset that ends the test mode,
+    // because the ring registers hold chain data until that reset acts.
+    ring_armed       = 1'b0;
+    ring_assert_edge = -1;
+
     // Shift from the functional state
     disarm_core();
     sequencer_reset();
@@ -1067,37 +1084,21 @@ module msched_tb;
     stop_core_clock();
     stop_on_errors("capture with scan_en raised in S1");
 
-    // Ring frames while shifting, with ring_clk stopped
-    queue_ring_frames(0, 2);
-    start_core_clock(SHIFT_PERIOD_PS);
-    test_edges(64);
-    stop_core_clock();
-    check_ring_returned("ring frames while shifting", 1'b1);
-    stop_on_errors("ring frames while shifting");
-
-    // Ring frames across a capture left in each state
-    queue_ring_frames(2, 4);
-    start_core_clock(SHIFT_PERIOD_PS);
-    test_edges(12);
-    stop_core_clock();
+    // Ring frames on capture pulses with ring_clk stopped, scan_en raised
+    // in each state
     for (int exit_state = 0; exit_state < 4; exit_state++) begin
+      queue_ring_frames(RING_FRAMES * exit_state, RING_FRAMES);
       change_test_pins(1'b1, 1'b0);
       start_core_clock(SHIFT_PERIOD_PS);
-
-      // Setup edge, then two whole pulses or the start of one
-      test_edges((exit_state == 0) ? 9 : exit_state + 1);
+      test_edges(1 + 4 * CAPTURE_PULSES + exit_state);
       stop_core_clock();
+      check_ring_returned($sformatf("ring frames on capture pulses, scan_en raised in S%0d", exit_state));
       change_test_pins(1'b1, 1'b1);
       start_core_clock(SHIFT_PERIOD_PS);
       shift_after_capture((4 - exit_state) % 4 + 8);
       stop_core_clock();
       stop_on_errors($sformatf("ring frames with scan_en raised in S%0d", exit_state));
     end
-    start_core_clock(SHIFT_PERIOD_PS);
-    test_edges(60);
-    stop_core_clock();
-    check_ring_returned("ring frames across captures", 1'b0);
-    stop_on_errors("ring frames across captures");
 
     // Back to the functional mode with both resets pulsed
     change_test_pins(1'b0, 1'b0);
