@@ -73,20 +73,24 @@ The clock report excerpt is in ``runs/reports/006_tile_clocks.txt``.
 4 Misses
 ========
 
-The verdict was SIGNOFF FAIL with four failing checks, each now a row of
-``signoff/pending``:
+The verdict was SIGNOFF FAIL with four failing checks:
 
 * ``slack``: hold at FF in shift and capture, -1.378 ps from
   ``u_tile_csr.snap_ack`` to its synchronizer's first stage. The flow treats
   that path as a crossing and does not repair it in the test modes, where
   both ends run on the group clock.
-* ``gatesim``: ``final/test=testmode`` fails at test edge 5 from every start.
-  The testmode run expects ring frames to move on the group clocks while
-  shifting, and with the chains stitched the ring flops shift scan data.
+* ``gatesim``: ``final/test=testmode`` failed at test edge 5 from every start.
+  The testmode run expected ring frames to move on the group clocks while
+  shifting, and with the chains stitched the ring flops shift scan data. The
+  run now checks the ring on capture pulses only; ``--only gatesim`` on the
+  same database then passed every run from every start, and a ring clock mux
+  stuck at ``ring_clk`` still fails the RTL run.
 * ``crossings``: 26 crossings had no entry. The tile's configuration now
   lists the three toggle synchronizers and the two qualified transfers, and a
   run of ``--only crossings`` on the same database passed 7 of 7 items.
 * ``record``: ``runs/signoff.csv`` has no row yet.
+
+The hold path and the record row stand in ``signoff/pending``.
 
 The stitched scan outputs are gated with ``test_mode`` by the stitching script,
 so ``scan_out`` is low in the functional mode. The top level has not been
