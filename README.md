@@ -18,9 +18,11 @@ the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 
 **The design is not signed off.** Both levels are placed at 900 MHz. The tile
 is also routed to GDS with its scan chains and clock tree, and its first whole
-`signoff` run failed on one 1.4 ps hold path, the testmode run at gate level
-and the missing record row (`signoff/pending`). The top's clock tree, routing
-and whole sign-off come next.
+`signoff` run failed on one 1.4 ps hold path and the missing record row
+(`signoff/pending`); the gate-level testmode failure that it also showed has
+since been fixed in the bench. The top's clock tree, routing and whole
+sign-off come next, and `make signoff`, which is to rebuild every level to GDS
+and run the command, is not written yet.
 
 ## Targets and results
 
@@ -87,7 +89,12 @@ fetched from outside.
 | `make model vectors-check xcheck` | model self-check, vectors against the generator, four-state run |
 | `make tile-place tile-views tile-early` | tile flow through placement, abstract and timing views, early sign-off |
 | `make top-place top-early` | top flow through placement |
-| `make floorplan-check` | placed tile against its floorplan and scan targets |
+| `make floorplan-check chain-check` | placed tile against its floorplan and scan targets, and its chains |
+| `make top-early-synth top-floorplan-check` | the top's constraints on its netlist, and the placed top against its floorplan |
+| `make -C flow/tile BUILD_DIR=... finish final_views chains clocks` | tile clock tree, routing, GDS, routed views, chain file and clock report |
+
+Misses that stand open are listed in `signoff/pending`, a row each with its
+figure.
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds all
 results and is not committed.
