@@ -87,3 +87,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 4,805
      - ``006_tile_routed_signoff.rst``
+   * - 007
+     - tile
+     - 44d6ae2
+     - hold ECO on the routed tile
+     - +41.6
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 4,805
+     - ``007_tile_hold_eco.rst``

@@ -71,3 +71,29 @@ clocks: $(BUILD_DIR)/views/msched_tile_slow.spef
 	      VIEW_CORNER=$$corner $(OPENROAD) -threads $(THREADS) report_clocks.tcl; \
 	  done; \
 	done | tee $(BUILD_DIR)/msched_tile.clocks.log
+
+# ----------------------------------------------------------------------------
+# Hold ECO
+# ----------------------------------------------------------------------------
+# The patched tile is also laid out as a work folder of its own, so that the
+# sign-off configuration reads it with -D work=.
+ECO_WORK     ?= $(PROJECT_DIR)/build/tile_eco
+ECO_RESULTS  := $(ECO_WORK)/results/asap7/msched_tile/base
+ECO_LOGS     := $(ECO_WORK)/logs/asap7/msched_tile/base
+ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/msched_tile/parasitics
+
+.PHONY: eco
+
+eco: $(RESULTS_DIR)/7_eco.gds
+
+$(RESULTS_DIR)/7_eco.odb: $(FINAL_ODB) eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/reports
+	ECO_ODB=$< ECO_RESULT=$@ ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_REPORTS=$(ECO_WORK)/reports $(OPENROAD) -threads $(THREADS) -log $(ECO_LOGS)/7_eco.log eco.tcl
+
+$(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/config.mk WORK_HOME=$(ECO_WORK) \
+	  NUM_CORES=$(THREADS) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+	cp $< $(ECO_RESULTS)/6_final.odb
+	cp $(RESULTS_DIR)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v

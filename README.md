@@ -18,9 +18,9 @@ the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 
 **The design is not signed off.** Both levels are placed at 900 MHz. The tile
 is also routed to GDS with its scan chains and clock tree, and its first whole
-`signoff` run failed on one 1.4 ps hold path and the missing record row
-(`signoff/pending`); the gate-level testmode failure that it also showed has
-since been fixed in the bench. The top's clock tree, routing and whole
+`signoff` run failed on one 1.4 ps hold path, since closed by a scripted ECO,
+and on the missing record row (`signoff/pending`); the gate-level testmode
+failure that it also showed has since been fixed in the bench. The top's clock tree, routing and whole
 sign-off come next, and `make signoff`, which is to rebuild every level to GDS
 and run the command, is not written yet.
 
@@ -48,7 +48,7 @@ measurement, with the run that made it (records in `runs/`).
 | Top outline | near-square, channels at most 10 um | 309.1 x 309.2 um, channels 9.9 um, spine 34 um | 005, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
 | Tile routed, setup and hold at SS/FF, func | 0 | +41.6 ps setup, +1.0 ps hold | 006, 44d6ae2 |
-| Tile hold in shift and capture at FF | 0 | -1.4 ps on one endpoint (pending) | 006 |
+| Tile hold in shift and capture at FF | 0 | -1.4 ps after routing, +1.0 ps after a one-buffer ECO | 006, 007 |
 | Insertion delay on clk | 600 ps (tile share 250 planned) | tile 239.5 ps at SS; top tree not built | 006 |
 | Skew per domain | 100 ps | tile 33.3 ps at SS; flat skew not measured | 006 |
 | Hold buffers | under 8% of cell area | tile 5.1% | 006 |
