@@ -68,7 +68,8 @@
       "+test=ring_config",
       "+test=consecutive",
       "+test=random",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=shift_power"
     ],
     "instance": "dut.u_tile0"
   },

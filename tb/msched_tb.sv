@@ -20,6 +20,12 @@ module msched_tb;
   localparam int MAX_REPORTS     = 24;
   localparam int RING_STAGES     = 10;
 
+  // The power window opens after SHIFT_SETTLE shift cycles, by which time
+  // random data has filled every chain segment that one netlist holds (about
+  // 500 flops in the top's own segment, 406 in a tile).
+  localparam int SHIFT_CYCLES    = 1500;
+  localparam int SHIFT_SETTLE    = 1000;
+
   // A capture window opens with invalid bytes until the ring reset pipeline
   // (two synchronizer flops, the distribution register and the tile's
   // register) and every node's frame position have been reloaded after the
@@ -1144,6 +1150,82 @@ module msched_tb;
   endfunction
 
   // ==========================================================================
+  // Shift power run
+  // ==========================================================================
+
+  task automatic run_shift_power();
+    int     rises0;
+    int     rises3;
+    longint window_from_ps;
+    longint window_to_ps;
+
+    start_watchdog(real'(4 * SHIFT_CYCLES * SHIFT_PERIOD_PS) / 1000.0 + 2000.0);
+
+    // Functional traffic after both resets
+    repeat (6) ring_script.push_back('{rst_n: 1'b0, valid: 1'b0, data: 8'h00});
+    start_core_clock(period_ns * 1000.0);
+    repeat (8) traffic_cycle(1'b0);
+    repeat (6 * SLOT_CYCLES) traffic_cycle(1'b1);
+    stop_core_clock();
+    if (message_total[0] < 4) finish_fail("no grant messages before the shift");
+
+    // Report inputs idle
+    rpt_valid = '0;
+    rpt_sof   = '0;
+    rpt_data  = '0;
+
+    // Ring clock stopped low
+    repeat (4) @(posedge ring_clk);
+    ring_clock_hold = 1'b1;
+    #(RING_PERIOD_PS);
+    if (ring_clk !== 1'b0) finish_fail("ring_clk did not stop for the shift");
+    ring_armed       = 1'b0;
+    ring_assert_edge = -1;
+
+    // Shift with random scan data
+    disarm_core();
+    sequencer_reset();
+    ring_model_reset();
+    clear_edge_log();
+    change_test_pins(1'b1, 1'b1);
+    start_core_clock(SHIFT_PERIOD_PS);
+    rises0 = scan0_rises;
+    rises3 = scan3_rises;
+
+    // scan_in changes on the clk fall 1.5 source periods after each rise of
+    // scan_clk0_out, inside the input window of the shift constraints and
+    // clear of every group edge.
+    for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        core_fall();
+        if (phase == 2) begin
+          if (cycle >= SHIFT_SETTLE && $isunknown(scan_out))
+            report_error($sformatf("shift cycle %0d: scan_out %b has unknown bits", cycle, scan_out));
+          scan_in = SCAN_CHAINS'($urandom());
+        end
+        core_rise();
+      end
+    end
+    window_from_ps = core_edge_ps(4 * SHIFT_SETTLE);
+    window_to_ps   = core_edge_ps(4 * SHIFT_CYCLES);
+    stop_core_clock();
+
+    if (scan0_rises - rises0 != SHIFT_CYCLES || scan3_rises - rises3 != SHIFT_CYCLES)
+      report_error($sformatf("%0d shift cycles gave %0d rises of scan_clk0_out and %0d of scan_clk3_out",
+                             SHIFT_CYCLES, scan0_rises - rises0, scan3_rises - rises3));
+    check_waveform("scan_clk0_out", scan0_rise_ps, scan0_fall_ps);
+    check_waveform("scan_clk3_out", scan3_rise_ps, scan3_fall_ps);
+    stop_on_errors("shift with random scan data");
+
+    // Functional pins, clock stopped
+    change_test_pins(1'b0, 1'b0);
+
+    // Power window, whole group periods after the chains have filled
+    $display("FIGURE power_from_ns %0.3f", real'(window_from_ps) / 1000.0);
+    $display("FIGURE power_to_ns %0.3f", real'(window_to_ps) / 1000.0);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1208,7 +1290,7 @@ module msched_tb;
     case (test_name)
       "workload", "equal_weights", "reset_core", "reset_ring",
       "framing", "ring_config", "consecutive", "random": vector_run = 1'b1;
-      "testmode": vector_run = 1'b0;
+      "testmode", "shift_power": vector_run = 1'b0;
       default: finish_fail("unknown test");
     endcase
 
@@ -1217,6 +1299,7 @@ module msched_tb;
       ring_loop();
     join_none
     if (vector_run) run_vectors();
+    else if (test_name == "shift_power") run_shift_power();
     else run_testmode();
 
     // Figures
@@ -1227,6 +1310,9 @@ module msched_tb;
       $display("FIGURE slot_cycles %0.3f", real'(interval_sum) / real'(interval_count));
       $display("FIGURE grant_latency_cycles %0d", latency_max);
       $display("FIGURE match_size %0.2f", real'(port_grant_sum) / real'(port_grant_messages));
+      // Power window: the whole run
+      $display("FIGURE power_from_ns 0.000");
+      $display("FIGURE power_to_ns %0.3f", $realtime / 1000.0);
     end
     $display("BENCH PASS");
     $finish;
