@@ -15,7 +15,8 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
-        top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean
+        top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
+        tile-route tile-eco top-route bumps-check
 
 all: bench tile-place
 
@@ -62,8 +63,26 @@ mutants:
 # ----------------------------------------------------------------------------
 # A stage is redone when the content of its inputs changes, not their dates,
 # because every checkout gets new dates while build/ may survive.
-TILE_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv flow/common/* flow/tile/* constraints/msched_tile.*))
+TILE_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/tile/*.sv) \
+                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
+                 flow/common/scan_swap.tcl flow/tile/config.mk flow/tile/pin_groups.tcl \
+                 flow/tile/scan_stitch.tcl constraints/msched_tile.flow.sdc constraints/msched_tile.func.sdc)
 TILE_HASH    = $$(cat $(TILE_INPUTS) | sha256sum | cut -c1-16)
+TILE_ROUTE_INPUTS := $(TILE_INPUTS) flow/common/clock_report.tcl flow/tile/cts.tcl
+TILE_ROUTE_HASH    = $$(cat $(TILE_ROUTE_INPUTS) | sha256sum | cut -c1-16)
+TILE_ECO_INPUTS   := $(TILE_ROUTE_INPUTS) flow/tile/eco.tcl constraints/msched_tile.capture.sdc flow/tile/write_views.tcl
+TILE_ECO_HASH      = $$(cat $(TILE_ECO_INPUTS) | sha256sum | cut -c1-16)
+
+# Runs a recipe unless the stamp holds the same hash and the result exists
+# (stamp, hash, result, recipe)
+define stamped
+	@hash=$(2); stamp=$(1); \
+	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -f $(3) ]; then \
+	  echo "$(notdir $(1)) is up to date ($$hash)"; \
+	else \
+	  rm -f $$stamp && $(4) && echo $$hash > $$stamp; \
+	fi
+endef
 
 tile-place:
 	@hash=$(TILE_HASH); stamp=$(BUILD)/tile/place.stamp; \
@@ -77,21 +96,39 @@ tile-views: tile-place
 	$(MAKE) -C flow/tile views picture
 
 tile-early: tile-place
-	signoff run signoff/msched_tile.toml --early build/tile/msched_tile_placed.odb
+	signoff run signoff/msched_tile.toml -D work=build/tile --early build/tile/msched_tile_placed.odb
+
+# Routed tile, its hold ECO in build/tile_eco, and that tile's hand-off views
+TILE_FINAL := $(TILE_RESULTS)/6_final.gds
+TILE_ECO   := $(BUILD)/tile_eco/results/asap7/msched_tile/base/6_final.gds
+
+tile-route: tile-place
+	$(call stamped,$(BUILD)/tile/route.stamp,$(TILE_ROUTE_HASH),$(TILE_FINAL),\
+	  $(MAKE) -C flow/tile do-cts do-route do-finish do-gds)
+
+tile-eco: tile-route
+	$(call stamped,$(BUILD)/tile/eco.stamp,$(TILE_ECO_HASH),$(BUILD)/tile_eco/views/msched_tile_fast.lib,\
+	  rm -f $(TILE_RESULTS)/7_eco.* && $(MAKE) -C flow/tile eco eco_views eco_picture eco_chains)
 
 # ----------------------------------------------------------------------------
 # Top flow
 # ----------------------------------------------------------------------------
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(BUILD)/top
-TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv flow/common/* flow/top/* constraints/msched_top.*))
+TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
+                flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
+                $(filter-out flow/top/cts.tcl flow/top/save_picture.tcl,$(wildcard flow/top/*)) \
+                constraints/msched_top.flow.sdc constraints/msched_top.func.sdc)
 TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile/views/msched_tile.lef | sha256sum | cut -c1-16)
+TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl flow/top/cts.tcl
+TOP_ROUTE_HASH    = $$(cat $(TOP_ROUTE_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef \
+                       $(BUILD)/tile_eco/views/msched_tile_*.lib | sha256sum | cut -c1-16)
 
 top-synth: tile-views
 	$(TOP_ORFS) synth
 
 # The top's constraints against its synthesized netlist, as CI runs them
 top-early-synth: top-synth
-	signoff run signoff/msched_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/msched_top.toml -D tile=build/tile --early $(TOP_RESULTS)/1_2_yosys.v
 
 top-place: tile-views
 	@hash=$(TOP_HASH); stamp=$(BUILD)/top/place.stamp; \
@@ -101,12 +138,21 @@ top-place: tile-views
 	  $(TOP_ORFS) clean_all && $(TOP_ORFS) place && echo $$hash > $$stamp; \
 	fi
 
+# Clock tree, routing and GDS on the patched tile's views
+top-route: top-place tile-eco
+	$(call stamped,$(BUILD)/top/route.stamp,$(TOP_ROUTE_HASH),$(TOP_RESULTS)/6_final.gds,\
+	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts do-route do-finish do-gds)
+
+# The committed feed points must equal those that the grid script writes
+bumps-check: top-place
+	tail -n +4 signoff/msched_top.bumps.toml | diff - $(TOP_RESULTS)/bump_sources.toml
+
 top-picture: top-place
 	PICTURE=$(BUILD)/top/msched_top_placed.png QT_QPA_PLATFORM=offscreen PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
 	  openroad -no_init -exit -threads 1 -gui flow/top/save_picture.tcl
 
 top-early: top-place
-	signoff run signoff/msched_top.toml --early $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/msched_top.toml -D tile=build/tile --early $(TOP_RESULTS)/3_place.odb
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the placed levels

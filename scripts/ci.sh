@@ -46,7 +46,7 @@ signoff_step bench_tile signoff/msched_tile.toml --only lock,design,bench,mutant
 
 # Tile flow through global placement, its constraints and floorplan targets
 step tile_place      make --no-print-directory tile-place
-step tile_early      signoff run signoff/msched_tile.toml --early build/tile/msched_tile_placed.odb
+step tile_early      signoff run signoff/msched_tile.toml -D work=build/tile --early build/tile/msched_tile_placed.odb
 step tile_floorplan  make --no-print-directory floorplan-check
 step tile_chains     make --no-print-directory chain-check
 

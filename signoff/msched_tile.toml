@@ -5,8 +5,13 @@
 include = "signoff/msched_tile.limits.toml"
 design  = "designs/msched_tile.json"
 
+# One run a power mode: -D power=shift -D workload=shift_power
+name = "msched_tile-$power"
+
 [vars]
-work = "build/tile"
+work     = "build/tile_eco"
+power    = "func"
+workload = "workload"
 
 [files]
 synth = "$work/results/asap7/msched_tile/base/1_2_yosys.v"
@@ -52,8 +57,10 @@ to     = ["u_tile_csr.ring_pair_count", "u_tile_csr.ring_last_pairs"]
 reason = "snapshot registers hold still from the core's copy until the next request, and the ring copies them on the synchronized acknowledge"
 
 [power]
-mode     = "func"
-workload = "test=workload"
+mode     = "$power"
+workload = "test=$workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 
 # Port budgets of the tile: the top's forwarding and result registers sit
 # in the spine, so each side of a tile port gets 60% of the clock period.

@@ -2,14 +2,19 @@
 # msched_top.toml : sign-off configuration of the scheduler top level
 # ============================================================================
 
-include = "signoff/msched_top.limits.toml"
+include = ["signoff/msched_top.limits.toml", "signoff/msched_top.bumps.toml"]
 design  = "designs/msched_top.json"
 patience = 4
 
+# One run a power mode: -D power=shift -D workload=shift_power
+name = "msched_top-$power"
+
 [vars]
-work    = "build/top"
-variant = "base"
-tile    = "build/tile"
+work     = "build/top"
+variant  = "base"
+tile     = "build/tile_eco"
+power    = "func"
+workload = "workload"
 
 [files]
 synth = "$work/results/asap7/msched_top/$variant/1_2_yosys.v"
@@ -22,6 +27,8 @@ name = "msched_tile"
 lef  = "$tile/views/msched_tile.lef"
 gds  = "$tile/results/asap7/msched_tile/base/6_final.gds"
 lib  = { slow = "$tile/views/msched_tile_slow.lib", typical = "$tile/views/msched_tile_typical.lib", fast = "$tile/views/msched_tile_fast.lib" }
+# The tile's power comes from its own run in the same power mode
+report = "build/signoff/msched_tile-$power/report.json"
 
 # Modes
 [[mode]]
@@ -80,5 +87,7 @@ from   = ["ring_clk"]
 reason = "register ring configuration and status toggles"
 
 [power]
-mode     = "func"
-workload = "test=workload"
+mode     = "$power"
+workload = "test=$workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"

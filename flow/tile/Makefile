@@ -15,12 +15,16 @@ OPENROAD = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/f
            PLACED_ODB=$(PLACED_ODB) openroad -no_init -exit
 
 .PHONY: synth floorplan place cts grt route finish clean placed views picture early \
-        final_views final_picture chains clocks
+        final_views final_picture chains clocks do-cts do-route do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # ORFS stages
 # ----------------------------------------------------------------------------
 synth floorplan place cts grt route finish:
+	$(ORFS) $@
+
+# Stages without date checks, for a build folder that outlives the checkout
+do-cts do-route do-finish do-gds:
 	$(ORFS) $@
 
 clean:
@@ -44,7 +48,7 @@ picture: $(PLACED_ODB)
 	  $(OPENROAD) -threads 1 -gui save_picture.tcl
 
 early: $(PLACED_ODB)
-	cd $(PROJECT_DIR) && signoff run signoff/msched_tile.toml --early build/tile/msched_tile_placed.odb
+	cd $(PROJECT_DIR) && signoff run signoff/msched_tile.toml -D work=build/tile --early build/tile/msched_tile_placed.odb
 
 # ----------------------------------------------------------------------------
 # Routed tile
@@ -80,15 +84,22 @@ clocks: $(BUILD_DIR)/views/msched_tile_slow.spef
 ECO_WORK     ?= $(PROJECT_DIR)/build/tile_eco
 ECO_RESULTS  := $(ECO_WORK)/results/asap7/msched_tile/base
 ECO_LOGS     := $(ECO_WORK)/logs/asap7/msched_tile/base
-ECO_SPEF_DIR ?= $(PROJECT_DIR)/build/signoff/msched_tile/parasitics
 
 .PHONY: eco
 
 eco: $(RESULTS_DIR)/7_eco.gds
 
-$(RESULTS_DIR)/7_eco.odb: $(FINAL_ODB) eco.tcl
+# Views of the routed tile before the ECO, whose parasitics the ECO reads
+ROUTED_VIEWS := $(BUILD_DIR)/routed_views
+
+$(ROUTED_VIEWS)/msched_tile_fast.spef: $(FINAL_ODB)
+	for corner in slow fast; do \
+	  VIEW_ODB=$< VIEW_CORNER=$$corner VIEWS_DIR=$(ROUTED_VIEWS) $(OPENROAD) -threads $(THREADS) write_views.tcl || exit 1; \
+	done
+
+$(RESULTS_DIR)/7_eco.odb: $(FINAL_ODB) eco.tcl $(ROUTED_VIEWS)/msched_tile_fast.spef
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_WORK)/reports
-	ECO_ODB=$< ECO_RESULT=$@ ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	ECO_ODB=$< ECO_RESULT=$@ ECO_DEF=$(ECO_RESULTS)/6_final.def ECO_SPEF_DIR=$(ROUTED_VIEWS) \
 	  ECO_REPORTS=$(ECO_WORK)/reports $(OPENROAD) -threads $(THREADS) -log $(ECO_LOGS)/7_eco.log eco.tcl
 
 $(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb
@@ -97,3 +108,23 @@ $(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 	cp $< $(ECO_RESULTS)/6_final.odb
 	cp $(RESULTS_DIR)/1_2_yosys.v $(ECO_RESULTS)/1_2_yosys.v
+
+# ----------------------------------------------------------------------------
+# Views, picture and chains of the patched tile
+# ----------------------------------------------------------------------------
+.PHONY: eco_views eco_picture eco_chains
+
+eco_views: $(RESULTS_DIR)/7_eco.gds
+	for corner in slow typical fast; do \
+	  VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(ECO_WORK)/views \
+	    $(OPENROAD) -threads $(THREADS) write_views.tcl || exit 1; \
+	done
+
+eco_picture: $(RESULTS_DIR)/7_eco.gds
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE=$(ECO_WORK)/msched_tile_routed.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads 1 -gui save_picture.tcl
+
+eco_chains: $(RESULTS_DIR)/7_eco.gds
+	CHAIN_ODB=$(ECO_RESULTS)/6_final.odb CHAIN_FILE=$(ECO_WORK)/msched_tile.chains \
+	  $(OPENROAD) -threads $(THREADS) write_chains.tcl
+	python3 $(PROJECT_DIR)/scripts/check_chains.py $(ECO_WORK)/msched_tile.chains

@@ -19,9 +19,10 @@ foreach {corner process} {slow SS fast FF} {
 read_db $::env(ECO_ODB)
 source $::env(COMMON_DIR)/asap7_rc.tcl
 
-# The sign-off extraction of the same database, one file a corner.
-read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+# Extracted in a session of its own, because extraction reorders the wires
+# of the database and the detailed router then crashes on them.
+read_spef -corner slow $::env(ECO_SPEF_DIR)/msched_tile_slow.spef
+read_spef -corner fast $::env(ECO_SPEF_DIR)/msched_tile_fast.spef
 
 # ----------------------------------------------------------------------------
 # Test-mode constraints

@@ -39,17 +39,25 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
-# Functional constraints without driving cells
+# Functional constraints without driving cells or mode
 # write_timing_model counts a port's driving cell into every arc of the model,
-# which the top would then add to its own drivers.
+# which the top would then add to its own drivers. test_mode and scan_en are
+# left free, so that one view carries the scan arcs and the ring ports'
+# test-mode arcs as well as the functional ones, for all three modes of the top.
 set sdc_in   [open $project/constraints/msched_tile.func.sdc]
 set view_sdc $views/msched_tile.views.sdc
 set sdc_out  [open $view_sdc w]
 foreach line [split [read $sdc_in] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
-    puts $sdc_out $line
+  if {[string match "set_driving_cell *" $line]} {
+    continue
   }
+  if {[regexp {^set_case_analysis .*(test_mode|scan_en)} $line]} {
+    continue
+  }
+  puts $sdc_out $line
 }
+puts $sdc_out "set_input_delay {*}\$outside -max 667 \[get_ports {test_mode scan_en}\]"
+puts $sdc_out "set_input_delay {*}\$outside -min 0   \[get_ports {test_mode scan_en}\]"
 close $sdc_in
 close $sdc_out
 

@@ -16,13 +16,17 @@ export NUM_CORES = 4
 # Tile views
 # ----------------------------------------------------------------------------
 
+# Placement may start from the placed tile's views. The clock tree, routing
+# and GDS take the routed tile (TILE_VIEWS and TILE_GDS on make's command line).
 TILE_VIEWS    ?= $(PROJECT_DIR)/build/tile/views
 TILE_LEF      ?= $(TILE_VIEWS)/msched_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/msched_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/msched_tile_fast.lib
+TILE_GDS      ?= $(PROJECT_DIR)/build/tile_eco/results/asap7/msched_tile/base/6_final.gds
 
 export ADDITIONAL_LEFS += $(TILE_LEF)
 export ADDITIONAL_LIBS += $(TILE_LIB_SLOW)
+export ADDITIONAL_GDS  += $(TILE_GDS)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -31,7 +35,8 @@ export ADDITIONAL_LIBS += $(TILE_LIB_SLOW)
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/common/msched_pkg.sv \
                         $(filter-out %/msched_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/common/*.sv))) \
                         $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
-export SDC_FILE      ?= $(PROJECT_DIR)/constraints/msched_top.func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE       ?= $(CONSTRAINTS_DIR)/msched_top.flow.sdc
 
 # The tile comes in as its Liberty cell, so its RTL is left out
 export SYNTH_HDL_FRONTEND      = slang
@@ -85,7 +90,7 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_regions.tcl
-export PLACE_DENSITY        = 0.65
+export PLACE_DENSITY        = 0.72
 export TNS_END_PERCENT      = 100
 
 # repair_design buffers the report and grant wires where they cross the tiles,
@@ -93,3 +98,30 @@ export TNS_END_PERCENT      = 100
 # channel or edge row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legalize.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Timing repair runs in POST_CTS_TCL on the built tree, because the port
+# budgets follow the mean clock arrival.
+export TOP_SDC                = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -apply_ndr none -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                -sink_clustering_size 20 -sink_clustering_max_diameter 40
+
+export HOLD_SLACK_MARGIN  = 8
+export SETUP_SLACK_MARGIN = 5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl

@@ -23,6 +23,11 @@ proc scan_swap_hier {} {
     if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $old_master -> drive flavour]} {
       continue
     }
+    # The group clock sequencer stays outside the chains: with SI on its own
+    # QN it would toggle while scan_en is high instead of counting.
+    if {[regexp {^u_clk_gen[./]} [$flop getName]]} {
+      continue
+    }
     set new_master [$db findMaster SDFH${drive}_ASAP7_75t_$flavour]
     if {$new_master eq "NULL"} {
       error "scan_swap: no SDFH${drive}_ASAP7_75t_$flavour for [$flop getName]"
