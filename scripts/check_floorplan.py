@@ -66,7 +66,8 @@ for inst in block.getInsts():
     elif not master.isFiller() and master.getType() != "CORE_WELLTAP":
         cell_area += area
     name = master.getName()
-    if re.match(r"^(DFF|SDF)", name):
+    # The group clock sequencer is the one register outside the chains
+    if re.match(r"^(DFF|SDF)", name) and not re.match(r"^u_clk_gen[./]", inst.getName()):
         flops += 1
         if name.startswith("SDF"):
             scan_flops += 1
@@ -147,7 +148,7 @@ if level == "top":
             check(0 <= gap <= CHANNEL_MAX_UM, f"channel {gap:.2f} um between tiles of one row")
 
 # Scan
-check(flops > 0 and scan_flops == flops, f"{scan_flops} of {flops} flip-flops are scan flip-flops")
+check(flops > 0 and scan_flops == flops, f"{scan_flops} of {flops} flip-flops outside the sequencer are scan flip-flops")
 print("note: chains are stitched after placement; chain count and lengths are not judged here")
 
 print(f"floorplan check {level}: {len(misses)} miss(es)")

@@ -949,6 +949,20 @@ module msched_tb;
 
   always @(negedge scan_clk3_out) scan3_fall_ps.push_back(now_ps());
 
+  // test_mode and scan_en change only while clk is stopped low
+  longint test_pin_change_ps = -1;
+
+  always @(posedge test_mode or negedge test_mode or posedge scan_en or negedge scan_en) begin
+    if ($time > 0)
+      test_pin_change_ps = $time;
+  end
+
+  always @(posedge clk) begin
+    if (test_pin_change_ps >= 0 && $time - test_pin_change_ps < 2000)
+      report_error($sformatf("clk rose %0d ps after a change of test_mode or scan_en",
+                             $time - test_pin_change_ps));
+  end
+
   task automatic change_test_pins(logic mode, logic enable);
     if (clk !== 1'b0) finish_fail("test pins changed while clk is high");
     test_mode = mode;

@@ -36,7 +36,10 @@ proc port_registers {} {
   set pins  [concat [get_fanout -from $inputs -endpoints_only -flat] \
                     [get_fanin -to [all_outputs] -startpoints_only -flat]]
   foreach pin $pins {
-    if {![catch {get_cells -of_objects $pin} cell] && [llength $cell]} {
+    if {[catch {get_cells -of_objects $pin} cells]} {
+      continue
+    }
+    foreach cell $cells {
       dict set found [get_full_name $cell] 1
     }
   }

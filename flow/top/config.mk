@@ -97,6 +97,7 @@ export TNS_END_PERCENT      = 100
 # so legalization must be free to move those buffers to the nearest spine,
 # channel or edge row
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
+export TOP_LEGALIZE_ARGS     = $(DETAIL_PLACEMENT_ARGS)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legalize.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
@@ -106,9 +107,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # Timing repair runs in POST_CTS_TCL on the built tree, because the port
 # budgets follow the mean clock arrival.
 export TOP_SDC                = $(SDC_FILE)
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/repair_legalize.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+# The trunk crosses the tiles, so tree buffers keep off them (DPL-0036 on 149
+# tree buffers placed over the tiles without -obstruction_aware)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
                                 -apply_ndr none -root_buf BUFx12_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 40
