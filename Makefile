@@ -16,7 +16,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
-        tile-route tile-eco top-route bumps-check
+        tile-route tile-eco top-route bumps-check checks handoff
 
 all: bench tile-place
 
@@ -168,6 +168,64 @@ chain-check: tile-place
 
 top-floorplan-check: top-place
 	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py -- top $(TOP_RESULTS)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Sign-off of both levels and the project's own checks
+# ----------------------------------------------------------------------------
+# Each level is run once a power mode. The top of each mode reads the tile
+# report of the same mode, so the tile runs come first.
+SIGNOFF_JOBS ?= 6
+SHIFT_POWER  := -D power=shift -D workload=shift_power
+TILE_ECO_DIR := $(BUILD)/tile_eco
+TOP_CHAINS   := $(BUILD)/top/msched_top.chains
+
+signoff: top-route bumps-check
+	signoff lock
+	status=0; \
+	signoff run signoff/msched_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/msched_tile.toml $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/msched_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/msched_top.toml $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Chains, scan simulation, flat timing and clocks, cell mix and iteration figures
+checks:
+	status=0; \
+	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
+	CHAIN_ODB=$(TOP_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/top/write_chains.tcl || status=1; \
+	python3 scripts/check_chains.py $(TOP_CHAINS) || status=1; \
+	python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	  --work $(BUILD)/scan/tile || status=1; \
+	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_RESULTS)/6_final.odb \
+	  --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	  --work $(BUILD)/scan/top || status=1; \
+	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
+	  bash scripts/flat_timing.sh all || status=1; \
+	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- tile $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb || status=1; \
+	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
+	$(PYTHON) scripts/iteration_figures.py || status=1; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
+# SPEF of each corner and the SDC of each mode
+HANDOFF := $(BUILD)/handoff
+
+handoff: top-route
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msched_tile $(HANDOFF)/msched_top
+	cp $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.gds $(HANDOFF)/msched_tile/msched_tile.gds
+	cp $(TILE_ECO_DIR)/views/msched_tile.lef $(TILE_ECO_DIR)/views/msched_tile.v \
+	   $(TILE_ECO_DIR)/views/msched_tile_*.lib $(TILE_ECO_DIR)/views/msched_tile_*.spef $(HANDOFF)/msched_tile/
+	cp constraints/msched_tile.func.sdc constraints/msched_tile.shift.sdc constraints/msched_tile.capture.sdc $(HANDOFF)/msched_tile/
+	for corner in slow typical fast; do \
+	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/msched_top TILE_VIEWS=$(TILE_ECO_DIR)/views \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
+	    openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/msched_top/msched_top.gds
+	cp constraints/msched_top.func.sdc constraints/msched_top.shift.sdc constraints/msched_top.capture.sdc $(HANDOFF)/msched_top/
+	cp $(TOP_CHAINS) $(HANDOFF)/msched_top/
 
 # ----------------------------------------------------------------------------
 # Continuous integration

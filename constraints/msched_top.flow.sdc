@@ -16,8 +16,8 @@ unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -max 555 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0   [get_ports scan_en]
 
-# scan_en changes only while clk is stopped low, and the testbench fails any
-# clk edge within 2 ns of a change. Its own paths across the die are therefore
-# not repaired, which would otherwise buffer a static net for a 1.1 ns budget.
-# The sign-off constraints hold scan_en constant in each mode.
+# scan_en changes only while clk is stopped low for 2 ns, and the testbench
+# fails any clk edge within 2 ns of a change. Its own paths across the die
+# are therefore not repaired, which would otherwise buffer a static net for a
+# 1.1 ns budget. The sign-off constraints hold scan_en constant in each mode.
 set_false_path -from [get_ports scan_en]

@@ -86,6 +86,12 @@ set scan_inputs [get_ports scan_in*]
 set_input_delay {*}$core_outside -max 555 $scan_inputs
 set_input_delay {*}$core_outside -min 0   $scan_inputs
 
+# scan_out is held low by the tiles while test_mode is low. It takes the grant
+# budget, because the tile views carry its arcs from clk for the test modes.
+set scan_outputs [get_ports scan_out*]
+set_output_delay {*}$core_outside -max 445 $scan_outputs
+set_output_delay {*}$core_outside -min 0   $scan_outputs
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

@@ -373,7 +373,9 @@ specification, section 2.
 8.3 Scan protocol
 -----------------
 
-``test_mode`` and ``scan_en`` change only while ``clk`` is stopped low. A load or
+``test_mode`` and ``scan_en`` change only while ``clk`` is stopped low, and
+``clk`` stays low for at least 2 ns after a change, so both nets settle across
+the die before the next edge and are not timed as data. A load or
 unload is N rounds of four ``clk`` edges, which shift groups 0, 1, 2 and 3 in
 turn. A capture follows a completed round: lower ``scan_en``, give one edge that
 lowers the group clocks, then four edges for each capture pulse, of which the

@@ -98,3 +98,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 4,805
      - ``007_tile_hold_eco.rst``
+   * - 008
+     - tile
+     - 5063369
+     - rebuilt from an empty folder, ECO, whole sign-off in both power modes
+     - +41.6
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 4,805
+     - ``008_tile_rebuild_signoff.rst``

@@ -44,12 +44,20 @@ name = "capture"
 sdc  = ["constraints/msched_top.capture.sdc"]
 
 # Port budgets beyond the specification's: scan ports in the functional mode
-# share the report streams' budget, and in the test modes every port is timed
-# against the forwarded scan clocks with a quarter of the group period each way.
+# share the report and grant streams' budgets, and in the test modes every
+# port is timed against the forwarded scan clocks with a quarter of the group
+# period each way.
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
 input_ns  = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.445]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -91,3 +99,8 @@ mode     = "$power"
 workload = "test=$workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
+
+# Outline at RTL freeze: 309.096 x 309.150 um
+[[goal]]
+figure = "die_area_um2"
+max    = 95557.1

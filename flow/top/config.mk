@@ -120,6 +120,11 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obst
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 5
 
+# Hold is repaired once the tree is balanced. On the present tree (482 ps of
+# skew at SS) hold repair inserted 6,400 buffers, and their legalization had
+# not finished after 40 minutes, so the flow repairs setup alone for now.
+export TOP_REPAIR_HOLD ?= 0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

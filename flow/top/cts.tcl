@@ -32,7 +32,11 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+if {$::env(TOP_REPAIR_HOLD)} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -setup
+}
 detailed_placement
 check_placement -verbose
 

@@ -6,9 +6,53 @@
 # Their new buffers sit on wires across the tiles or in a full spine, so the
 # default reach of 27 um fails (DPL-0036), and the placement stage's reach is
 # passed on here under a name that the flow keeps in every stage.
+#
+# Cells over a tile are first moved to the nearest tile edge outside its halo.
+# The legalizer otherwise searches the whole reach around each of them, which
+# took over 40 minutes after the clock tree's repair.
+proc move_off_tiles {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set halo  [expr {int(2.5 * $dbu)}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
+        continue
+      }
+      set moves [list [list [expr {$x - ($x0 - $width)}] [expr {$x0 - $width}] $y] \
+                      [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - ($y0 - $height)}] $x [expr {$y0 - $height}]] \
+                      [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 40 "$moved cells moved off the tiles before legalization"
+}
+
 if {[info commands stock_detailed_placement] eq ""} {
   rename detailed_placement stock_detailed_placement
   proc detailed_placement {args} {
+    move_off_tiles
     stock_detailed_placement {*}$::env(TOP_LEGALIZE_ARGS) {*}$args
   }
 }

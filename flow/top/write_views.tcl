@@ -1,0 +1,55 @@
+# ============================================================================
+# write_views.tcl : top abstract, Liberty model, netlist and SPEF
+# ============================================================================
+
+# One corner a session, so that each model carries its own clock-to-output.
+set corner  $::env(VIEW_CORNER)
+set process [dict get {slow SS typical TT fast FF} $corner]
+set project [file normalize [file join [file dirname [info script]] .. ..]]
+set views   $::env(VIEWS_DIR)
+set tile    $::env(TILE_VIEWS)
+
+file mkdir $views
+
+# Liberty of one corner, tile included
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${process}_nldm_*.lib*]] {
+  read_liberty $lib
+}
+read_liberty $tile/msched_tile_$corner.lib
+
+read_db $::env(VIEW_ODB)
+source $::env(COMMON_DIR)/asap7_rc.tcl
+
+# Parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $views/msched_top_$corner.spef
+read_spef $views/msched_top_$corner.spef
+
+# Functional constraints without driving cells
+# write_timing_model counts a port's driving cell into every arc of the model.
+set sdc_in   [open $project/constraints/msched_top.func.sdc]
+set view_sdc $views/msched_top.views.sdc
+set sdc_out  [open $view_sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell *" $line]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+
+# Views
+write_timing_model -library_name msched_top_$corner -cell_name msched_top \
+  $views/msched_top_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/msched_top.lef
+  write_verilog $views/msched_top.v
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -16,13 +16,24 @@ north row mirrored, and the spine between them holding the west-end units,
 the receivers and grant formatters of each column, and the module match at
 the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 
-**The design is not signed off.** Both levels are placed at 900 MHz. The tile
-is also routed to GDS with its scan chains and clock tree, and its first whole
-`signoff` run failed on one 1.4 ps hold path, since closed by a scripted ECO,
-and on the missing record row (`signoff/pending`); the gate-level testmode
-failure that it also showed has since been fixed in the bench. The top's clock tree, routing and whole
-sign-off come next, and `make signoff`, which is to rebuild every level to GDS
-and run the command, is not written yet.
+**The design is not signed off.** The tile is signed off: its whole `signoff`
+run gave SIGNOFF PASS in both power modes (functional workload and shift with
+random scan data), each run judging all three timing modes (run 010). The top
+is placed, clock-balanced and routed to GDS for the first time in run 009, and
+its clock tree misses the insertion and skew limits by a wide margin. The
+top's whole sign-off and the project's own flat checks are recorded in run
+010, and every miss stands in `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 310391d (the last change to
+`rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
+The outlines at freeze are given below and stand as goals in the sign-off
+configurations. A later RTL change needs a reason from a report, a review or a
+failing test, recorded in `runs/`.
+
+| Level | Width | Height | Die area | Run |
+|---|---|---|---|---|
+| `msched_tile` | 67.367 um | 132.574 um | 8,931.1 um2 | 008 |
+| `msched_top` | 309.096 um | 309.150 um | 95,557.0 um2 | 009 |
 
 ## Targets and results
 
