@@ -129,6 +129,7 @@ export TOP_REPAIR_HOLD ?= 0
 # Routing
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/tile_tracks.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
