@@ -109,3 +109,25 @@ and DRC count are blank where routing was not reached.
      - 0
      - 4,805
      - ``008_tile_rebuild_signoff.rst``
+   * - 009
+     - top
+     - 4c8fec4
+     - scan stitched, clock tree with setup repair, global routing
+     - +104.9
+     - 0
+     - -121.4
+     -
+     -
+     - 5,712
+     - ``009_top_back_end.rst``
+   * - 010
+     - tile
+     - d4e904a
+     - whole sign-off in both power modes, SIGNOFF PASS
+     - +41.6
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 4,805
+     - ``010_tile_signoff_pass.rst``

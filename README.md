@@ -16,13 +16,15 @@ north row mirrored, and the spine between them holding the west-end units,
 the receivers and grant formatters of each column, and the module match at
 the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 
-**The design is not signed off.** The tile is signed off: its whole `signoff`
-run gave SIGNOFF PASS in both power modes (functional workload and shift with
-random scan data), each run judging all three timing modes (run 010). The top
-is placed, clock-balanced and routed to GDS for the first time in run 009, and
-its clock tree misses the insertion and skew limits by a wide margin. The
-top's whole sign-off and the project's own flat checks are recorded in run
-010, and every miss stands in `signoff/pending`.
+**The design is not signed off.** The tile is signed off: both of its whole
+`signoff` runs, one for each power mode (functional workload and shift with
+random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
+The top is stitched, clock-balanced and in global routing for the first time
+(run 009). Its clock tree misses the insertion and skew limits by far, its
+flow repairs setup alone until the tree is rebuilt, and its routing, GDS and
+whole sign-off are not finished. The project's flat timing and flat clock
+scripts have been run on the tile only. Every open item stands in
+`signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
@@ -42,30 +44,30 @@ measurement, with the run that made it (records in `runs/`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C | 1.111 ns | tile placed: setup WNS +118.3 ps, TNS 0 (ideal clocks) | 002, 10bdfbf |
-| Core clock at SS, top's own paths | 1.111 ns | top placed: setup WNS +234.7 ps, TNS 0 (ideal clocks) | 005, 310391d |
-| Hold at FF before the tree | 0 | tile -2.5 ps (repaired after the tree), top +13.1 ps | 002, 005 |
-| Slot period, sustained workload | 18 cycles | 18.000 cycles | 003, bench `workload` |
-| Report to first grant word | 44 cycles | 23 cycles | 003, bench `workload` |
-| One iteration with mask update | 4 cycles | 4 cycles (by construction, latency above) | 003 |
-| Mean match size, power virus | none | 15.66 of 16 pairs | 003, bench `workload` |
+| Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
+| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
+| Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +104.9 ps; hold -121.4 ps (hold not repaired) | 009 |
+| Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
+| Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
+| One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
+| Mean match size, power virus | none | 15.66 of 16 pairs | 010, bench `workload` |
 | Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16; 29 and 19 | CI run at 84e22a9 |
-| RTL coverage, lines and branches | 90% | 100% and 100% at both levels | CI run at 84e22a9 |
-| Tile outline | 1:2, 52% | 67.4 x 132.6 um (1:1.97), 51.7% | 002, 10bdfbf |
+| RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
+| Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% | tile 10.7% of instances | 002 |
-| Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001 |
-| Top instances | about 16,000 | 38,495 after synthesis, 5,590 um2 of cells | 005, 310391d |
-| Top outline | near-square, channels at most 10 um | 309.1 x 309.2 um, channels 9.9 um, spine 34 um | 005, floorplan check |
+| SLVT share | at most 32% of instances | tile 9.8%; top 17.6% after the clock tree | 008; 009, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 0% (hold not repaired yet) | 008; 009, `cell_mix.py` |
+| Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
+| Top instances | about 16,000 | 38,495 after synthesis | 005 |
+| Top outline | near-square, channels at most 10 um | 309.096 x 309.150 um, channels 9.91 um, spine 34 um | 009, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Tile routed, setup and hold at SS/FF, func | 0 | +41.6 ps setup, +1.0 ps hold | 006, 44d6ae2 |
-| Tile hold in shift and capture at FF | 0 | -1.4 ps after routing, +1.0 ps after a one-buffer ECO | 006, 007 |
-| Insertion delay on clk | 600 ps (tile share 250 planned) | tile 239.5 ps at SS; top tree not built | 006 |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat skew not measured | 006 |
-| Hold buffers | under 8% of cell area | tile 5.1% | 006 |
-| IR drop at the functional workload | tile share 0.7% | tile 0.48% (7.52 mW); shift run and top not run | 006 |
-| Scan chains | 12 per tile within 2% | tile 12 chains of 405 to 406 flops (0.25%); top chains not stitched | 006 |
-| Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 006 |
+| Insertion delay on clk | 600 ps | tile 239.5 ps; top flops 488 to 970 ps at SS, tile pins 488 to 777 ps plus the tile's 245 ps (missed) | 006; 009 |
+| Skew per domain | 100 ps | tile 30.7 ps at SS; top flops 482 ps (missed) | 008; 009 |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not run | 010 |
+| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
+| Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
+| Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed) | 009 |
+| Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
 
 ## Layout of the repository
 
@@ -99,10 +101,14 @@ fetched from outside.
 | `make mutants` | bench and mutant runs at both levels |
 | `make model vectors-check xcheck` | model self-check, vectors against the generator, four-state run |
 | `make tile-place tile-views tile-early` | tile flow through placement, abstract and timing views, early sign-off |
+| `make tile-route tile-eco` | tile clock tree, routing and GDS, hold ECO, hand-off views, picture and chain check of the patched tile |
 | `make top-place top-early` | top flow through placement |
+| `make top-route` | top clock tree, routing and GDS on the patched tile's views |
+| `make signoff` | every level to GDS, `signoff` at both levels in both power modes, then `make checks` |
+| `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make floorplan-check chain-check` | placed tile against its floorplan and scan targets, and its chains |
-| `make top-early-synth top-floorplan-check` | the top's constraints on its netlist, and the placed top against its floorplan |
-| `make -C flow/tile BUILD_DIR=... finish final_views chains clocks` | tile clock tree, routing, GDS, routed views, chain file and clock report |
+| `make top-early-synth top-floorplan-check bumps-check` | the top's constraints on its netlist, the placed top against its floorplan, and the committed bump feed points |
 
 Misses that stand open are listed in `signoff/pending`, a row each with its
 figure.
