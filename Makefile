@@ -202,6 +202,7 @@ checks:
 	  --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
 	  --work $(BUILD)/scan/top || status=1; \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
+	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
 	  bash scripts/flat_timing.sh all || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- tile $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
