@@ -91,11 +91,49 @@ search, seen by a debugger). The flow now repairs setup alone after the tree
 3 Result
 ========
 
-Routing and its figures are added below when the run has finished.
+The tree step (work folder ``build/top_c``) finished with setup repaired and
+hold left open. The figures below are the flow's, on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - After the tree
+   * - Setup WNS at SS
+     - +104.9 ps, TNS 0
+   * - Hold WNS at FF
+     - -121.4 ps (not repaired)
+   * - Top flops at SS, clk
+     - 488 to 970 ps, mean 769 ps, skew 482 ps
+   * - Ring-domain flops at SS
+     - 227 to 531 ps
+   * - Standard cells, cell area
+     - 40,797, 5,712 um2
+   * - Utilization outside the tiles (``scripts/cell_mix.py``)
+     - 35.1% of 16,251 um2
+   * - SLVT share
+     - 17.6% of instances
+
+Pin access then completed on every pin once the tiles were on track. Global
+routing reported overflow after its first pass and was still in its
+overflow-removal iterations (19 of 30, at about 3 to 8 minutes each) 70
+minutes later, when the work had to be landed. Detailed routing, GDS, the
+routed picture, the hand-off views and the top's whole sign-off were not
+reached, and the congestion report, which the router writes at its end, was
+not read.
+
+The top's chain file was traced from the placed database and the gate-level
+scan simulation ran on it with the patched tile in all eight positions
+(``scripts/scan_shift_sim.py``): 44,988 flops in 12 chains of 3,742 to 3,750,
+36 lockup latches, a load, a capture and an unload with every bit as
+captured and no unknown bit, and ``scan_clk0_out`` rising alone on the first
+test edge (3 h 13 min of Icarus). The chain check passes every rule except
+the segment length.
 
 4 Not Run
 =========
 
-The placement used by this run was made before the false path on
+The scan simulation has not been run on a routed top. The placement used by
+this run was made before the false path on
 ``scan_en`` and the move off the tiles were added to the flow, so a rebuild
 from the committed files places again and can differ slightly.

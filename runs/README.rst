@@ -112,7 +112,7 @@ and DRC count are blank where routing was not reached.
    * - 009
      - top
      - 4c8fec4
-     - scan stitched, clock tree with setup repair, global routing
+     - scan stitched, clock tree with setup repair, global routing stopped in overflow removal
      - +104.9
      - 0
      - -121.4

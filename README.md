@@ -19,8 +19,8 @@ the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 **The design is not signed off.** The tile is signed off: both of its whole
 `signoff` runs, one for each power mode (functional workload and shift with
 random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
-The top is stitched, clock-balanced and in global routing for the first time
-(run 009). Its clock tree misses the insertion and skew limits by far, its
+The top is stitched and clock-balanced, and its first global routing was
+still removing overflow when this state was recorded (run 009). Its clock tree misses the insertion and skew limits by far, its
 flow repairs setup alone until the tree is rebuilt, and its routing, GDS and
 whole sign-off are not finished. The project's flat timing and flat clock
 scripts have been run on the tile only. Every open item stands in
@@ -67,6 +67,7 @@ measurement, with the run that made it (records in `runs/`).
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
 | Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed) | 009 |
+| Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches) | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
 
 ## Layout of the repository
