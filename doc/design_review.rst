@@ -66,30 +66,33 @@ The faults found by the first review are listed below.
      - The sequencer is held in S0 outside the test modes, and
        ``scan_clk0_out`` and ``scan_clk3_out`` forward the group clocks.
      - ``testmode`` (first edge raises ``scan_clk0_out``); shift and capture
-       timing in ``signoff`` (planned); gate-level scan simulation (planned)
+       timing in ``signoff`` at the tile (run 010), at the top not yet run;
+       gate-level scan simulation from a functional state (runs 008, 009)
    * - R6
      - A capture closed all lockup latches on their pre-capture bits, and
        switching ``scan_en`` with 50% duty clocks raised clocks of four tiles.
      - High
      - Lockup latches are transparent while ``scan_en`` is low, and each
        group clock in the test modes is a flip-flop output (see S1).
-     - ``testmode``; gate-level scan load, capture and unload (planned)
+     - ``testmode``; gate-level scan load, capture and unload through all 36
+       latches of the placed top (run 009), routed top not yet run
    * - R7
      - Staging flops behind 12 clock gates sat directly on the ``wld_data``
        port paths, beyond the port-register arrival rule.
      - Medium
      - Ungated ``wld_*`` input register and ungated ``pm_*`` result register
        at the tile edge.
-     - ``signoff`` clocks check at the tile (planned); port-register skew
-       script (planned)
+     - ``signoff`` clocks check at the tile (run 010); port registers within
+       12 ps of the mean in ``scripts/clock_tree.tcl`` on the tile
    * - R8
      - In the test modes a tile's ring flops had their own tree, about 170 ps
        early against the core flops of the same group.
      - Medium
      - Ring flops run on their group clock through a clock mux and are
        balanced with that group's tree.
-     - Skew script in shift and capture (planned); hold in ``signoff``
-       (planned)
+     - ``scripts/clock_tree.tcl`` in shift and capture on the tile (33.3 ps
+       with the ring flops counted); hold in ``signoff`` at the tile (run 010);
+       the top's ring flops spread over 304 ps after its first tree (run 009)
    * - R9
      - The first match after a core reset read unwritten staging, and the
        seed carried the unknown value on.
@@ -102,14 +105,17 @@ The faults found by the first review are listed below.
        700 ps.
      - High
      - Functional insertion planned at 560 ps, divider and its cells in LVT.
-     - Insertion script in all modes, flat (planned)
+     - ``scripts/clock_tree.tcl`` in all modes on the tile (260 ps at SS); the
+       top's first tree misses 600 ps (run 009), flat run pending
    * - R11
      - The top's IR-drop run could take a tile's shift-mode power for the
        functional case.
      - Medium
      - Tile runs named by mode, each top run reading the tile report of its
        own mode.
-     - Both top-level IR runs record the tile report they read (planned)
+     - Runs named ``msched_tile-func`` and ``msched_tile-shift`` (run 010);
+       each top run reads ``build/signoff/msched_tile-$power/report.json``
+       through ``[[macro]] report``; top runs not yet made
 
 3 Cases From the Second Reading
 ===============================
