@@ -92,7 +92,7 @@ The faults found by the first review are listed below.
        balanced with that group's tree.
      - ``scripts/clock_tree.tcl`` in shift and capture on the tile (33.3 ps
        with the ring flops counted); hold in ``signoff`` at the tile (run 010);
-       the top's ring flops spread over 304 ps after its first tree (run 009)
+       the top's ring flops, not yet measured in the test modes
    * - R9
      - The first match after a core reset read unwritten staging, and the
        seed carried the unknown value on.
