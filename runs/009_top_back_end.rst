@@ -114,6 +114,16 @@ hold left open. The figures below are the flow's, on placement parasitics.
    * - SLVT share
      - 17.6% of instances
 
+The project's flat clock script (``scripts/clock_tree.tcl``) read both levels
+together on that database, with parasitics estimated from placement and the
+patched tile's extracted ones:
+
+.. code-block:: text
+
+   CLOCK FAIL top func slow clk       regs=44179 min_ps=609.0 mean_ps=831.9 max_ps=1015.9 skew_ps=406.9
+   CLOCK FAIL top shift slow scan_clk0 regs=15774 min_ps=1164.4 mean_ps=1210.8 max_ps=1815.4 skew_ps=651.0
+   CLOCK FAIL top shift slow scan_clk3 regs=9742 min_ps=1329.4 mean_ps=1344.2 max_ps=1370.4 skew_ps=41.0
+
 Pin access then completed on every pin once the tiles were on track. Global
 routing reported overflow after its first pass and was still in its
 overflow-removal iterations (19 of 30, at about 3 to 8 minutes each) 70

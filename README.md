@@ -61,8 +61,9 @@ measurement, with the run that made it (records in `runs/`).
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
 | Top outline | near-square, channels at most 10 um | 309.096 x 309.150 um, channels 9.91 um, spine 34 um | 009, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 239.5 ps; top flops 488 to 970 ps at SS, tile pins 488 to 777 ps plus the tile's 245 ps (missed) | 006; 009 |
-| Skew per domain | 100 ps | tile 30.7 ps at SS; top flops 482 ps (missed) | 008; 009 |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's tree, placement parasitics: 609 to 1,016 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's tree: 1,140 to 1,815 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on clk 407 ps, scan_clk0 651 ps, scan_clk1 to 3 41 to 74 ps, ring_clk 204 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
 | IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not run | 010 |
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
