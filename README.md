@@ -20,11 +20,12 @@ the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
 `signoff` runs, one for each power mode (functional workload and shift with
 random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
 The top is stitched and clock-balanced, and its first global routing was
-still removing overflow when this state was recorded (run 009). Its clock tree misses the insertion and skew limits by far, its
-flow repairs setup alone until the tree is rebuilt, and its routing, GDS and
-whole sign-off are not finished. The project's flat timing and flat clock
-scripts have been run on the tile only. Every open item stands in
-`signoff/pending`.
+still removing overflow when this state was recorded (run 009). Its clock
+tree misses the insertion and skew limits by far, its flow repairs setup
+alone until the tree is rebuilt, and its routing, GDS and whole sign-off are
+not finished. The project's flat clock script has read both levels after the
+top's tree, and its flat timing script has been run on the tile. Every open
+item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
