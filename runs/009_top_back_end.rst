@@ -124,6 +124,15 @@ patched tile's extracted ones:
    CLOCK FAIL top shift slow scan_clk0 regs=15774 min_ps=1164.4 mean_ps=1210.8 max_ps=1815.4 skew_ps=651.0
    CLOCK FAIL top shift slow scan_clk3 regs=9742 min_ps=1329.4 mean_ps=1344.2 max_ps=1370.4 skew_ps=41.0
 
+The flat timing script read the same data in the functional mode at SS:
+
+.. code-block:: text
+
+   FLAT func slow setup_wns_ps=41.6 setup_tns_ps=0.0 hold_wns_ps=-141.6 hold_tns_ps=-29521.0
+        cross_setup_ps=135.9 cross_hold_ps=-135.5 tile_setup_ps=41.6 tile_hold_ps=10.4 result=FAIL
+
+The other modes and the fast corner were not run on the top.
+
 Pin access then completed on every pin once the tiles were on track. Global
 routing reported overflow after its first pass and was still in its
 overflow-removal iterations (19 of 30, at about 3 to 8 minutes each) 70

@@ -23,9 +23,9 @@ The top is stitched and clock-balanced, and its first global routing was
 still removing overflow when this state was recorded (run 009). Its clock
 tree misses the insertion and skew limits by far, its flow repairs setup
 alone until the tree is rebuilt, and its routing, GDS and whole sign-off are
-not finished. The project's flat clock script has read both levels after the
-top's tree, and its flat timing script has been run on the tile. Every open
-item stands in `signoff/pending`.
+not finished. The project's flat clock and flat timing scripts have read both
+levels after the top's tree, on placement parasitics for the top (run 009).
+Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
@@ -48,6 +48,7 @@ measurement, with the run that made it (records in `runs/`).
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
 | Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +104.9 ps; hold -121.4 ps (hold not repaired) | 009 |
+| Flat timing over both levels, func at SS | 0 | after the top's tree: setup +41.6 ps, hold -141.6 ps (-135.5 ps across the tile boundary) | 009, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
