@@ -131,7 +131,7 @@ The flat timing script read the same data in the functional mode at SS:
    FLAT func slow setup_wns_ps=41.6 setup_tns_ps=0.0 hold_wns_ps=-141.6 hold_tns_ps=-29521.0
         cross_setup_ps=135.9 cross_hold_ps=-135.5 tile_setup_ps=41.6 tile_hold_ps=10.4 result=FAIL
 
-The other modes and the fast corner were not run on the top.
+No result of the other modes or of the fast corner on the top is recorded.
 
 Pin access then completed on every pin once the tiles were on track. Global
 routing reported overflow after its first pass and was still in its
