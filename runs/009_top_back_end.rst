@@ -124,14 +124,18 @@ patched tile's extracted ones:
    CLOCK FAIL top shift slow scan_clk0 regs=15774 min_ps=1164.4 mean_ps=1210.8 max_ps=1815.4 skew_ps=651.0
    CLOCK FAIL top shift slow scan_clk3 regs=9742 min_ps=1329.4 mean_ps=1344.2 max_ps=1370.4 skew_ps=41.0
 
-The flat timing script read the same data in the functional mode at SS:
+The flat timing script read the same data in the functional mode:
 
 .. code-block:: text
 
-   FLAT func slow setup_wns_ps=41.6 setup_tns_ps=0.0 hold_wns_ps=-141.6 hold_tns_ps=-29521.0
-        cross_setup_ps=135.9 cross_hold_ps=-135.5 tile_setup_ps=41.6 tile_hold_ps=10.4 result=FAIL
+   FLAT func slow ... hold_wns_ps=-135.5 ... cross_hold_ps=-135.5 tile_hold_ps=10.4 ... result=FAIL
+   FLAT func fast ... hold_wns_ps=-131.6 ... cross_hold_ps=-131.6 tile_hold_ps=-3.0 ... result=FAIL
 
-No result of the other modes or of the fast corner on the top is recorded.
+The hold misses come from column skew. Tiles 0 and 4 arrive about 130 ps
+before the mean and tiles 3 and 7 about 155 ps after it, and the worst path
+runs from ``u_rpt_rx`` to ``u_tile7`` on ``wld_data``. Inside the tiles, flat
+hold at FF reads -3.0 ps against +1.0 ps for the tile alone. The shift and
+capture modes were not run flat on the top.
 
 Pin access then completed on every pin once the tiles were on track. Global
 routing reported overflow after its first pass and was still in its

@@ -48,7 +48,7 @@ measurement, with the run that made it (records in `runs/`).
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
 | Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +104.9 ps; hold -121.4 ps (hold not repaired) | 009 |
-| Flat timing over both levels, func at SS | 0 | after the top's tree: setup +41.6 ps, hold -141.6 ps (-135.5 ps across the tile boundary) | 009, `scripts/flat_timing.tcl` |
+| Flat timing over both levels, func | 0 | after the top's tree: hold -135.5 ps at SS and -131.6 ps at FF across the tile boundary, -3.0 ps inside the tiles at FF | 009, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
