@@ -195,7 +195,7 @@ checks:
 	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
 	CHAIN_ODB=$(TOP_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/top/write_chains.tcl || status=1; \
-	python3 scripts/check_chains.py $(TOP_CHAINS) || status=1; \
+	python3 scripts/check_chains.py $(TOP_CHAINS) --tile-chains $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
 	python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
 	  --work $(BUILD)/scan/tile || status=1; \
 	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_RESULTS)/6_final.odb \
