@@ -953,14 +953,14 @@ module msched_tb;
   longint test_pin_change_ps = -1;
 
   always @(posedge test_mode or negedge test_mode or posedge scan_en or negedge scan_en) begin
-    if ($time > 0)
-      test_pin_change_ps = $time;
+    if (now_ps() > 0)
+      test_pin_change_ps = now_ps();
   end
 
   always @(posedge clk) begin
-    if (test_pin_change_ps >= 0 && $time - test_pin_change_ps < 2000)
+    if (test_pin_change_ps >= 0 && now_ps() - test_pin_change_ps < 2000)
       report_error($sformatf("clk rose %0d ps after a change of test_mode or scan_en",
-                             $time - test_pin_change_ps));
+                             now_ps() - test_pin_change_ps));
   end
 
   task automatic change_test_pins(logic mode, logic enable);
