@@ -160,3 +160,7 @@ The scan simulation has not been run on a routed top. The placement used by
 this run was made before the false path on
 ``scan_en`` and the move off the tiles were added to the flow, so a rebuild
 from the committed files places again and can differ slightly.
+
+The flow's clock report lines and the flat clock lines are in
+``runs/reports/009_top_clocks.txt``, and the picture of the top after its
+tree is ``doc/images/msched_top_cts.png``.

@@ -62,3 +62,6 @@ own whole runs were not made in this round (run 009). The tile's hold margin
 of 1.0 ps at FF is below the 4 to 6 ps by which flat timing is known to read
 hold inside a block worse than the block alone, and flat timing has not yet
 been run on the routed top.
+
+The checks and verdict lines of both runs are in
+``runs/reports/010_tile_signoff.txt``.

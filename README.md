@@ -9,12 +9,14 @@ modules, runs an 8x8 module match, and hands each of eight hardened
 request-grant-accept port match. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts.
 
-![Placed top](doc/images/msched_top_placed.png)
+![Top after its clock tree](doc/images/msched_top_cts.png)
 
-The placed top (run 005, commit 310391d): eight tiles in two rows with the
-north row mirrored, and the spine between them holding the west-end units,
-the receivers and grant formatters of each column, and the module match at
-the centre. The placed tile is in `doc/images/msched_tile_placed.png`.
+The top after its first clock tree (run 009, work folder of commit 4c8fec4):
+eight tiles in two rows with the north row mirrored, and the spine between
+them holding the west-end units, the receivers and grant formatters of each
+column, and the module match at the centre. The placed top of run 005 is in
+`doc/images/msched_top_placed.png`, and the routed tile in
+`doc/images/msched_tile_routed.png`.
 
 **The design is not signed off.** The tile is signed off: both of its whole
 `signoff` runs, one for each power mode (functional workload and shift with
