@@ -114,12 +114,15 @@ tile-eco: tile-route
 # Top flow
 # ----------------------------------------------------------------------------
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(BUILD)/top
+# Stages after placement read these, so they do not move the placement
+TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
+                     flow/top/pre_detail_route.tcl flow/top/final_rc.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
-                $(filter-out flow/top/cts.tcl flow/top/save_picture.tcl,$(wildcard flow/top/*)) \
+                $(filter-out $(TOP_ROUTE_SCRIPTS) flow/top/save_picture.tcl,$(wildcard flow/top/*)) \
                 constraints/msched_top.flow.sdc constraints/msched_top.func.sdc)
-TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile/views/msched_tile.lef | sha256sum | cut -c1-16)
-TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl flow/top/cts.tcl
+TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef | sha256sum | cut -c1-16)
+TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl $(TOP_ROUTE_SCRIPTS)
 TOP_ROUTE_HASH    = $$(cat $(TOP_ROUTE_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef \
                        $(BUILD)/tile_eco/views/msched_tile_*.lib | sha256sum | cut -c1-16)
 
@@ -130,12 +133,12 @@ top-synth: tile-views
 top-early-synth: top-synth
 	signoff run signoff/msched_top.toml -D tile=build/tile --early $(TOP_RESULTS)/1_2_yosys.v
 
-top-place: tile-views
+top-place: tile-eco
 	@hash=$(TOP_HASH); stamp=$(BUILD)/top/place.stamp; \
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	  echo "top placement is up to date ($$hash)"; \
 	else \
-	  $(TOP_ORFS) clean_all && $(TOP_ORFS) place && echo $$hash > $$stamp; \
+	  $(TOP_ORFS) clean_all && $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views place && echo $$hash > $$stamp; \
 	fi
 
 # Clock tree, routing and GDS on the patched tile's views

@@ -410,12 +410,23 @@ and M5 and M6 straps, and its supply pins are the M6 straps.
 
 The top is near-square. The south row holds ``u_tile0`` to ``u_tile3`` from
 west to east, and the north row holds ``u_tile4`` to ``u_tile7``, mirrored about
-the x axis, so that every tile's pins face the central spine. Channels are at
-most 10 um. Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
+the x axis, so that every tile's pins face the central spine. The tile rows
+sit on the core's south and north edges, the channels between columns are
+6 um, and the spine is 50 um high. Only M7 crosses a tile, so every
+horizontal wire of the top runs in the spine, and a spine of about 34 um
+overflowed in global routing. Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
 k+4, ``mod_match`` sits at the centre, and ``clk_gen``, ``rst_sync``,
 ``ring_node`` and ``slot_timer`` sit at the west end. The pins of the top are
 placed as given in the interface specification, section 2. The top routes
 signals on M1 to M7, and M8 and M9 carry power only. VDD and VSS bumps form a 40 um checkerboard over the block.
+
+The top's clocks run on trunks along the middle of the spine. Group 0's
+registers hang below four column taps of a binary trunk whose root sits
+between columns 1 and 2, so that every tap sees the same wire from the root.
+Each group clock has its own feeder from its clock mux to the clk pins of its
+two tiles. The feeders are delayed until the tiles' pins lead the top's
+registers by the tile's own insertion, and each tile's ``ring_clk`` pin is
+delayed until the tile's ring registers meet the top's.
 
 10 Budgets
 ==========

@@ -82,6 +82,7 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
 
+# The global router's layers are set in fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -90,8 +91,15 @@ export MAX_ROUTING_LAYER = M7
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_regions.tcl
-export PLACE_DENSITY        = 0.72
+export PLACE_DENSITY        = 0.60
 export TNS_END_PERCENT      = 100
+
+# The stream ports have no rows near them once the tile rows sit on the
+# core's edges, so port buffers and the placer's own timing buffers were
+# pushed into the die corners and placement diverged (GPL-0305). The stream
+# ports drive their spine registers directly across the tiles on M7.
+export DONT_BUFFER_PORTS      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # repair_design buffers the report and grant wires where they cross the tiles,
 # so legalization must be free to move those buffers to the nearest spine,
@@ -107,29 +115,40 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 # Timing repair runs in POST_CTS_TCL on the built tree, because the port
 # budgets follow the mean clock arrival.
 export TOP_SDC                = $(SDC_FILE)
-export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/repair_legalize.tcl
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
-# The trunk crosses the tiles, so tree buffers keep off them (DPL-0036 on 149
-# tree buffers placed over the tiles without -obstruction_aware)
+# Tree buffers keep off the tiles (DPL-0036 on 149 tree buffers placed over
+# the tiles without -obstruction_aware)
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
                                 -apply_ndr none -root_buf BUFx12_ASAP7_75t_L \
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
+# Own trunks along the spine: group 0's registers below four column taps of
+# a binary tree, and one feeder a group to its tiles' clock pins. The feeders
+# lead the registers by the tile's own mean insertion at SS, and the ring
+# clock pins likewise (routed tile, flow/tile/report_clocks.tcl).
+export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_STAGE_UM     = 100
+export TOP_TILE_CLOCK_LATENCY = 239.5
+export TOP_TILE_RING_LATENCY  = 97.7
+
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 5
 
-# Hold is repaired once the tree is balanced. On the present tree (482 ps of
-# skew at SS) hold repair inserted 6,400 buffers, and their legalization had
-# not finished after 40 minutes, so the flow repairs setup alone for now.
-export TOP_REPAIR_HOLD ?= 0
+# On the stock tree (482 ps of skew at SS) hold repair inserted 6,400
+# buffers, and their legalization had not finished after 40 minutes. Set to 0
+# to repair setup alone.
+export TOP_REPAIR_HOLD ?= 1
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/tile_tracks.tcl
+export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -24,6 +24,124 @@ report_clock_summary "tree" {slow fast}
 report_tile_pins "tree"
 
 # ----------------------------------------------------------------------------
+# Trunk balance
+# ----------------------------------------------------------------------------
+# The tile's registers see their clock pin plus the tile's own tree, so each
+# feeder is delayed until its tiles' pins arrive that much ahead of the top's
+# registers, and early column taps are delayed to the latest one. Each round
+# inserts one delay cell at each early point and measures again.
+set tolerance    8.0
+set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
+set block        [ord::get_db_block]
+
+proc pin_arrival {pin {clock clk}} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  expr {[dict exists $arrival $clock slow] ? [dict get $arrival $clock slow] * 1e12 : 0.0}
+}
+
+# Mean register arrival at each column tap. Timing names carry no escapes.
+proc column_means {} {
+  set columns [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set columns [string map {\\ {}} [$inst getName]] \
+      [trunk::column_of [lindex [$inst getLocation] 0]]
+  }
+  set times [dict create]
+  dict for {name time} [dict get [clock_sinks slow] clk] {
+    if {[string match u_tile* $name] || [string match u_clk_gen/* $name]} {
+      continue
+    }
+    if {![dict exists $columns $name]} {
+      utl::error FLW 65 "register $name not found in the database"
+    }
+    dict lappend times [dict get $columns $name] $time
+  }
+  set means [dict create]
+  dict for {column values} $times {
+    dict set means $column [mean $values]
+  }
+  return $means
+}
+
+proc delay_ahead_of {pin label} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] \
+    -buffer_name ${label}_delay -net_name ${label}_delayed
+}
+
+for {set round 0} {$round < 60} {incr round} {
+  estimate_parasitics -placement
+  set means  [column_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set target [expr {[mean [dict values $means]] - $tile_latency}]
+  set steps  {}
+
+  dict for {column value} $means {
+    if {$value < $latest - $tolerance} {
+      lappend steps [list clk_tap_$column/A tap_${column}_$round]
+    }
+  }
+
+  # Taps first, since their latest one sets the register arrival
+  set tile_late 0
+  dict for {group feeder} [expr {[llength $steps] ? {} : $trunk::feeders}] {
+    set arrival [tcl::mathfunc::max [pin_arrival u_tile$group/clk] [pin_arrival u_tile[expr {$group + 4}]/clk]]
+    if {$arrival > $target + $tolerance} {
+      set tile_late 1
+    } elseif {$arrival < $target - $tolerance} {
+      lappend steps [list [$feeder getName]/A feed_${group}_$round]
+    }
+  }
+  if {$tile_late} {
+    set steps [list [list clk_root_1/A root_$round]]
+  }
+
+  puts [format "trunk balance %2d: taps %s ps, tile target %.1f ps, %d steps" $round \
+    [join [lmap value [dict values $means] {format %.1f $value}] /] $target [llength $steps]]
+  if {![llength $steps]} {
+    break
+  }
+  foreach step $steps {
+    delay_ahead_of {*}$step
+  }
+}
+
+# Ring clock pins of the tiles
+# The ring clock's tree gives the tiles' ring_clk pins about 240 ps and the
+# top's ring registers, behind the ring clock mux, about 480 ps. Each tile's
+# pin is delayed until its ring registers, behind the tile's own ring tree,
+# meet the top's.
+set ring_latency $::env(TOP_TILE_RING_LATENCY)
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  set ring_times {}
+  dict for {name time} [dict get [clock_sinks slow] ring_clk] {
+    if {![string match u_tile* $name]} {
+      lappend ring_times $time
+    }
+  }
+  set target [expr {[mean $ring_times] - $ring_latency}]
+  set steps  {}
+  for {set tile 0} {$tile < 8} {incr tile} {
+    if {[pin_arrival u_tile$tile/ring_clk ring_clk] < $target - $tolerance} {
+      lappend steps [list u_tile$tile/ring_clk ring_${tile}_$round]
+    }
+  }
+  puts [format "ring balance %2d: top ring registers %.1f ps, tile pin target %.1f ps, %d steps" \
+    $round [mean $ring_times] $target [llength $steps]]
+  if {![llength $steps]} {
+    break
+  }
+  foreach step $steps {
+    delay_ahead_of {*}$step
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_summary "balanced" {slow fast}
+report_tile_pins "balanced"
+
+# ----------------------------------------------------------------------------
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 # Port budgets are taken from the mean arrival, so the constraints are read

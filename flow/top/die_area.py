@@ -9,7 +9,8 @@ import re
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
-CHANNEL = 9.9
+CHANNEL = 6.0
+SPINE = 50.0
 CORE_MARGIN = 1.08
 
 
@@ -38,9 +39,12 @@ def main():
     # Four columns of tile plus channel, with half a channel at each edge
     die_width = snap_up(4 * width + 4 * CHANNEL, SITE_WIDTH)
 
-    # Near-square: the spine takes what the two tile rows and edges leave
-    die_height = snap_up(die_width, ROW_HEIGHT)
-    spine = die_height - 2 * height - CHANNEL
+    # Tile rows sit on the core's north and south edges, and the spine takes
+    # the height between them. The top's logic needs a spine of about 50 um
+    # for its horizontal wiring, so the channels are narrower than the 10 um
+    # allowed and the die stays near-square within the frozen area.
+    die_height = snap_up(2 * height + 2 * CORE_MARGIN + SPINE, ROW_HEIGHT)
+    spine = die_height - 2 * height - 2 * CORE_MARGIN
 
     if args.box == "die":
         print(f"0 0 {die_width:.3f} {die_height:.3f}")

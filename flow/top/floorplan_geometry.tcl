@@ -39,8 +39,9 @@ namespace eval floorplan {
     return [snap $x $row_x $site_width]
   }
 
-  variable south_y [snap [expr {[$die yMin] + $channel / 2}] $row_y $row_height]
-  variable north_y [snap [expr {[$die yMax] - $channel / 2 - $tile_height}] $row_y $row_height]
+  # Tile rows on the core's south and north edges
+  variable south_y [snap [$core yMin] $row_y $row_height]
+  variable north_y [snap [expr {[$core yMax] - $tile_height}] $row_y $row_height]
 
   # Spine between the facing pin edges of the two rows
   variable spine_bottom [expr {$south_y + $tile_height}]
