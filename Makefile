@@ -144,7 +144,8 @@ top-place: tile-eco
 # Clock tree, routing and GDS on the patched tile's views
 top-route: top-place tile-eco
 	$(call stamped,$(BUILD)/top/route.stamp,$(TOP_ROUTE_HASH),$(TOP_RESULTS)/6_final.gds,\
-	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts do-route do-finish do-gds)
+	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts && \
+	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views NUM_CORES=8 do-route do-finish do-gds)
 
 # The committed feed points must equal those that the grid script writes
 bumps-check: top-place

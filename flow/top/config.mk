@@ -100,14 +100,16 @@ export TNS_END_PERCENT      = 100
 # ports drive their spine registers directly across the tiles on M7.
 export DONT_BUFFER_PORTS      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN      = 0
 
 # repair_design buffers the report and grant wires where they cross the tiles,
-# so legalization must be free to move those buffers to the nearest spine,
-# channel or edge row
+# and every legalization first moves such buffers to the spine
+# (repair_legalize.tcl), so it must reach that far
 export DETAIL_PLACEMENT_ARGS = -max_displacement {80 80}
 export TOP_LEGALIZE_ARGS     = $(DETAIL_PLACEMENT_ARGS)
+export PRE_DETAIL_PLACE_TCL             = $(TOP_FLOW_DIR)/repair_legalize.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/repair_legalize.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -137,10 +139,11 @@ export TOP_TILE_RING_LATENCY  = 97.7
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 5
 
-# On the stock tree (482 ps of skew at SS) hold repair inserted 6,400
-# buffers, and their legalization had not finished after 40 minutes. Set to 0
-# to repair setup alone.
-export TOP_REPAIR_HOLD ?= 1
+# Hold repair after the trunks inserted 8,136 buffers, mostly on scan paths
+# inside the column trees, and their legalization had not finished after
+# 70 minutes (on the stock tree: 6,422 buffers, 40 minutes). The flow repairs
+# setup alone until the column trees are tighter.
+export TOP_REPAIR_HOLD ?= 0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -7,9 +7,11 @@
 # default reach of 27 um fails (DPL-0036), and the placement stage's reach is
 # passed on here under a name that the flow keeps in every stage.
 #
-# Cells over a tile are first moved to the nearest tile edge outside its halo.
-# The legalizer otherwise searches the whole reach around each of them, which
-# took over 40 minutes after the clock tree's repair.
+# Cells over a tile or its halo, and in the channels, are first moved
+# straight toward the spine, to the first row past the tile's halo. The
+# legalizer otherwise searches the whole reach around each of them, and cells
+# left in a channel are joined to the spine by wires that cross the tiles
+# where only M7 is free.
 proc move_off_tiles {} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -19,7 +21,8 @@ proc move_off_tiles {} {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
       lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+                          [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] \
+                          [expr {[$inst getOrient] eq "R0" ? "north" : "south"}]]
     }
   }
   set moved 0
@@ -32,16 +35,11 @@ proc move_off_tiles {} {
     set width  [$master getWidth]
     set height [$master getHeight]
     foreach box $boxes {
-      lassign $box x0 y0 x1 y1
+      lassign $box x0 y0 x1 y1 spine
       if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} {
         continue
       }
-      set moves [list [list [expr {$x - ($x0 - $width)}] [expr {$x0 - $width}] $y] \
-                      [list [expr {$x1 - $x}] $x1 $y] \
-                      [list [expr {$y - ($y0 - $height)}] $x [expr {$y0 - $height}]] \
-                      [list [expr {$y1 - $y}] $x $y1]]
-      lassign [lindex [lsort -integer -index 0 $moves] 0] distance new_x new_y
-      $inst setLocation $new_x $new_y
+      $inst setLocation $x [expr {$spine eq "north" ? $y1 : $y0 - $height}]
       incr moved
       break
     }
