@@ -28,8 +28,9 @@ UTILIZATION_WINDOW = {"tile": (45.0, 65.0)}
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP")
 SLVT_TAG = "_ASAP7_75t_SL"
 
-# repair_timing -hold names its buffers hold<N>, and flow/tile/eco.tcl
-# names its own hold_eco_<N>
+# repair_timing -hold names its buffers hold<N>, inside the module of the
+# endpoint in a hierarchical netlist, and flow/tile/eco.tcl names its own
+# hold_eco_<N>. Patterns are matched against the last part of the name.
 HOLD_GROUPS = [
     ("repair_timing -hold", re.compile(r"^hold\d+$")),
     ("hold ECO", re.compile(r"^hold_eco_\d+$")),
@@ -104,8 +105,9 @@ for inst in block.getInsts():
     cell_area += area
     if SLVT_TAG in master.getName():
         slvt += 1
+    leaf = inst.getName().rsplit("/", 1)[-1]
     for name, pattern in HOLD_GROUPS + DELAY_GROUPS:
-        if pattern.match(inst.getName()):
+        if pattern.match(leaf):
             group_count[name] += 1
             group_area[name] += area
 

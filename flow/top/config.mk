@@ -139,11 +139,8 @@ export TOP_TILE_RING_LATENCY  = 97.7
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 5
 
-# Hold repair after the trunks inserted 8,136 buffers, mostly on scan paths
-# inside the column trees, and their legalization had not finished after
-# 70 minutes (on the stock tree: 6,422 buffers, 40 minutes). The flow repairs
-# setup alone until the column trees are tighter.
-export TOP_REPAIR_HOLD ?= 0
+# Set to 0 to repair setup alone
+export TOP_REPAIR_HOLD ?= 1
 
 # ----------------------------------------------------------------------------
 # Routing
