@@ -146,6 +146,11 @@ export TOP_REPAIR_HOLD ?= 1
 # Routing
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+# The spine's middle third (mod_match) overflows by about 3,800 horizontal
+# gcell edges on the router's first pass, and each overflow iteration takes
+# about 1.5 minutes there. Detailed routing is let to take what overflow
+# remains after ten, and its violations show in the report.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl

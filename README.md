@@ -11,22 +11,23 @@ OpenROAD-flow-scripts.
 
 ![Top after its clock tree](doc/images/msched_top_cts.png)
 
-The top after its first clock tree (run 009, work folder of commit 4c8fec4):
-eight tiles in two rows with the north row mirrored, and the spine between
-them holding the west-end units, the receivers and grant formatters of each
-column, and the module match at the centre. The placed top of run 005 is in
-`doc/images/msched_top_placed.png`, and the routed tile in
+The top after its clock tree (run 011): eight tiles in two rows with the
+north row mirrored, on the core's south and north edges, and the 50 um spine
+between them holding the west-end units, the receivers and grant formatters
+of each column, and the module match at the centre. The placed top of run
+005 is in `doc/images/msched_top_placed.png`, and the routed tile in
 `doc/images/msched_tile_routed.png`.
 
 **The design is not signed off.** The tile is signed off: both of its whole
 `signoff` runs, one for each power mode (functional workload and shift with
 random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
-The top is stitched and clock-balanced, and its first global routing was
-still removing overflow when this state was recorded (run 009). Its clock
-tree misses the insertion and skew limits by far, its flow repairs setup
-alone until the tree is rebuilt, and its routing, GDS and whole sign-off are
-not finished. The project's flat clock and flat timing scripts have read both
-levels after the top's tree, on placement parasitics for the top (run 009).
+The top has a new floorplan with a 50 um spine, the global router's layers
+set so that M7 crosses the tiles, and its own clock trunks, which put the
+top's flip-flops within about 20 ps of each other and the tiles' clock pins
+ahead of them by the tile's own insertion (run 011, flow report on placement
+parasitics). Its routing, GDS and whole sign-off are not finished, and the
+project's flat clock and flat timing scripts have not been run on it since
+run 009.
 Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
@@ -40,6 +41,10 @@ failing test, recorded in `runs/`.
 | `msched_tile` | 67.367 um | 132.574 um | 8,931.1 um2 | 008 |
 | `msched_top` | 309.096 um | 309.150 um | 95,557.0 um2 | 009 |
 
+The top's outline has changed since, without an RTL change: run 011 gave it
+a 50 um spine for its horizontal wiring, at 293.490 x 317.520 um
+(93,189.0 um2), inside the area goal.
+
 ## Targets and results
 
 The table gives each target of the specification against the latest
@@ -49,7 +54,7 @@ measurement, with the run that made it (records in `runs/`).
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
-| Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +104.9 ps; hold -121.4 ps (hold not repaired) | 009 |
+| Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +139.2 ps; hold +6.6 ps after 1,367 hold buffers | 011 |
 | Flat timing over both levels, func | 0 | after the top's tree: hold -135.5 ps at SS and -131.6 ps at FF across the tile boundary, -3.0 ps inside the tiles at FF | 009, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
@@ -59,13 +64,13 @@ measurement, with the run that made it (records in `runs/`).
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% of instances | tile 9.8%; top 17.6% after the clock tree | 008; 009, `cell_mix.py` |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 0% (hold not repaired yet) | 008; 009, `cell_mix.py` |
+| SLVT share | at most 32% of instances | tile 9.8%; top 23.6% after the clock tree | 008; 011, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 1.71% after the clock tree | 008; 011, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
-| Top outline | near-square, channels at most 10 um | 309.096 x 309.150 um, channels 9.91 um, spine 34 um | 009, floorplan check |
+| Top outline | near-square, channels at most 10 um | 293.490 x 317.520 um (1.08), channels 6.0 um, spine 50 um | 011, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's tree, placement parasitics: 609 to 1,016 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; top after its trunks, flow report on placement parasitics: top flip-flops 469 to 489.5 ps, tile pins 235 to 239 ps plus the tile's own 226 to 260 ps; flat script not run since 009 (then 609 to 1,016 ps) | 008; 011 |
 | Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's tree: 1,140 to 1,815 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
 | Skew per domain | 100 ps | tile 33.3 ps at SS; flat on clk 407 ps, scan_clk0 651 ps, scan_clk1 to 3 41 to 74 ps, ring_clk 204 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
 | IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not run | 010 |
