@@ -86,8 +86,8 @@ registers meet the top's.
 ========
 
 The database of this run was made from commit 9181751 in a work folder of
-its own: placement, then the tree with hold repair (``TOP_REPAIR_HOLD = 1``,
-now the default). The flow's own report after the tree, on placement
+its own: placement, then the tree with hold repair (``TOP_REPAIR_HOLD = 1``
+on the command line, the default since 8166f08). The flow's own report after the tree, on placement
 parasitics at SS, reads:
 
 .. code-block:: text
@@ -146,14 +146,65 @@ the picture after the tree, ``doc/images/msched_top_cts.png``). Global
 routing runs ten overflow iterations and leaves the rest to the detailed
 router.
 
+The project's flat scripts then read both levels together on the same
+database: the top's netlist with SPEF written from placement parasitics, and
+the patched tile's sign-off netlist and SPEF in all eight positions. The
+lines are kept in ``runs/reports/011_top_flat.txt``:
+
+.. code-block:: text
+
+   CLOCK FAIL top func slow clk       regs=44179 min_ps=28.5 mean_ps=458.6 max_ps=489.5 ... skew_ps=461.0 limit_ps=100
+   CLOCK PASS top func slow ring_clk  regs=816 min_ps=335.8 mean_ps=348.5 max_ps=378.1 ... skew_ps=42.3 limit_ps=100
+   CLOCK PASS top shift slow scan_clk0 regs=15774 min_ps=553.3 ... max_ps=607.6 ... skew_ps=54.3 limit_ps=100
+   CLOCK FAIL top shift slow scan_clk1 regs=9754 min_ps=405.3 ... max_ps=552.2 ... skew_ps=146.8 limit_ps=100
+   CLOCK FAIL top shift slow scan_clk2 regs=9754 min_ps=411.5 ... max_ps=560.9 ... skew_ps=149.5 limit_ps=100
+   CLOCK PASS top shift slow scan_clk3 regs=9742 min_ps=621.7 ... max_ps=660.8 ... skew_ps=39.1 limit_ps=100
+   FLAT func slow ... hold_wns_ps=7.7 ... cross_hold_ps=11.9 tile_setup_ps=41.6 tile_hold_ps=15.1 ... result=PASS
+   FLAT func fast ... hold_wns_ps=-0.2 ... cross_hold_ps=-0.2 ... tile_hold_ps=1.0 ... result=FAIL
+
+Insertion now meets both limits: 489.5 ps on ``clk`` (600 ps) and 660.8 ps
+on the shift clocks (700 ps), against 1,016 and 1,815 ps in run 009. The
+``clk`` skew of 461 ps is set by the sequencer's seven flops at 28.5 ps, and
+the skew of scan_clk1 and scan_clk2 by the twelve lockup latches of each
+group, which the script lists as the top's only registers on those clocks.
+Flat hold across the tile boundary went from -135.5 ps at SS and -131.6 ps
+at FF (run 009) to +11.9 ps and -0.2 ps.
+
 4 Not Run or Open
 =================
 
-- Flat clocks and flat timing over both levels were not run on this
-  database; the figures above are the flow's own, on placement parasitics.
+- The flat scripts ran the functional mode at SS and FF, and the clocks in
+  the functional mode and in shift at SS. The other modes and corners were
+  not run on this database.
+- Sequencer flops in the ``clk`` skew: they launch the test-mode group
+  clocks and no data, but the script counts them. Delaying them to the
+  registers' arrival would add about 450 ps to every shift clock.
+- The lockup latches of groups 1 and 2 arrive 120 to 150 ps before the
+  tiles of their group, because their gates sit on the tile feeders, ahead
+  of the tile's own tree.
 - The top's segments stay at 501 to 502 flops (``scripts/check_chains.py``,
   12 problems), as in run 009.
 - The ratchet in the tap balance: with a tolerance of 8 ps and delay steps of
   about 17 ps, one trial with tighter leaf clusters kept raising all four
   taps (680 to 700 ps after 19 rounds) and was stopped. The run above
   settled after 13 rounds.
+
+5 Routing
+=========
+
+Global routing ran with the settings committed in c2a6484 (ten overflow
+iterations, detailed routing allowed to take what is left) and ended with:
+
+.. code-block:: text
+
+   M2              666328        225420           33.83%             3 /  0 / 157
+   M4              641321        230395           35.93%             3 /  0 / 175
+   M6              434739         97156           22.35%             4 /  0 / 1355
+   Total          8923109       1271877           14.25%            11 /  3 / 1692
+
+The flow's repair after global routing then rerouted its changed nets, and
+that incremental pass was still in the router's maze stage after more than
+35 minutes when this state was recorded. Detailed routing, the GDS, the
+routed picture, the hand-off views and the top's whole sign-off were not
+reached. The next run should give ``mod_match`` a wider share of the spine,
+since the columns beside it hold gaps, before routing again.

@@ -131,3 +131,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 4,805
      - ``010_tile_signoff_pass.rst``
+   * - 011
+     - top
+     - 9181751
+     - new spine and router layers, own trunks with hold repair, global routing with 1,692 overflow left, detailed routing not reached
+     - +139.2
+     - 0
+     - +6.6
+     - 1,692
+     -
+     - 5,815
+     - ``011_top_spine_trunk.rst``

@@ -24,10 +24,10 @@ random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
 The top has a new floorplan with a 50 um spine, the global router's layers
 set so that M7 crosses the tiles, and its own clock trunks, which put the
 top's flip-flops within about 20 ps of each other and the tiles' clock pins
-ahead of them by the tile's own insertion (run 011, flow report on placement
-parasitics). Its routing, GDS and whole sign-off are not finished, and the
-project's flat clock and flat timing scripts have not been run on it since
-run 009.
+ahead of them by the tile's own insertion. Read flat over both levels on
+placement parasitics, insertion meets both limits and hold across the tile
+boundary misses by 0.2 ps at FF (run 011). Its routing, GDS and whole
+sign-off are not finished.
 Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
@@ -55,7 +55,7 @@ measurement, with the run that made it (records in `runs/`).
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
 | Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +139.2 ps; hold +6.6 ps after 1,367 hold buffers | 011 |
-| Flat timing over both levels, func | 0 | after the top's tree: hold -135.5 ps at SS and -131.6 ps at FF across the tile boundary, -3.0 ps inside the tiles at FF | 009, `scripts/flat_timing.tcl` |
+| Flat timing over both levels, func | 0 | after the top's trunks, placement parasitics for the top: hold +7.7 ps at SS and -0.2 ps at FF (across the tile boundary), setup +41.6 ps (inside the tiles) | 011, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
@@ -70,9 +70,9 @@ measurement, with the run that made it (records in `runs/`).
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
 | Top outline | near-square, channels at most 10 um | 293.490 x 317.520 um (1.08), channels 6.0 um, spine 50 um | 011, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; top after its trunks, flow report on placement parasitics: top flip-flops 469 to 489.5 ps, tile pins 235 to 239 ps plus the tile's own 226 to 260 ps; flat script not run since 009 (then 609 to 1,016 ps) | 008; 011 |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's tree: 1,140 to 1,815 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on clk 407 ps, scan_clk0 651 ps, scan_clk1 to 3 41 to 74 ps, ring_clk 204 ps (missed) | 008; 009, `scripts/clock_tree.tcl` |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, `scripts/clock_tree.tcl` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, `scripts/clock_tree.tcl` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat after the top's trunks: ring_clk 42.3 ps, scan_clk0 54.3 ps, scan_clk3 39.1 ps; clk 461 ps from the sequencer's seven flops, scan_clk1 and 2 147 and 150 ps from the lockup latches (missed) | 008; 011, `scripts/clock_tree.tcl` |
 | IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not run | 010 |
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
