@@ -16,9 +16,8 @@ namespace eval trunk {
   # Trunks run along the middle of the spine
   variable trunk_y [expr {($floorplan::spine_bottom + $floorplan::spine_top) / 2}]
 
-  # Register instances by column and last feeder buffer by group
-  variable registers [dict create]
-  variable feeders   [dict create]
+  # Last feeder buffer of each group, for the balance after the tree
+  variable feeders [dict create]
 
   # Middle of tile column
   proc column_centre {column} {
@@ -86,9 +85,7 @@ namespace eval trunk {
   proc build {} {
     variable block
     variable trunk_y
-    variable registers
     variable feeders
-
 
     # ------------------------------------------------------------------------
     # Group clock sinks
@@ -158,9 +155,7 @@ namespace eval trunk {
     foreach pin $flop_pins {
       dict lappend per_column [column_of [lindex [[$pin getInst] getLocation] 0]] $pin
     }
-    set registers [dict create]
     dict for {column pins} $per_column {
-      dict set registers $column [lmap pin $pins {[$pin getInst] getName}]
       move_loads $pins [dict get $tap_nets $column]
       utl::info FLW 62 "tap $column: [llength $pins] register pins"
     }
