@@ -7,16 +7,22 @@ source $::env(COMMON_DIR)/clock_report.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Arrival of a clock at a pin at SS, in ps
+proc pin_arrival {pin {clock clk}} {
+  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $arrival $clock slow]} {
+    utl::error FLW 66 "$clock does not reach $pin at SS"
+  }
+  expr {[dict get $arrival $clock slow] * 1e12}
+}
+
 # Tile clock pins
 # The tiles' own trees are inside their timing views, so the flat arrival at
 # a tile register is the pin arrival here plus the view's clock latency.
 proc report_tile_pins {label} {
   foreach pin [get_pins u_tile*/clk] {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    if {[dict exists $arrival clk slow]} {
-      puts [format "clocks %-14s tile pin %-14s %6.1f ps" $label [get_full_name $pin] \
-        [expr {[dict get $arrival clk slow] * 1e12}]]
-    }
+    set name [get_full_name $pin]
+    puts [format "clocks %-14s tile pin %-14s %6.1f ps" $label $name [pin_arrival $name]]
   }
 }
 
@@ -32,20 +38,17 @@ report_tile_pins "tree"
 # inserts one delay cell at each early point and measures again.
 set tolerance    8.0
 set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
-set block        [ord::get_db_block]
 
-proc pin_arrival {pin {clock clk}} {
-  set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  expr {[dict exists $arrival $clock slow] ? [dict get $arrival $clock slow] * 1e12 : 0.0}
+# Column of each instance by name. Timing names carry no escapes. Registers
+# do not move while the delay cells go in, so this is read once.
+set columns [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set columns [string map {\\ {}} [$inst getName]] \
+    [trunk::column_of [lindex [$inst getLocation] 0]]
 }
 
-# Mean register arrival at each column tap. Timing names carry no escapes.
-proc column_means {} {
-  set columns [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set columns [string map {\\ {}} [$inst getName]] \
-      [trunk::column_of [lindex [$inst getLocation] 0]]
-  }
+# Mean register arrival at each column tap
+proc column_means {columns} {
   set times [dict create]
   dict for {name time} [dict get [clock_sinks slow] clk] {
     if {[string match u_tile* $name] || [string match u_clk_gen/* $name]} {
@@ -70,7 +73,7 @@ proc delay_ahead_of {pin label} {
 
 for {set round 0} {$round < 60} {incr round} {
   estimate_parasitics -placement
-  set means  [column_means]
+  set means  [column_means $columns]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   set target [expr {[mean [dict values $means]] - $tile_latency}]
   set steps  {}
