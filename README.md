@@ -11,7 +11,7 @@ OpenROAD-flow-scripts.
 
 ![Top after its clock tree](doc/images/msched_top_cts.png)
 
-The top after its clock tree (run 011): eight tiles in two rows with the
+The top after its clock tree (run 011, placement and tree at commit 9181751): eight tiles in two rows with the
 north row mirrored, on the core's south and north edges, and the 50 um spine
 between them holding the west-end units, the receivers and grant formatters
 of each column, and the module match at the centre. The placed top of run
@@ -54,8 +54,8 @@ measurement, with the run that made it (records in `runs/`).
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
-| Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +139.2 ps; hold +6.6 ps after 1,367 hold buffers | 011 |
-| Flat timing over both levels, func | 0 | after the top's trunks, placement parasitics for the top: hold +7.7 ps at SS and -0.2 ps at FF (across the tile boundary), setup +41.6 ps (inside the tiles) | 011, `scripts/flat_timing.tcl` |
+| Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +139.2 ps; hold +6.6 ps after 1,367 hold buffers | 011, 9181751 |
+| Flat timing over both levels, func | 0 | after the top's trunks, placement parasitics for the top: hold +7.7 ps at SS and -0.2 ps at FF (across the tile boundary), setup +41.6 ps (inside the tiles) | 011, 9181751, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
@@ -64,15 +64,15 @@ measurement, with the run that made it (records in `runs/`).
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% of instances | tile 9.8%; top 23.6% after the clock tree | 008; 011, `cell_mix.py` |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 1.71% after the clock tree | 008; 011, `cell_mix.py` |
+| SLVT share | at most 32% of instances | tile 9.8%; top 23.6% after the clock tree | 008; 011, 9181751, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 1.71% after the clock tree | 008; 011, 9181751, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
-| Top outline | near-square, channels at most 10 um | 293.490 x 317.520 um (1.08), channels 6.0 um, spine 50 um | 011, floorplan check |
+| Top outline | near-square, channels at most 10 um | 293.490 x 317.520 um (1.08), channels 6.0 um, spine 50 um | 011, 9181751, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, `scripts/clock_tree.tcl` |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, `scripts/clock_tree.tcl` |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat after the top's trunks: ring_clk 42.3 ps, scan_clk0 54.3 ps, scan_clk3 39.1 ps; clk 461 ps from the sequencer's seven flops, scan_clk1 and 2 147 and 150 ps from the lockup latches (missed) | 008; 011, `scripts/clock_tree.tcl` |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat after the top's trunks: ring_clk 42.3 ps, scan_clk0 54.3 ps, scan_clk3 39.1 ps; clk 461 ps from the sequencer's seven flops, scan_clk1 and 2 147 and 150 ps from the lockup latches (missed) | 008; 011, 9181751, `scripts/clock_tree.tcl` |
 | IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not run | 010 |
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
