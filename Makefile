@@ -116,7 +116,7 @@ tile-eco: tile-route
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(BUILD)/top
 # Stages after placement read these, so they do not move the placement
 TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
-                     flow/top/pre_detail_route.tcl flow/top/final_rc.tcl
+                     flow/top/final_rc.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
                 $(filter-out $(TOP_ROUTE_SCRIPTS) flow/top/save_picture.tcl,$(wildcard flow/top/*)) \
@@ -126,7 +126,12 @@ TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl $(TOP_ROUTE_SCRIP
 TOP_ROUTE_HASH    = $$(cat $(TOP_ROUTE_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef \
                        $(BUILD)/tile_eco/views/msched_tile_*.lib | sha256sum | cut -c1-16)
 
+# The top reads the tile through a copy of its abstract (views folder given)
+tile_route_view = $(PYTHON) flow/top/tile_route_view.py $(1)/msched_tile.lef $(1)/msched_tile.route.lef \
+                    $(1)/msched_tile.route_blockage
+
 top-synth: tile-views
+	$(call tile_route_view,$(BUILD)/tile/views)
 	$(TOP_ORFS) synth
 
 # The top's constraints against its synthesized netlist, as CI runs them
@@ -138,6 +143,7 @@ top-place: tile-eco
 	if [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$hash" ] && [ -f $(TOP_RESULTS)/3_place.odb ]; then \
 	  echo "top placement is up to date ($$hash)"; \
 	else \
+	  $(call tile_route_view,$(BUILD)/tile_eco/views) && \
 	  $(TOP_ORFS) clean_all && $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views place && echo $$hash > $$stamp; \
 	fi
 

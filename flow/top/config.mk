@@ -24,7 +24,12 @@ TILE_LIB_SLOW ?= $(TILE_VIEWS)/msched_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/msched_tile_fast.lib
 TILE_GDS      ?= $(PROJECT_DIR)/build/tile_eco/results/asap7/msched_tile/base/6_final.gds
 
-export ADDITIONAL_LEFS += $(TILE_LEF)
+# The flow reads the tile through a copy of its abstract whose M6 obstruction
+# is a blockage of the block instead (tile_route_view.py, pre_route.tcl)
+TILE_ROUTE_LEF             ?= $(TILE_VIEWS)/msched_tile.route.lef
+export TILE_ROUTE_BLOCKAGE ?= $(TILE_VIEWS)/msched_tile.route_blockage
+
+export ADDITIONAL_LEFS += $(TILE_ROUTE_LEF)
 export ADDITIONAL_LIBS += $(TILE_LIB_SLOW)
 export ADDITIONAL_GDS  += $(TILE_GDS)
 
@@ -146,14 +151,12 @@ export TOP_REPAIR_HOLD ?= 1
 # Routing
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
-# The spine's middle third (mod_match) overflows by about 3,800 horizontal
-# gcell edges on the router's first pass, and each overflow iteration takes
-# about 1.5 minutes there. Detailed routing is let to take what overflow
-# remains after ten, and its violations show in the report.
+# A few gcell edges in the module match can stay over capacity after the
+# overflow iterations. Detailed routing is let to take them, and its
+# violations show in the report.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Final report
