@@ -148,17 +148,10 @@ export SETUP_SLACK_MARGIN = 5
 export TOP_REPAIR_HOLD ?= 1
 
 # ----------------------------------------------------------------------------
-# Routing
+# Routing and final report
 # ----------------------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
-# A few gcell edges in the module match can stay over capacity after the
-# overflow iterations. Detailed routing is let to take them, and its
-# violations show in the report.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
-export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
+export FASTROUTE_TCL       = $(TOP_FLOW_DIR)/fastroute.tcl
 
-# ----------------------------------------------------------------------------
-# Final report
-# ----------------------------------------------------------------------------
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+# Settings read only after placement, so that they do not move the placement
+include $(TOP_FLOW_DIR)/route.mk
