@@ -11,6 +11,10 @@
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_route.tcl
 
+# Repair after global routing is the project's own (grt_repair.tcl)
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/grt_repair.tcl
+
 # ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
