@@ -4,10 +4,13 @@
 # ============================================================================
 
 import argparse
+import functools
 import gzip
 import os
 import random
 import re
+import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -24,7 +27,7 @@ MODEL_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_2010
                "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 PHYSICAL_FILE = "empty.v"
 
-# Flop outputs are delayed by CLOCK_TO_Q ps in the wrappers. Clock buffers
+# Flop outputs are delayed by CLOCK_TO_Q ps in the models. Clock buffers
 # and gates stay at zero delay, so a flop never sees its neighbour's new
 # output at its own edge, whatever the clock tree depth in delta cycles.
 CLOCK_TO_Q = 10
@@ -177,13 +180,18 @@ def read_models():
     return models
 
 
-def liberty_model(cell):
-    """A combinational model from the cell's Liberty function."""
+@functools.lru_cache(maxsize=None)
+def liberty_text(path):
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as handle:
+        return handle.read()
+
+
+def liberty_group(cell):
+    """The cell group from the TT Liberty file of the cell's flavour."""
     flavour = {"L": "LVT", "SL": "SLVT", "R": "RVT"}.get(cell.rsplit("_", 1)[1], "")
     for path in sorted(LIBERTY_DIR.glob(f"asap7sc7p5t_*_{flavour}_TT_*.lib*")):
-        opener = gzip.open if path.suffix == ".gz" else open
-        with opener(path, "rt") as handle:
-            text = handle.read()
+        text = liberty_text(path)
         start = text.find(f"cell ({cell})")
         if start < 0:
             continue
@@ -192,29 +200,106 @@ def liberty_model(cell):
             depth += {"{": 1, "}": -1}.get(text[end], 0)
             if depth == 0:
                 break
-        body = text[start:end]
-        if re.search(r"\b(ff|latch|statetable)\s*\(", body):
-            raise SimError(f"{cell} is sequential and has no Verilog model")
+        return text[start:end], path.name
+    return None, None
 
-        # Pins in Liberty order, each up to the next pin group
-        pins = list(re.finditer(r"\bpin\s*\((\w+)\)", body))
-        inputs, outputs, assigns = [], [], []
-        for index, pin in enumerate(pins):
-            pin_body = body[pin.end():pins[index + 1].start() if index + 1 < len(pins) else len(body)]
-            direction = re.search(r"direction\s*:\s*(\w+)", pin_body)
-            function = re.search(r'function\s*:\s*"([^"]+)"', pin_body)
-            if direction and direction.group(1) == "input":
-                inputs.append(pin.group(1))
-            elif direction and function:
-                outputs.append(pin.group(1))
-                expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
-                assigns.append(f"  assign {pin.group(1)} = {expression};")
-        if not outputs:
-            raise SimError(f"{cell}: no output function in {path.name}")
-        lines = [f"module {cell} ({', '.join(outputs + inputs)});"]
-        lines += [f"  output {pin};" for pin in outputs] + [f"  input {pin};" for pin in inputs]
-        return "\n".join(lines + assigns + ["endmodule"])
-    raise SimError(f"{cell} has neither a Verilog model nor a Liberty cell")
+
+def liberty_expression(function, names=None):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    names = names or {}
+    return re.sub(r"\b[A-Za-z_]\w*\b", lambda word: names.get(word.group(0), word.group(0)), expression)
+
+
+def liberty_attributes(group):
+    attributes = dict(re.findall(r'(\w+)\s*:\s*"([^"]*)"', group))
+    attributes.pop("power_down_function", None)
+    return attributes
+
+
+def liberty_state(cell, body, file_name):
+    """State declaration and update of an ff, latch or statetable group."""
+    ff = re.search(r"\bff\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{(.*?)\}", body, re.S)
+    latch = re.search(r"\blatch\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)\s*\{(.*?)\}", body, re.S)
+    table = re.search(r'\bstatetable\s*\(\s*"([^"]*)"\s*,\s*"(\w+)"\s*\)\s*\{\s*\\?\s*table\s*:\s*"(.*?)"',
+                      body, re.S)
+    if ff:
+        state, inverse = ff.group(1), ff.group(2)
+        attributes = liberty_attributes(ff.group(3))
+        if set(attributes) != {"clocked_on", "next_state"}:
+            raise SimError(f"{cell}: ff attributes {sorted(attributes)} in {file_name}")
+        clock = re.fullmatch(r"\s*(!?)\s*(\w+)\s*", attributes["clocked_on"])
+        if not clock:
+            raise SimError(f"{cell}: clocked_on \"{attributes['clocked_on']}\" in {file_name}")
+        edge = "negedge" if clock.group(1) else "posedge"
+        names = {"D": "D_model", "CLK": "CLK_model"}
+        # The clock-to-Q delay sits on the state, not on a delayed continuous
+        # assignment to the output. With the latter, Verilator 5.032 lost bits
+        # in the first shift rounds, as if the output kept its random start.
+        lines = [f"  reg {state};", f"  wire {inverse} = ~{state};",
+                 f"  always @({edge} {names.get(clock.group(2), clock.group(2))})",
+                 f"    {state} <= #{CLOCK_TO_Q} {liberty_expression(attributes['next_state'], names)};"]
+        return "flop", lines
+    if latch:
+        state, inverse = latch.group(1), latch.group(2)
+        attributes = liberty_attributes(latch.group(3))
+        if set(attributes) != {"enable", "data_in"}:
+            raise SimError(f"{cell}: latch attributes {sorted(attributes)} in {file_name}")
+        lines = [f"  reg {state};", f"  wire {inverse} = ~{state};",
+                 f"  always_latch if ({liberty_expression(attributes['enable'])})",
+                 f"    {state} = {liberty_expression(attributes['data_in'])};"]
+        return "latch", lines
+    if table:
+        inputs, state = table.group(1).split(), table.group(2)
+        lines = [f"  reg {state};", "  always_latch begin"]
+        keyword = "if"
+        for row in table.group(3).replace("\\", " ").split(","):
+            fields = [field.split() for field in row.split(":")]
+            if len(fields) != 3 or len(fields[0]) != len(inputs) or fields[1] != ["-"] \
+                    or fields[2] not in (["L"], ["H"], ["N"]):
+                raise SimError(f"{cell}: statetable row \"{row.strip()}\" in {file_name}")
+            if fields[2] == ["N"]:
+                continue
+            terms = [f"{'~' if level == 'L' else ''}{pin}" for pin, level in zip(inputs, fields[0])
+                     if level != "-"]
+            value = int(fields[2] == ["H"])
+            lines.append(f"    {keyword} ({' & '.join(terms) or '1'}) {state} = 1'b{value};")
+            keyword = "else if"
+        return "latch", lines + ["  end"]
+    return None, []
+
+
+def liberty_model(cell, sequential=False):
+    """A model from the cell's Liberty functions, with flop outputs delayed."""
+    body, file_name = liberty_group(cell)
+    if body is None:
+        raise SimError(f"{cell} has neither a Verilog model nor a Liberty cell")
+    if re.search(r"\b(ff|latch|statetable)\s*\(", body) and not sequential:
+        raise SimError(f"{cell} is sequential and has no Verilog model")
+    kind, state_lines = liberty_state(cell, body, file_name)
+
+    # Pins in Liberty order, each up to the next pin group
+    pins = list(re.finditer(r"\bpin\s*\((\w+)\)", body))
+    inputs, outputs, assigns = [], [], []
+    for index, pin in enumerate(pins):
+        pin_body = body[pin.end():pins[index + 1].start() if index + 1 < len(pins) else len(body)]
+        direction = re.search(r"\bdirection\s*:\s*(\w+)", pin_body)
+        function = re.search(r'\b(?:state_)?function\s*:\s*"([^"]+)"', pin_body)
+        if direction and direction.group(1) == "input":
+            inputs.append(pin.group(1))
+        elif direction and direction.group(1) == "output" and function:
+            outputs.append(pin.group(1))
+            assigns.append(f"  assign {pin.group(1)} = {liberty_expression(function.group(1))};")
+    if not outputs:
+        raise SimError(f"{cell}: no output function in {file_name}")
+    lines = [f"module {cell} ({', '.join(outputs + inputs)});"]
+    lines += [f"  output {pin};" for pin in outputs] + [f"  input {pin};" for pin in inputs]
+
+    # A flop's D and CLK get nets of their own, so that the testbench can
+    # force them for this flop alone
+    if kind == "flop":
+        lines += [f"  wire {pin}_model;" for pin in ("D", "CLK") if pin in inputs]
+        lines += [f"  assign {pin}_model = {pin};" for pin in ("D", "CLK") if pin in inputs]
+    return "\n".join(lines + state_lines + assigns + ["endmodule"]), kind
 
 
 def write_cell_models(cells, path):
@@ -231,7 +316,7 @@ def write_cell_models(cells, path):
                 raise SimError(f"{cell} would run without its clock-to-Q delay")
             continue
         if base not in models:
-            text.append(liberty_model(cell))
+            text.append(liberty_model(cell)[0])
             derived.append(cell)
             continue
         ports, outputs, _ = models[base]
@@ -261,6 +346,28 @@ def write_cell_models(cells, path):
              f"latches and clock gates at zero delay: {' '.join(latches) or 'none'}",
              f"from Liberty functions: {' '.join(derived) or 'none'}"]
     return [MODEL_DIR / name for name in MODEL_FILES + [PHYSICAL_FILE]], notes
+
+
+def write_liberty_models(cells, path):
+    """Models of every cell from Liberty, for a simulator without UDPs or specify."""
+    physical = {name for name, (ports, _, file_name) in read_models().items()
+                if file_name == PHYSICAL_FILE and not ports}
+    text = ["`timescale 1ps/1ps", ""]
+    kinds = {"flop": [], "latch": [], None: [], "physical": []}
+    for cell in sorted(cells):
+        if re.sub(r"_ASAP7_75t_[A-Z]+$", "_ASAP7_75t_R", cell) in physical:
+            text += [f"module {cell};", "endmodule"]
+            kinds["physical"].append(cell)
+            continue
+        model, kind = liberty_model(cell, sequential=True)
+        text.append(model)
+        kinds[kind].append(cell)
+    path.write_text("\n".join(text) + "\n")
+    notes = [f"{len(kinds[None])} combinational and {len(kinds['flop'])} flop cell types from Liberty "
+             f"functions, flop outputs delayed {CLOCK_TO_Q} ps",
+             f"latches and clock gates at zero delay: {' '.join(kinds['latch']) or 'none'}",
+             f"{len(kinds['physical'])} physical cell types empty, two-state with random start values"]
+    return notes
 
 
 # ============================================================================
@@ -332,6 +439,12 @@ def write_testbench(path, level, ports, references, launching, steps, rounds, ca
         "",
     ]
 
+    # Samples are written bit by bit, because Verilator refuses a $fwrite
+    # argument wider than 8192 bits
+    lines += ["  task automatic write_sample;",
+              "    for (int index = BITS - 1; index >= 0; index--) $fwrite(fd, \"%b\", sample[index]);",
+              "    $fwrite(fd, \"\\n\");", "  endtask", ""]
+
     # Capture
     # The last flop ahead of each lockup latch captures the complement of its
     # loaded bit, so that a latch that passes the loaded bit always shows. Its
@@ -346,16 +459,16 @@ def write_testbench(path, level, ports, references, launching, steps, rounds, ca
         elif action == "pulse" and (groups == "1111" or level == "msched_tile"):
             if value != 1:
                 raise SimError(f"capture step {number}: the capture edge must be a single pulse")
-            lines += ["    #HALF;", "    sample_qn;", "    $fwrite(fd, \"qn %b\\n\", sample);"]
+            lines += ["    #HALF;", "    sample_qn;", "    $fwrite(fd, \"qn \");", "    write_sample;"]
             for index, reference in enumerate(launching):
                 lines.append(f"    launch_value[{index}] = {reference}.QN;")
                 lines.append(f"    force {reference}.D_model = launch_value[{index}];")
-            lines += ["    #HALF;", "    sample_d;", "    $fwrite(fd, \"d %b\\n\", sample);",
-                      "    sample_clk;", "    $fwrite(fd, \"clk_before %b\\n\", sample);",
+            lines += ["    #HALF;", "    sample_d;", "    $fwrite(fd, \"d \");", "    write_sample;",
+                      "    sample_clk;", "    $fwrite(fd, \"clk_before \");", "    write_sample;",
                       "    clk = 1;", f"    #{EDGE_SAMPLE // 2};"]
             lines += [f"    force {reference}.CLK_model = 1'b1;" for reference in launching]
             lines += [f"    #{EDGE_SAMPLE - EDGE_SAMPLE // 2};", "    sample_clk;",
-                      "    $fwrite(fd, \"clk_after %b\\n\", sample);", f"    #(HALF - {EDGE_SAMPLE}) clk = 0;"]
+                      "    $fwrite(fd, \"clk_after \");", "    write_sample;", f"    #(HALF - {EDGE_SAMPLE}) clk = 0;"]
         else:
             lines.append(f"    repeat ({value}) pulse;")
         if groups is not None:
@@ -553,6 +666,26 @@ def analyse(level, definition, bits, latches, stimulus, results, steps, capture_
 # Main
 # ============================================================================
 
+def run_tool(command, log_path, work, timeout):
+    """Exit code and log of one tool, killed with its children at the time limit."""
+    if shutil.which(command[0]) is None:
+        raise SimError(f"{command[0]} is not found or not executable")
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, cwd=work,
+                                   start_new_session=True)
+        try:
+            code = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise SimError(f"{Path(command[0]).name} did not finish within {timeout} s, see {log_path}")
+        finally:
+            if process.poll() is None:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
+    return code, log_path.read_text(errors="replace")
+
+
 def run(args):
     start = time.time()
     work = Path(args.work).absolute()
@@ -587,7 +720,10 @@ def run(args):
         raise SimError(f"no module {level} in {netlists[0]}")
     references = leaf_references(modules, level)
     cells = {cell for module in modules.values() for cell, _ in module["instances"] if cell not in modules}
-    model_files, notes = write_cell_models(cells, work / "cell_models.v")
+    if args.simulator == "icarus":
+        model_files, notes = write_cell_models(cells, work / "cell_models.v")
+    else:
+        notes = write_liberty_models(cells, work / "cell_models.v")
     for note in notes:
         print(f"models: {note}")
 
@@ -616,31 +752,41 @@ def run(args):
                     steps, rounds, longest, rng)
 
     # Compile and run
-    compile_command = ["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb",
-                       str(work / "scan_shift_tb.sv"), str(work / "cell_models.v"),
-                       *map(str, netlists), *map(str, model_files)]
-    result = subprocess.run(compile_command, capture_output=True, text=True, cwd=work)
-    (work / "compile.log").write_text(" ".join(compile_command) + "\n" + result.stdout + result.stderr)
-    if result.returncode != 0:
-        raise SimError(f"iverilog failed, see {work / 'compile.log'}")
+    if args.simulator == "icarus":
+        compile_command = ["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb",
+                           str(work / "scan_shift_tb.sv"), str(work / "cell_models.v"),
+                           *map(str, netlists), *map(str, model_files)]
+        simulate_command = ["vvp", "-n", "scan_shift.vvp"]
+        failure = r"^(ERROR|Error|VVP error)|Unable to open"
+    else:
+        compile_command = ["verilator", "--binary", "--timing", "-j", str(args.jobs),
+                           "--threads", str(args.jobs), "--top-module", "scan_shift_tb",
+                           "--timescale", "1ps/1ps", "--x-initial", "unique",
+                           "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                           "-Mdir", str(work / "verilator"), "-o", "scan_shift",
+                           str(work / "scan_shift_tb.sv"), str(work / "cell_models.v"), *map(str, netlists)]
+        # Every flop starts at a random value in place of X. A seed of zero
+        # would ask Verilator for a seed of its own, so the seed is offset.
+        simulate_command = [str(work / "verilator" / "scan_shift"), "+verilator+rand+reset+2",
+                            f"+verilator+seed+{args.seed + 1}"]
+        failure = r"^%Error|Unable to open"
+    (work / "scan_shift.vvp").unlink(missing_ok=True)
+    (work / "verilator" / "scan_shift").unlink(missing_ok=True)
+    code, _ = run_tool(compile_command, work / "compile.log", work, args.timeout)
+    if code != 0:
+        raise SimError(f"{compile_command[0]} failed, see {work / 'compile.log'}")
     compiled = time.time()
     (work / "scan_shift.out").unlink(missing_ok=True)
-    with open(work / "simulation.log", "w") as log:
-        try:
-            result = subprocess.run(["vvp", "-n", "scan_shift.vvp"], stdout=log, stderr=subprocess.STDOUT,
-                                    cwd=work, timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            raise SimError(f"vvp did not finish within {args.timeout} s")
-    log_text = (work / "simulation.log").read_text()
-    if result.returncode != 0 or re.search(r"^(ERROR|Error|VVP error)|Unable to open", log_text, re.M):
-        raise SimError(f"vvp failed, see {work / 'simulation.log'}")
+    code, log_text = run_tool(simulate_command, work / "simulation.log", work, args.timeout)
+    if code != 0 or re.search(failure, log_text, re.M):
+        raise SimError(f"{Path(simulate_command[0]).name} failed, see {work / 'simulation.log'}")
     finished = time.time()
 
     results = read_results(work / "scan_shift.out", len(ordered))
     rows, problems = analyse(level, definition, bits, latches, stimulus, results, steps, longest)
 
     print(f"{level}: {len(netlists)} netlist(s), {len(ordered)} chain flops, {rounds} rounds "
-          f"of {LEVELS[level]['edges']} clk edges, seed {args.seed}")
+          f"of {LEVELS[level]['edges']} clk edges, seed {args.seed}, {args.simulator}")
     print(f"compile {compiled - start:.0f} s, simulation {finished - compiled:.0f} s")
     print("chain  length  loaded  captured  clocked  latches  flushed  X")
     for chain, row in sorted(rows.items()):
@@ -666,7 +812,11 @@ def main():
     parser.add_argument("--work", default="build/scan/sim", help="folder for generated files")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--flush-rounds", type=int, help="rounds after the unload, default a chain length")
-    parser.add_argument("--timeout", type=int, default=8 * 3600, help="simulation limit, seconds")
+    parser.add_argument("--timeout", type=int, default=8 * 3600,
+                        help="limit of the compile and of the simulation, seconds")
+    parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
+    parser.add_argument("--jobs", type=int, choices=range(1, 5), default=4, metavar="{1..4}",
+                        help="Verilator build jobs and simulation threads")
     args = parser.parse_args()
     try:
         return run(args)
