@@ -16,7 +16,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
-        tile-route tile-eco top-route bumps-check checks handoff
+        tile-route tile-eco top-route top-eco bumps-check checks handoff
 
 all: bench tile-place
 
@@ -153,6 +153,34 @@ top-route: top-place tile-eco
 	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts && \
 	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views NUM_CORES=8 do-route do-finish do-gds)
 
+# Lockup clock and hold ECO on the routed top, laid out as a work folder of
+# its own (build/top_eco) that sign-off reads with -D work=
+TOP_ECO_DIR      := $(BUILD)/top_eco
+TOP_ECO_RESULTS  := $(TOP_ECO_DIR)/results/asap7/msched_top/base
+TOP_ROUTED_VIEWS := $(BUILD)/top/routed_views
+TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/write_views.tcl \
+                       $(BUILD)/tile_eco/views/msched_tile.lef $(BUILD)/tile_eco/views/msched_tile_*.lib \
+                       | sha256sum | cut -c1-16)
+TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
+                    TOP_FLOW_DIR=$(PROJECT_DIR)/flow/top TILE_VIEWS=$(TILE_ECO_DIR)/views \
+                    TOP_TILE_CLOCK_LATENCY=$(shell sed -n 's/^export TOP_TILE_CLOCK_LATENCY *= *//p' flow/top/config.mk)
+
+top-eco: top-route
+	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
+	  rm -rf $(TOP_ECO_DIR) $(TOP_ROUTED_VIEWS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports && \
+	  for corner in slow fast; do \
+	    $(TOP_ECO_ENV) VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_ROUTED_VIEWS) \
+	      openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
+	  done && \
+	  $(TOP_ECO_ENV) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco.odb \
+	    ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
+	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
+	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco.log flow/top/eco.tcl && \
+	  cp $(TOP_ECO_RESULTS)/7_eco.odb $(TOP_ECO_RESULTS)/6_final.odb && \
+	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/ && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(TOP_ECO_DIR) \
+	    TILE_VIEWS=$(TILE_ECO_DIR)/views NUM_CORES=8 do-gds)
+
 # The committed feed points must equal those that the grid script writes
 bumps-check: top-place
 	tail -n +4 signoff/msched_top.bumps.toml | diff - $(TOP_RESULTS)/bump_sources.toml
@@ -210,7 +238,7 @@ checks:
 	  --work $(BUILD)/scan/tile || status=1; \
 	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_RESULTS)/6_final.odb \
 	  --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	  --work $(BUILD)/scan/top || status=1; \
+	  --simulator verilator --jobs 3 --work $(BUILD)/scan/top || status=1; \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
 	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
 	  bash scripts/flat_timing.sh all || status=1; \

@@ -1,10 +1,13 @@
 # ============================================================================
-# save_picture.tcl : placed top with its spine units highlighted
+# save_picture.tcl : top with its spine units highlighted
 # ============================================================================
 
 read_db $::env(PLACED_ODB)
 
-gui::set_display_controls "Nets/*" visible false
+# Wires are shown once the top is routed (PICTURE_WIRES=1)
+if {![info exists ::env(PICTURE_WIRES)] || !$::env(PICTURE_WIRES)} {
+  gui::set_display_controls "Nets/*" visible false
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # Units by instance name
