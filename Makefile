@@ -172,7 +172,12 @@ top-eco: top-route
 	    $(TOP_ECO_ENV) VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_ROUTED_VIEWS) \
 	      openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
 	  done && \
-	  $(TOP_ECO_ENV) ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco.odb \
+	  $(TOP_ECO_ENV) ECO_MODE=shift ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_shift.odb \
+	    ECO_CELL_LIST=$(TOP_ECO_RESULTS)/7_eco_cells.txt \
+	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
+	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco_shift.log flow/top/eco.tcl && \
+	  $(TOP_ECO_ENV) ECO_MODE=func ECO_ODB=$(TOP_ECO_RESULTS)/7_eco_shift.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco.odb \
+	    ECO_CELL_LIST=$(TOP_ECO_RESULTS)/7_eco_cells.txt \
 	    ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
 	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
 	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco.log flow/top/eco.tcl && \

@@ -27,11 +27,11 @@ source $::env(COMMON_DIR)/clock_report.tcl
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
-# In the functional mode every group runs on clk through its own mux, so
-# the lockup latches and their group's tiles share the tree below the muxes
-# as in the test modes.
+# Two sessions: the lockup clocks in shift mode, where the lockup gates pass
+# their group clocks, then hold and routing in the functional mode
+set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc $project/constraints/msched_top.func.sdc
+read_sdc $project/constraints/msched_top.$mode.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -42,16 +42,25 @@ remove_fillers
 source $::env(TOP_FLOW_DIR)/fastroute.tcl
 global_route -start_incremental
 
+# Cells and masters of the routed database, kept from the first session
 set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+if {$mode eq "shift"} {
+  foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
+  }
+  set file [open $::env(ECO_CELL_LIST) w]
+  puts $file $old_insts
+  close $file
+} else {
+  set file [open $::env(ECO_CELL_LIST)]
+  set old_insts [read $file]
+  close $file
 }
 
 # Clock pins of the latches below a lockup gate, through its buffers
 proc lockup_pins {gate} {
   set pins {}
-  set nets [list [[[ord::get_db_block] findInst $gate] findITerm GCLK]]
-  set nets [list [[lindex $nets 0] getNet]]
+  set nets [list [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]]
   while {[llength $nets]} {
     set net  [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -76,12 +85,12 @@ proc lockup_pins {gate} {
   return $pins
 }
 
-proc pin_arrival {pin} {
+proc pin_arrival {pin clock} {
   set arrival [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $arrival clk slow]} {
-    utl::error FLW 70 "clk does not reach $pin at SS"
+  if {![dict exists $arrival $clock slow]} {
+    utl::error FLW 70 "$clock does not reach $pin at SS"
   }
-  expr {[dict get $arrival clk slow] * 1e12}
+  expr {[dict get $arrival $clock slow] * 1e12}
 }
 
 # ----------------------------------------------------------------------------
@@ -94,21 +103,41 @@ proc pin_arrival {pin} {
 set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
 set tolerance    8.0
 
-foreach group {1 2} {
-  set gate u_lockup_gate$group/u_icg
+foreach group [expr {$mode eq "shift" ? {1 2} : {}}] {
+  set clock scan_clk$group
+  set gate  u_lockup_gate$group/u_icg
   for {set round 0} {$round < 20} {incr round} {
-    set target [expr {([pin_arrival u_tile$group/clk] + [pin_arrival u_tile[expr {$group + 4}]/clk]) / 2 \
-                      + $tile_latency}]
-    set times [lmap pin [lockup_pins $gate] {pin_arrival [string map {\\ {}} $pin]}]
+    # The sign-off measure reaches through the lockup gates, which OpenSTA's
+    # own arrivals do not when their enable is held, and it updates timing
+    # for the pin lookup below.
+    set sinks [dict get [clock_sinks slow] $clock]
+    set target [expr {([pin_arrival u_tile$group/clk $clock] \
+                       + [pin_arrival u_tile[expr {$group + 4}]/clk $clock]) / 2 + $tile_latency}]
+    set times {}
+    foreach pin [lockup_pins $gate] {
+      set name [string map {\\ {}} [file dirname $pin]]
+      if {![dict exists $sinks $name]} {
+        utl::error FLW 74 "$clock does not reach lockup latch $name"
+      }
+      lappend times [dict get $sinks $name]
+    }
     set mean  [mean $times]
     puts [format "eco: lockup group %d round %2d latches %.1f ps, tile registers %.1f ps" \
       $group $round $mean $target]
     if {$mean >= $target - $tolerance} {
       break
     }
+    if {$round == 19} {
+      utl::error FLW 73 "lockup group $group still early after $round delay cells"
+    }
     insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
       -buffer_name lockup_${group}_eco_$round -net_name lockup_${group}_eco_net_$round
   }
+}
+
+if {$mode eq "shift"} {
+  write_db $::env(ECO_RESULT)
+  exit
 }
 
 # ----------------------------------------------------------------------------
