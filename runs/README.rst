@@ -142,3 +142,25 @@ and DRC count are blank where routing was not reached.
      -
      - 5,815
      - ``011_top_spine_trunk.rst``
+   * - 012
+     - top
+     - 5671049
+     - run 011's tree database with the tile's M6 obstruction as a blockage, global routing 350 overflow after ten iterations, stopped by GRT-0232 in the flow's incremental reroute
+     - +139.2
+     - 0
+     - +6.6
+     - 350
+     -
+     - 5,815
+     - ``012_top_tile_blockage.rst``
+   * - 013
+     - top
+     - 3abd447
+     - rebuilt from the committed files, global routing without overflow, detailed routing unfinished
+     - -107.2 (global-route estimate)
+     - -107.2
+     - -51.4 (global-route estimate)
+     - 0
+     - 2,260 (router, after 7 iterations)
+     - 5,815 after the tree
+     - ``013_top_route.rst``

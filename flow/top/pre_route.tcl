@@ -15,7 +15,7 @@ lassign [split [string trim [read $file]]] layer_name x0 y0 x1 y1
 close $file
 set layer [[ord::get_db_tech] findLayer $layer_name]
 if {$layer eq "NULL" || $y1 eq ""} {
-  utl::error FLW 60 "unreadable tile blockage in $::env(TILE_ROUTE_BLOCKAGE)"
+  utl::error FLW 51 "unreadable tile blockage in $::env(TILE_ROUTE_BLOCKAGE)"
 }
 foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $layer} {
@@ -40,12 +40,12 @@ foreach inst [$block getInsts] {
       set top    [expr {[$box yMax] - round($y0 * $dbu)}]
     }
     default {
-      utl::error FLW 61 "[$inst getName] has orientation [$inst getOrient]"
+      utl::error FLW 52 "[$inst getName] has orientation [$inst getOrient]"
     }
   }
   odb::dbObstruction_create $block $layer $left $bottom $right $top
   incr tiles
 }
-utl::info FLW 62 "$layer_name blockages over $tiles tiles"
+utl::info FLW 53 "$layer_name blockages over $tiles tiles"
 
 source $::env(FASTROUTE_TCL)

@@ -21,13 +21,14 @@ of each column, and the module match at the centre. The placed top of run
 **The design is not signed off.** The tile is signed off: both of its whole
 `signoff` runs, one for each power mode (functional workload and shift with
 random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
-The top has a new floorplan with a 50 um spine, the global router's layers
-set so that M7 crosses the tiles, and its own clock trunks, which put the
-top's flip-flops within about 20 ps of each other and the tiles' clock pins
-ahead of them by the tile's own insertion. Read flat over both levels on
-placement parasitics, insertion meets both limits and hold across the tile
-boundary misses by 0.2 ps at FF (run 011). Its routing, GDS and whole
-sign-off are not finished.
+The top has a 50 um spine, its own clock trunks, and a copy of the tile
+abstract whose M6 obstruction is a blockage of the block, because the global
+router took that obstruction as also blocking half of M7 over every tile
+(run 012). Global routing now ends without overflow, but the detailed router
+had not finished when this state was recorded: it went from 41,847
+violations after its first iteration to 2,260 after its seventh, nearly all
+in the module match (run 013). The top therefore has no GDS, no hand-off
+views and no sign-off run yet.
 Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
@@ -79,6 +80,7 @@ measurement, with the run that made it (records in `runs/`).
 | Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed) | 009 |
 | Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches) | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
+| Top routing | clean | global routing without overflow after 21 iterations; detailed routing unfinished, 2,260 violations after its seventh iteration | 013, 3abd447 |
 
 ## Layout of the repository
 
@@ -115,6 +117,7 @@ fetched from outside.
 | `make tile-route tile-eco` | tile clock tree, routing and GDS, hold ECO, hand-off views, picture and chain check of the patched tile |
 | `make top-place top-early` | top flow through placement |
 | `make top-route` | top clock tree, routing and GDS on the patched tile's views |
+| `make top-eco` | lockup clock and hold ECO on the routed top, in `build/top_eco` (written, not yet run) |
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes, then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
