@@ -100,6 +100,21 @@ after each iteration:
    * - 5
      - 2,694
      - 7
+   * - 6
+     - 2,260
+     - 6
+   * - 7
+     - 1,919
+     - 8
+   * - 8
+     - 1,701
+     - 10
+   * - 9
+     - 1,371
+     - 11
+   * - 10
+     - 972
+     - 18
 
 The tile's first iteration left 12,455 and its second 1,624 (run 008), so
 the top's wiring is far harder for the detailed router than the global
@@ -134,8 +149,9 @@ under every M7 strap at every rail of the spine.
 5 Not Run or Open
 =================
 
-- The detailed route had not finished when this record was written, so the
-  top has no GDS, no routed picture, no hand-off views and no sign-off run.
+- The detailed route was still running (iteration 11, 972 violations
+  after iteration 10) when this record was written, and it ends with the
+  session, so the top has no GDS, no routed picture, no hand-off views and no sign-off run.
 - ``flow/top/eco.tcl`` and ``make top-eco`` (lockup clocks and hold on the
   routed top) were written, and only the lockup part was run, on the
   global-route database with placement parasitics. OpenSTA passes no edge
@@ -145,7 +161,12 @@ under every M7 strap at every rail of the spine.
   against their tiles' registers at 363.6 and 347.3 ps (scan_clk1 and
   scan_clk2 at SS, from the clock source). The functional session (hold
   repair, legalization and routing) has not been run.
-- Next attempt, to be judged at global routing and in the first detailed
-  iterations: a larger M2 and M3 reduction in the global router so that
-  the module match's wiring moves up, and more room for the module match in
-  the spine (a larger share of the spine's length, or cell padding there).
+- A larger M2 and M3 reduction was tried at global routing alone, on this
+  run's tree database (scratch session, no pin access step, three threads):
+  with 0.5 on M2 and M3 and 0.25 above, the router left 3,827 overflow after
+  ten iterations and 3,857 after twenty, against none after 21 with 0.25
+  everywhere, and it was stopped. The spine has no spare capacity for that,
+  so the next attempt needs more room for the module match's wiring: a
+  taller spine (the area goal leaves about 2,370 um2, some 8 um of height),
+  or the module match spread over a longer stretch of the spine, judged at
+  global routing and in the first detailed iterations.

@@ -161,6 +161,6 @@ and DRC count are blank where routing was not reached.
      - -107.2
      - -51.4 (global-route estimate)
      - 0
-     - 2,260 (router, after 7 iterations)
+     - 972 (router, after 11 iterations)
      - 5,815 after the tree
      - ``013_top_route.rst``

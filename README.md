@@ -26,7 +26,7 @@ abstract whose M6 obstruction is a blockage of the block, because the global
 router took that obstruction as also blocking half of M7 over every tile
 (run 012). Global routing now ends without overflow, but the detailed router
 had not finished when this state was recorded: it went from 41,847
-violations after its first iteration to 2,260 after its seventh, nearly all
+violations after its first iteration to 972 after its eleventh, nearly all
 in the module match (run 013). The top therefore has no GDS, no hand-off
 views and no sign-off run yet.
 Every open item stands in `signoff/pending`.
@@ -80,7 +80,7 @@ measurement, with the run that made it (records in `runs/`).
 | Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed) | 009 |
 | Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches) | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top routing | clean | global routing without overflow after 21 iterations; detailed routing unfinished, 2,260 violations after its seventh iteration | 013, 3abd447 |
+| Top routing | clean | global routing without overflow after 21 iterations; detailed routing unfinished, 972 violations after its eleventh iteration | 013, 3abd447 |
 
 ## Layout of the repository
 
