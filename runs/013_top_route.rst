@@ -126,7 +126,7 @@ are not what holds it up.
 
 The router's report after iteration 5 (``5_route_drc.rpt-5.rpt``, 2,694
 markers) places 2,693 of them in the spine. By 10 um bins of x, 1,324 lie
-between 160 and 170 um and 1,336 more between 130 and 180 um, all in the
+between 160 and 170 um and 1,064 more between 130 and 180 um, all in the
 module match, and 247 between 80 and 90 um. By height, most lie within
 8 um of the south tiles' pin edge (y = 133.7 um) and around y = 150 um.
 Most are M2 and M3 shorts and end-of-line spacing on nets of
