@@ -38,10 +38,6 @@ report_worst_slack -min -digits 1
 set block      [ord::get_db_block]
 set delay_cell BUFx2_ASAP7_75t_L
 
-remove_fillers
-source $::env(TOP_FLOW_DIR)/fastroute.tcl
-global_route -start_incremental
-
 # Cells and masters of the routed database, kept from the first session
 set old_insts [dict create]
 if {$mode eq "shift"} {
@@ -100,45 +96,51 @@ proc pin_arrival {pin clock} {
 # latches were clocked 120 to 150 ps ahead of the group's tile registers.
 # Each gate is delayed until its latches meet the tile registers, which see
 # the tile pin plus the tile's own insertion.
-set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
-set tolerance    8.0
-
-foreach group [expr {$mode eq "shift" ? {1 2} : {}}] {
-  set clock scan_clk$group
-  set gate  u_lockup_gate$group/u_icg
-  for {set round 0} {$round < 20} {incr round} {
-    # The sign-off measure reaches through the lockup gates, which OpenSTA's
-    # own arrivals do not when their enable is held, and it updates timing
-    # for the pin lookup below.
-    set sinks [dict get [clock_sinks slow] $clock]
-    set target [expr {([pin_arrival u_tile$group/clk $clock] \
-                       + [pin_arrival u_tile[expr {$group + 4}]/clk $clock]) / 2 + $tile_latency}]
-    set times {}
-    foreach pin [lockup_pins $gate] {
-      set name [string map {\\ {}} [file dirname $pin]]
-      if {![dict exists $sinks $name]} {
-        utl::error FLW 74 "$clock does not reach lockup latch $name"
-      }
-      lappend times [dict get $sinks $name]
-    }
-    set mean  [mean $times]
-    puts [format "eco: lockup group %d round %2d latches %.1f ps, tile registers %.1f ps" \
-      $group $round $mean $target]
-    if {$mean >= $target - $tolerance} {
-      break
-    }
-    if {$round == 19} {
-      utl::error FLW 73 "lockup group $group still early after $round delay cells"
-    }
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
-      -buffer_name lockup_${group}_eco_$round -net_name lockup_${group}_eco_net_$round
-  }
-}
-
 if {$mode eq "shift"} {
+  set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
+  set tolerance    8.0
+
+  foreach group {1 2} {
+    set clock scan_clk$group
+    set gate  u_lockup_gate$group/u_icg
+    for {set round 0} {$round < 20} {incr round} {
+      # The sign-off measure reaches through the lockup gates, which OpenSTA's
+      # own arrivals do not when their enable is held, and it updates timing
+      # for the pin lookup below.
+      set sinks [dict get [clock_sinks slow] $clock]
+      set target [expr {([pin_arrival u_tile$group/clk $clock] \
+                         + [pin_arrival u_tile[expr {$group + 4}]/clk $clock]) / 2 + $tile_latency}]
+      set times {}
+      foreach pin [lockup_pins $gate] {
+        set name [string map {\\ {}} [file dirname $pin]]
+        if {![dict exists $sinks $name]} {
+          utl::error FLW 74 "$clock does not reach lockup latch $name"
+        }
+        lappend times [dict get $sinks $name]
+      }
+      set mean  [mean $times]
+      puts [format "eco: lockup group %d round %2d latches %.1f ps, tile registers %.1f ps" \
+        $group $round $mean $target]
+      if {$mean >= $target - $tolerance} {
+        break
+      }
+      if {$round == 19} {
+        utl::error FLW 73 "lockup group $group still early after $round delay cells"
+      }
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $gate/CLK] \
+        -buffer_name lockup_${group}_eco_$round -net_name lockup_${group}_eco_net_$round
+    }
+  }
+
   write_db $::env(ECO_RESULT)
   exit
 }
+
+# Fillers go so that the new cells can be legalized, and the router tracks
+# every net that the edits touch
+remove_fillers
+source $::env(TOP_FLOW_DIR)/fastroute.tcl
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Hold
