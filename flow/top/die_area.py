@@ -10,7 +10,7 @@ import re
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 CHANNEL = 6.0
-SPINE = 50.0
+SPINE = 55.0
 CORE_MARGIN = 1.08
 
 
@@ -40,8 +40,9 @@ def main():
     die_width = snap_up(4 * width + 4 * CHANNEL, SITE_WIDTH)
 
     # Tile rows sit on the core's north and south edges, and the spine takes
-    # the height between them. The top's logic needs a spine of about 50 um
-    # for its horizontal wiring, so the channels are narrower than the 10 um
+    # the height between them. The top's logic needs a spine of about 55 um
+    # for its horizontal wiring (a 50 um spine routed globally only after 21
+    # overflow iterations), so the channels are narrower than the 10 um
     # allowed and the die stays near-square within the frozen area.
     die_height = snap_up(2 * height + 2 * CORE_MARGIN + SPINE, ROW_HEIGHT)
     spine = die_height - 2 * height - 2 * CORE_MARGIN

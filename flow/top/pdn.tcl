@@ -63,8 +63,12 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch
 
 # V6 cuts at the default pitch break the deck's spacing and the M8 to M9
 # arrays break the wide-metal cut rule, so both connections get a cut pitch.
+# The rail to strap stacks stand at every rail under every M7 strap. At the
+# strap's full width their M3 pads closed about 13 M3 tracks under each strap
+# every 0.54 um, and the detailed router's shorts gathered there; two cuts a
+# layer leave the pads 0.11 um wide. The stack already has one V5 cut.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.078 0.078} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
