@@ -412,13 +412,19 @@ The top is near-square. The south row holds ``u_tile0`` to ``u_tile3`` from
 west to east, and the north row holds ``u_tile4`` to ``u_tile7``, mirrored about
 the x axis, so that every tile's pins face the central spine. The tile rows
 sit on the core's south and north edges, the channels between columns are
-6 um, and the spine is 50 um high. Only M7 crosses a tile, so every
-horizontal wire of the top runs in the spine, and a spine of about 34 um
-overflowed in global routing. Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
+6 um, and the spine is 55 um high. Only M7 crosses a tile, so every
+horizontal wire of the top runs in the spine; a spine of about 34 um
+overflowed in global routing, and one of 50 um reached no overflow only after
+21 overflow iterations (run 013). Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
 k+4, ``mod_match`` sits at the centre, and ``clk_gen``, ``rst_sync``,
 ``ring_node`` and ``slot_timer`` sit at the west end. The pins of the top are
 placed as given in the interface specification, section 2. The top routes
 signals on M1 to M7, and M8 and M9 carry power only. VDD and VSS bumps form a 40 um checkerboard over the block.
+The top's M7 straps, 0.544 um wide at a 10.8 um pitch, join the spine's M2
+rails through via stacks two cuts wide, so that their M3 to M6 pads leave most
+of the M3 tracks under each strap free; at the strap's full width the pads
+closed about 13 M3 tracks every 0.54 um, and the detailed router's shorts
+gathered under the straps (run 013).
 
 The top's clocks run on trunks along the middle of the spine. Group 0's
 registers hang below four column taps of a binary trunk whose root sits
