@@ -36,7 +36,13 @@ report_tile_pins "tree"
 # feeder is delayed until its tiles' pins arrive that much ahead of the top's
 # registers, and early column taps are delayed to the latest one. Each round
 # inserts one delay cell at each early point and measures again.
+# One BUFx2 ahead of a column tap or a feeder adds 17 to 22 ps at SS (run
+# 014's tree log). A point is delayed only where a whole step still leaves it
+# no later than its aim, so no step overshoots: with the 8 ps tolerance
+# alone, taps that lay 8 to 16 ps apart overtook each other in turn and all of
+# them rose by a step every two rounds (run 014: 174 ps in 20 rounds).
 set tolerance    8.0
+set delay_step   22.0
 set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
 
 # Column of each instance by name. Timing names carry no escapes. Registers
@@ -71,7 +77,11 @@ proc delay_ahead_of {pin label} {
     -buffer_name ${label}_delay -net_name ${label}_delayed
 }
 
-for {set round 0} {$round < 60} {incr round} {
+set rounds 40
+for {set round 0} {$round <= $rounds} {incr round} {
+  if {$round == $rounds} {
+    utl::error FLW 67 "trunk balance not settled after $rounds rounds"
+  }
   estimate_parasitics -placement
   set means  [column_means $columns]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -79,7 +89,7 @@ for {set round 0} {$round < 60} {incr round} {
   set steps  {}
 
   dict for {column value} $means {
-    if {$value < $latest - $tolerance} {
+    if {$value + $delay_step <= $latest} {
       lappend steps [list clk_tap_$column/A tap_${column}_$round]
     }
   }
@@ -90,7 +100,7 @@ for {set round 0} {$round < 60} {incr round} {
     set arrival [tcl::mathfunc::max [pin_arrival u_tile$group/clk] [pin_arrival u_tile[expr {$group + 4}]/clk]]
     if {$arrival > $target + $tolerance} {
       set tile_late 1
-    } elseif {$arrival < $target - $tolerance} {
+    } elseif {$arrival + $delay_step <= $target + $tolerance} {
       lappend steps [list [$feeder getName]/A feed_${group}_$round]
     }
   }
@@ -114,7 +124,11 @@ for {set round 0} {$round < 60} {incr round} {
 # pin is delayed until its ring registers, behind the tile's own ring tree,
 # meet the top's.
 set ring_latency $::env(TOP_TILE_RING_LATENCY)
-for {set round 0} {$round < 20} {incr round} {
+set rounds 20
+for {set round 0} {$round <= $rounds} {incr round} {
+  if {$round == $rounds} {
+    utl::error FLW 68 "ring balance not settled after $rounds rounds"
+  }
   estimate_parasitics -placement
   set ring_times {}
   dict for {name time} [dict get [clock_sinks slow] ring_clk] {
