@@ -222,13 +222,13 @@ SHIFT_POWER  := -D power=shift -D workload=shift_power
 TILE_ECO_DIR := $(BUILD)/tile_eco
 TOP_CHAINS   := $(BUILD)/top/msched_top.chains
 
-signoff: top-route bumps-check
+signoff: top-eco bumps-check
 	signoff lock
 	status=0; \
 	signoff run signoff/msched_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/msched_tile.toml $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/msched_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/msched_top.toml $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/msched_top.toml -D work=build/top_eco -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/msched_top.toml -D work=build/top_eco $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
@@ -236,19 +236,19 @@ signoff: top-route bumps-check
 checks:
 	status=0; \
 	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
-	CHAIN_ODB=$(TOP_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
+	CHAIN_ODB=$(TOP_ECO_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/top/write_chains.tcl || status=1; \
 	python3 scripts/check_chains.py $(TOP_CHAINS) --tile-chains $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
 	python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
 	  --work $(BUILD)/scan/tile || status=1; \
-	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_RESULTS)/6_final.odb \
+	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_ECO_RESULTS)/6_final.odb \
 	  --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
 	  --simulator verilator --jobs 3 --work $(BUILD)/scan/top || status=1; \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
 	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
 	  bash scripts/flat_timing.sh all || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- tile $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb || status=1; \
-	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
+	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_ECO_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
 	$(PYTHON) scripts/iteration_figures.py || status=1; \
 	exit $$status
 
@@ -256,18 +256,18 @@ checks:
 # SPEF of each corner and the SDC of each mode
 HANDOFF := $(BUILD)/handoff
 
-handoff: top-route
+handoff: top-eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msched_tile $(HANDOFF)/msched_top
 	cp $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.gds $(HANDOFF)/msched_tile/msched_tile.gds
 	cp $(TILE_ECO_DIR)/views/msched_tile.lef $(TILE_ECO_DIR)/views/msched_tile.v \
 	   $(TILE_ECO_DIR)/views/msched_tile_*.lib $(TILE_ECO_DIR)/views/msched_tile_*.spef $(HANDOFF)/msched_tile/
 	cp constraints/msched_tile.func.sdc constraints/msched_tile.shift.sdc constraints/msched_tile.capture.sdc $(HANDOFF)/msched_tile/
 	for corner in slow typical fast; do \
-	  VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/msched_top TILE_VIEWS=$(TILE_ECO_DIR)/views \
+	  VIEW_ODB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/msched_top TILE_VIEWS=$(TILE_ECO_DIR)/views \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
 	    openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/msched_top/msched_top.gds
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/msched_top/msched_top.gds
 	cp constraints/msched_top.func.sdc constraints/msched_top.shift.sdc constraints/msched_top.capture.sdc $(HANDOFF)/msched_top/
 	cp $(TOP_CHAINS) $(HANDOFF)/msched_top/
 
