@@ -1,0 +1,149 @@
+=====================================================
+Run 014: Top with Two-Cut Rail Stacks and a 55 um Spine
+=====================================================
+
+1 Purpose
+=========
+
+Run 013's detailed routing went from 41,847 violations to 972 in eleven
+iterations and did not finish in the session. This run tests the cause
+found in its markers, and takes the top through routing.
+
+2 Diagnosis from Run 013
+========================
+
+``scripts/drc_markers.py`` on run 013's report after iteration 10 (972
+markers) counts them by their x offset from the M7 strap pattern (first
+strap's left edge at 2.808 um, pitch 10.8 um; the VDD strap spans 0 to
+0.544 um of each pitch and the VSS strap 2.16 to 2.704 um):
+
+.. code-block:: text
+
+   by x offset from the strap pattern (2.808 + k * 10.8 um), 0.5 um bins:
+       0.0 to   0.5 um     191
+       0.5 to   1.0 um     161
+       1.0 to   1.5 um      35
+       1.5 to   2.0 um     103
+       2.0 to   2.5 um     213
+       2.5 to   3.0 um     166
+       3.0 to   3.5 um      40
+       3.5 to   4.0 um      20
+       (the other 13 bins hold 43 together)
+
+869 of the 972 markers lie within 3.5 um of a strap pair's left edge, a
+third of the pitch. 377 are M3 shorts and 389 touch VDD or VSS. The
+grid joins each M2 rail to each M7 strap of its net through a V2 to V6
+stack (``add_pdn_connect -layers {M2 M7}``). Read from the floorplan
+database, each stack had seven cuts in a row on V2, V3, V4 and V6, and
+pads of 0.486 um on M3, 0.514 um on M4, 0.492 um on M5 and 0.522 um on M6,
+at every rail of its net, that is every 0.54 um of height. On M3, whose
+pitch is 0.036 um, each pad closed about 13 tracks, so no M3 wire could
+pass under a strap and cells under a strap reached their pins only on M2.
+The global router does not count special-net vias as obstructions, so it
+saw none of this. V5 had a single cut in every stack.
+
+3 Changes
+=========
+
+- ``flow/top/pdn.tcl`` (f7a30e4): ``-max_columns 2`` on the M2 to M7
+  connection. Read back from a scratch grid on run 013's floorplan
+  database, the pads are now 0.106 um on M3, 0.118 um on M4, 0.102 um on
+  M5 and 0.132 um on M6; the stack keeps its single V5 cut.
+- ``flow/top/die_area.py`` (f7a30e4): spine 55 um (55.072 um between the
+  tile rows; the floorplan's own report says 54.806 um between the tiles'
+  outlines after track alignment), die 293.490 x 322.380 um (94,615 um2,
+  inside the 95,557.1 um2 goal; height:width 1.098 against the near-square
+  check's 1.1). The bump feed points were written again (f0ce0b6).
+- ``flow/top/cts.tcl`` (7c9f455 after a first attempt): the first attempt's
+  column taps began 15.8 ps apart (373.7 / 385.5 / 383.1 / 389.5 ps). With
+  an 8 ps tolerance and 17 to 22 ps a BUFx2 step, the taps overtook each
+  other in turn and all rose by a step every two rounds, 174 ps in 20
+  rounds, and the loop would have gone on for 60 rounds and then passed on
+  without a word. The attempt was stopped. A tap or feeder is now delayed
+  only where a whole step (22 ps) still leaves it no later than its aim,
+  and the balances stop with FLW-67 or FLW-68 when they do not settle.
+
+4 Placement and Tree
+====================
+
+``make top-route`` from an empty ``build/top``: the floorplan check passes
+(18 items, 0 misses). Regions as before (the centre at x = 107.68 to
+200.93 um). The tree balance settled after 10 rounds with the taps at
+464.8 / 476.3 / 473.4 / 480.5 ps, and tile clock pins at 221.4 to 240.3 ps
+(run 013: 235.2 to 239.4 ps). After the flow's repair on placement
+parasitics at SS: setup +135.3 ps, hold +7.5 ps after 1,318 hold buffers
+(run 013: +139.2 / +6.6 ps, 1,367 buffers).
+
+5 Global Routing
+================
+
+.. list-table:: Global routing, run 013 against run 014
+   :header-rows: 1
+
+   * - Figure
+     - Run 013
+     - Run 014
+   * - Overflow iterations to zero
+     - 21
+     - 9
+   * - Wirelength
+     - 797,965 um
+     - 779,078 um
+   * - M2 / M3 / M4 usage
+     - 31.5 / 35.5 / 32.5%
+     - 30.1 / 33.0 / 30.4%
+   * - Stage time (pin access, routing, repair)
+     - 992 s routing alone
+     - 870 s in all
+   * - After grt_repair.tcl, setup / hold (global-route estimate)
+     - -107.2 / -51.4 ps
+     - +140.5 / -34.7 ps
+   * - Slew repair
+     - 85 nets, 141 buffers
+     - 41 nets, 55 buffers
+
+The one setup miss of run 013 (a report register of IM 2 driven from its
+port) does not recur; hold is left to the ECO on extracted parasitics.
+
+6 Detailed Routing
+==================
+
+Eight threads, the flow's default settings. Violations after each
+iteration, against run 013:
+
+.. list-table:: Detailed routing by iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Run 013
+     - Run 014
+   * - 0
+     - 41,847
+     - 33,086
+   * - 1
+     - 20,860
+     - 11,604
+   * - 2
+     - 19,783
+     - 11,547
+   * - 3
+     - 6,031
+     - 1,387
+   * - 4
+     - 3,434
+     - 459
+   * - 5
+     - 2,694
+     - 286
+   * - 6 to 9
+     - 2,260 to 1,371
+     - 214, 185, 129, 110
+   * - 10 to 14
+     - 972 (10), unfinished
+     - 28, 19, 17, 17, 0
+
+The route ended clean after 15 iterations, in 1 h 47 min (6,884 s for the
+stage, peak 9.8 GB). The report after iteration 5 (``drc_markers.py``, 286
+markers) no longer gathers under the straps: 14 touch a supply net, 212 lie
+over the module match at x = 150 to 170 um and y = 140 to 160 um, 22 at x =
+30 to 40 um and 20 at the south edge (y under 10 um, the stream pins' M7).
