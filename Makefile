@@ -158,9 +158,14 @@ top-route: top-place tile-eco
 TOP_ECO_DIR      := $(BUILD)/top_eco
 TOP_ECO_RESULTS  := $(TOP_ECO_DIR)/results/asap7/msched_top/base
 TOP_ROUTED_VIEWS := $(BUILD)/top/routed_views
-TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/write_views.tcl \
+TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/write_views.tcl flow/top/final_abstract.tcl \
                        $(BUILD)/tile_eco/views/msched_tile.lef $(BUILD)/tile_eco/views/msched_tile_*.lib \
                        | sha256sum | cut -c1-16)
+# The final database is read again with the tile's own abstract; the cell
+# LEFs are the LVT and SLVT ones that ASAP7_USE_VT in flow/top/config.mk gives
+ASAP7_LEF         := $(FLOW_HOME)/platforms/asap7/lef
+TOP_FINAL_ENV     = TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef TILE_LEF=$(TILE_ECO_DIR)/views/msched_tile.lef \
+                    CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef"
 TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
                     TOP_FLOW_DIR=$(PROJECT_DIR)/flow/top TILE_VIEWS=$(TILE_ECO_DIR)/views \
                     TOP_TILE_CLOCK_LATENCY=$(shell sed -n 's/^export TOP_TILE_CLOCK_LATENCY *= *//p' flow/top/config.mk)
@@ -181,7 +186,8 @@ top-eco: top-route
 	    ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
 	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
 	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco.log flow/top/eco.tcl && \
-	  cp $(TOP_ECO_RESULTS)/7_eco.odb $(TOP_ECO_RESULTS)/6_final.odb && \
+	  $(TOP_FINAL_ENV) FINAL_DEF=$(TOP_ECO_RESULTS)/6_final.def FINAL_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
+	    openroad -no_init -exit -threads 1 -log $(TOP_ECO_DIR)/logs/7_final_abstract.log flow/top/final_abstract.tcl && \
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/ && \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(TOP_ECO_DIR) \
 	    TILE_VIEWS=$(TILE_ECO_DIR)/views NUM_CORES=8 do-gds)

@@ -69,7 +69,11 @@ proc lockup_pins {gate} {
       if {[string match DLL* $master]} {
         lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
       } elseif {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        # The tree builder's dummy loads (clkload*) are buffers that drive nothing
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
       } else {
         utl::error FLW 71 "unexpected $master below $gate"
       }
@@ -232,6 +236,35 @@ foreach vt {L SL} {
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# ----------------------------------------------------------------------------
+# Bump straps
+# ----------------------------------------------------------------------------
+# The grid generator ends each M9 strap at its last M8 strap, so the south
+# VDD and north VSS bumps' feed points (flow/top/pdn.tcl) lay beyond the
+# straps' ends. M9 carries power only, so each strap is carried on to the
+# core's south and north edges.
+set core     [$block getCoreArea]
+set extended 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$box yMin] > [$core yMin]} {
+        odb::dbSBox_create $swire $layer [$box xMin] [$core yMin] [$box xMax] [$box yMin] STRIPE
+        incr extended
+      }
+      if {[$box yMax] < [$core yMax]} {
+        odb::dbSBox_create $swire $layer [$box xMin] [$box yMax] [$box xMax] [$core yMax] STRIPE
+        incr extended
+      }
+    }
+  }
+}
+puts "eco: $extended M9 strap ends carried to the core edge"
 
 # ----------------------------------------------------------------------------
 # Results
