@@ -117,9 +117,12 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/to
 # Stages after placement read these, so they do not move the placement
 TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
                      flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl
+# Scripts of the ECO, views, chains and picture act on finished databases
+TOP_LATE_SCRIPTS  := flow/top/eco.tcl flow/top/final_abstract.tcl flow/top/write_views.tcl \
+                     flow/top/write_chains.tcl flow/top/save_picture.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
-                $(filter-out $(TOP_ROUTE_SCRIPTS) flow/top/save_picture.tcl,$(wildcard flow/top/*)) \
+                $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*)) \
                 constraints/msched_top.flow.sdc constraints/msched_top.func.sdc)
 TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef | sha256sum | cut -c1-16)
 TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl $(TOP_ROUTE_SCRIPTS)
