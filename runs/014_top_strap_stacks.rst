@@ -54,7 +54,7 @@ saw none of this. V5 had a single cut in every stack.
   outlines after track alignment), die 293.490 x 322.380 um (94,615 um2,
   inside the 95,557.1 um2 goal; height:width 1.098 against the near-square
   check's 1.1). The bump feed points were written again (f0ce0b6).
-- ``flow/top/cts.tcl`` (7c9f455 after a first attempt): the first attempt's
+- ``flow/top/cts.tcl`` (a36829e, after a first attempt): the first attempt's
   column taps began 15.8 ps apart (373.7 / 385.5 / 383.1 / 389.5 ps). With
   an 8 ps tolerance and 17 to 22 ps a BUFx2 step, the taps overtook each
   other in turn and all rose by a step every two rounds, 174 ps in 20

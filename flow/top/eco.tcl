@@ -147,8 +147,13 @@ source $::env(TOP_FLOW_DIR)/fastroute.tcl
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Hold
+# Slew, capacitance and hold
 # ----------------------------------------------------------------------------
+# On run 014's routed top, sign-off found 224 pins over the slew limit at SS:
+# the report wires from the south edge (up to 0.50 ns at their registers)
+# and the test_mode net (1.0 ns). They are repaired on the extracted
+# parasitics ahead of hold.
+repair_design -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # ----------------------------------------------------------------------------
