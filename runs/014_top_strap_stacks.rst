@@ -147,3 +147,51 @@ stage, peak 9.8 GB). The report after iteration 5 (``drc_markers.py``, 286
 markers) no longer gathers under the straps: 14 touch a supply net, 212 lie
 over the module match at x = 150 to 170 um and y = 140 to 160 um, 22 at x =
 30 to 40 um and 20 at the south edge (y under 10 um, the stream pins' M7).
+
+7 Sign-off Before the ECO
+=========================
+
+``signoff run signoff/msched_top.toml --only layout,timing -j 4`` on the
+routed top before its ECO (``build/signoff/pre_eco_top``): placement, grid,
+parasitics, corners, routing, power, constrained, exceptions and sdc pass;
+antenna is not applicable (the kit has no antenna rules). What failed:
+
+.. code-block:: text
+
+   FAIL  macros   lef/msched_tile: 1 differences from the LEF that the layout
+                  was made with: the obstructions on M6
+   ERROR ir       drop/VDD: power.sources: ['M9', 24.745, 15.19] lies on no wire of VDD
+                  drop/VSS: power.sources: ['M9', 28.745, 307.19] lies on no wire of VSS
+   FAIL  electrical  slew/func/SS: 224 pins over; worst u_ring_clk_mux/u_mux/A2
+                  1.083 ns (at most 0.32); port_buffers: 184 ports meet logic
+                  with no buffer or pad between: clk, ring_in_data[0], ...
+   FAIL  slack    hold/func/SS: -0.054235 ns, rpt_data[346] to
+                  gen_module[2].u_rpt_rx/port_data[90]; 373 of 13261 endpoints miss
+                  hold/func/FF: -0.030785 ns; 386 endpoints
+                  hold/shift/FF: -0.006361 ns, u_mod_match/request[48] to
+                  u_mod_match/tie_first[2]/SI; 14 endpoints
+                  hold/capture/SS: -0.050531 ns, u_tile1/pm_match[6] to
+                  gen_module[1].u_gnt_fmt/result_match[6]; 36 endpoints
+   FAIL  clocks   tree/func: clk: drives 7 registers with no tree between
+                  slew/func/TT: 82.836 ps (at most 60),
+                  u_mod_match/tie_first[2]$_DFF_P_/CLK; 6 of 6027 pins over
+
+Setup passed in every mode and corner. Causes, as read:
+
+- macros: the top is routed against the copy of the tile abstract without
+  its M6 obstruction (run 012). ``flow/top/final_abstract.tcl`` now reads the
+  ECO's DEF again with the tile's own LEF (0e38898).
+- ir: the grid generator ends each M9 strap at its last M8 strap (VDD M9 at
+  y = 18.39 to 319.99 um, VSS at 22.39 to 303.99 um), so the feed points of
+  the south VDD and north VSS bumps lie beyond them. The ECO carries the
+  M9 straps to the core's edges (0e38898).
+- slew: the test_mode net (1.0 ns, into the clock muxes' selects) and the
+  report wires from the south edge (up to 0.50 ns at their registers). The
+  ECO runs repair_design on the extracted parasitics.
+- port_buffers: the top is built with DONT_BUFFER_PORTS = 1; not changed.
+- hold: the report registers take their ports' data with a minimum input
+  delay of 0 ps against about 475 ps of clock insertion at SS; the ECO
+  repairs hold in the functional mode only.
+- clocks: the sequencer's seven flops hang on the clk port net without a
+  buffer, which keeps them early (run 011); six leaf pins under one module
+  match branch have an 83 ps clock slew at TT.

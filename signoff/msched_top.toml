@@ -82,6 +82,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
 
+# Lockup latches where a chain passes from one phase group to the next
+[[allow]]
+what   = "latch"
+names  = ["gen_lockup*.u_lockup*.u_latch"]
+reason = "chains cross phase groups only through lockup latches (specification, scan targets); 36 latches, 12 chains times three group changes"
+
 # Asynchronous inputs
 [[crossing]]
 scheme = "reset"

@@ -9,26 +9,22 @@ modules, runs an 8x8 module match, and hands each of eight hardened
 request-grant-accept port match. The block is implemented in ASAP7 with
 OpenROAD-flow-scripts.
 
-![Top after its clock tree](doc/images/msched_top_cts.png)
+![Routed top](doc/images/msched_top_routed.png)
 
-The top after its clock tree (run 011, placement and tree at commit 9181751): eight tiles in two rows with the
-north row mirrored, on the core's south and north edges, and the 50 um spine
+The routed top (run 014, commit a36829e): eight tiles in two rows with the
+north row mirrored, on the core's south and north edges, and the 55 um spine
 between them holding the west-end units, the receivers and grant formatters
-of each column, and the module match at the centre. The placed top of run
-005 is in `doc/images/msched_top_placed.png`, and the routed tile in
+of each column, and the module match at the centre. The top after its tree
+is in `doc/images/msched_top_cts.png` (run 011), the placed top of run 005 in
+`doc/images/msched_top_placed.png`, and the routed tile in
 `doc/images/msched_tile_routed.png`.
 
 **The design is not signed off.** The tile is signed off: both of its whole
 `signoff` runs, one for each power mode (functional workload and shift with
 random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
-The top has a 50 um spine, its own clock trunks, and a copy of the tile
-abstract whose M6 obstruction is a blockage of the block, because the global
-router took that obstruction as also blocking half of M7 over every tile
-(run 012). Global routing now ends without overflow, but the detailed router
-had not finished when this state was recorded: it went from 41,847
-violations after its first iteration to 972 after its eleventh, nearly all
-in the module match (run 013). The top therefore has no GDS, no hand-off
-views and no sign-off run yet.
+The top now routes clean (run 014): its spine's rail-to-strap via stacks are
+two cuts wide, since at the straps' full width their M3 pads closed the M3
+tracks under every strap, and the spine is 55 um high. STATUS_TOP_SIGNOFF
 Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
@@ -43,8 +39,8 @@ failing test, recorded in `runs/`.
 | `msched_top` | 309.096 um | 309.150 um | 95,557.0 um2 | 009 |
 
 The top's outline has changed since, without an RTL change: run 011 gave it
-a 50 um spine for its horizontal wiring, at 293.490 x 317.520 um
-(93,189.0 um2), inside the area goal.
+a 50 um spine for its horizontal wiring, and run 014 a 55 um spine, at
+293.490 x 322.380 um (94,615.3 um2), inside the area goal.
 
 ## Targets and results
 
@@ -69,7 +65,7 @@ measurement, with the run that made it (records in `runs/`).
 | Hold buffers | under 8% of cell area | tile 5.07%; top 1.71% after the clock tree | 008; 011, 9181751, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
-| Top outline | near-square, channels at most 10 um | 293.490 x 317.520 um (1.08), channels 6.0 um, spine 50 um | 011, 9181751, floorplan check |
+| Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
 | Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
 | Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
