@@ -77,10 +77,10 @@ load_ff   = 5.0
 
 # Scan added by the layout flow
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_tile0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis"
+reason = "scan flops are swapped in and chains stitched after synthesis; the top's own chain segments end on u_tile0's scan inputs, which the tile reads only with scan_en high"
 
 # Lockup latches where a chain passes from one phase group to the next
 [[allow]]
@@ -92,13 +92,33 @@ reason = "chains cross phase groups only through lockup latches (specification, 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
-modes  = ["func"]
-reason = "reset pins are asynchronous and pass a two-flop synchronizer"
+modes  = ["func", "capture"]
+reason = "reset pins are asynchronous and pass a two-flop synchronizer, on the core or ring clock in the functional mode and on the group 0 clock in capture"
 
+# Crossings between the core and the ring domain in the top's registers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring_clk"]
-reason = "register ring configuration and status toggles"
+from   = ["u_top_csr.update_toggle", "u_top_csr.snap_request", "u_top_csr.snap_ack"]
+reason = "configuration update, snapshot request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_csr.ring_match_enable", "u_top_csr.ring_im_enable"]
+to     = ["u_top_csr.match_enable", "u_top_csr.im_enable"]
+reason = "the enables are held since the write that toggled update_toggle and are loaded at a slot boundary after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_csr.core_slot_count", "u_top_csr.core_error_count"]
+to     = ["u_top_csr.ring_slot_count", "u_top_csr.ring_error_count"]
+reason = "the core's snapshot holds still until the next request, and the ring copies it on the synchronized acknowledge"
+
+# The register ring between the top's ring node and the tiles
+[[crossing]]
+scheme = "other"
+from   = ["u_ring_node.out_data", "u_ring_node.out_valid", "u_rst_sync_ring.srst_n", "u_tile7.ring_out_data", "u_tile7.ring_out_valid"]
+to     = ["u_tile0.ring_in_data", "u_tile0.ring_in_valid", "u_tile*.ring_srst_n", "ring_out_data", "ring_out_valid"]
+reason = "the tile's ring registers sit behind its ring clock mux, so its view relates these pins to clk and ring_clk; each mode's SDC times them on one clock, ring_clk in the functional mode and the group clock in the test modes"
 
 [power]
 mode     = "$power"
