@@ -66,8 +66,10 @@ The faults found by the first review are listed below.
      - The sequencer is held in S0 outside the test modes, and
        ``scan_clk0_out`` and ``scan_clk3_out`` forward the group clocks.
      - ``testmode`` (first edge raises ``scan_clk0_out``); shift and capture
-       timing in ``signoff`` at the tile (run 010), at the top not yet run;
-       gate-level scan simulation from a functional state (runs 008, 009)
+       timing in ``signoff`` at the tile (run 010) and on the routed top
+       before its ECO (run 014: setup met, hold missed by 6.4 ps in shift
+       and 50.5 ps in capture); gate-level scan simulation from a
+       functional state (runs 008, 009)
    * - R6
      - A capture closed all lockup latches on their pre-capture bits, and
        switching ``scan_en`` with 50% duty clocks raised clocks of four tiles.
@@ -115,7 +117,9 @@ The faults found by the first review are listed below.
        own mode.
      - Runs named ``msched_tile-func`` and ``msched_tile-shift`` (run 010);
        each top run reads ``build/signoff/msched_tile-$power/report.json``
-       through ``[[macro]] report``; top runs not yet made
+       through ``[[macro]] report``; the top's functional run counted each
+       tile at the 7.518 mW of ``msched_tile-func`` (run 014), and its
+       shift run is not yet made
 
 3 Cases From the Second Reading
 ===============================

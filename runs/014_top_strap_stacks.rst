@@ -195,3 +195,80 @@ Setup passed in every mode and corner. Causes, as read:
 - clocks: the sequencer's seven flops hang on the clk port net without a
   buffer, which keeps them early (run 011); six leaf pins under one module
   match branch have an 83 ps clock slew at TT.
+
+8 First Whole Sign-off Run
+==========================
+
+``signoff run signoff/msched_top.toml -j 5 --out build/signoff/top014_pre_func``
+on the routed top before its ECO, functional power mode, started at 09:42
+with the configuration of 2102427 minus the later entries below. Its
+layout and timing results repeat section 7. Beyond those:
+
+- lvs passes (7 of 7; the kit has no LVS deck, so the GDS's metal and vias
+  are traced to the cells' pins, and the tile is not checked inside), as do
+  placement, grid, routing, parasitics, corners, power, size, bench,
+  coverage and gatesim.
+- structure failed on the 36 lockup latches, not listed under
+  ``[[allow]]``. With the entry (2102427), ``--only structure`` passes, 7 of 7.
+- crossings failed: 182 unlisted crossings in the functional mode and 28 in
+  capture (the top's register toggles and held registers, the ring between
+  the top's ring node and the tiles, and the resets in capture), and the
+  old ``ring_clk`` synchroniser entry matched nothing. With the entries of
+  74ad1c3, ``--only crossings`` passes, 9 of 9; the ring entry is of scheme
+  ``other`` and is printed as not verified.
+- equiv and rtl failed on the 12 ``u_tile0/scan_in`` pins, which the RTL
+  ties to the ``scan_in`` ports and the layout to the ends of the top's
+  own chain segments; rtl also left 469 register next states undecided
+  with those differences standing. With the pins held at 0 in the
+  functional comparison (the tile reads them only with ``scan_en`` high,
+  74ad1c3), ``--only equiv`` passes 6 of 6 and ``--only rtl`` 7 of 7, 24 of
+  19,959 points resting on 20,000 random cycles.
+
+FULL_RUN_RESULT
+
+9 ECO
+=====
+
+``make top-eco`` wrote the routed views one corner a session, and its shift
+session put eight BUFx2 ahead of each lockup gate of groups 1 and 2
+(latches at 393.1 and 424.1 ps against the tile registers at 394.5 and
+418.1 ps, scan_clk1 and scan_clk2 at SS). The shift session first stopped
+on ``clkload0``, a dummy load of the tree builder that drives nothing
+(mended in 0e38898). Its functional session on the extracted parasitics:
+
+.. code-block:: text
+
+   worst slack max 153.5          (read from the routed views' SPEF)
+   worst slack min -53.8
+   [INFO RSZ-0034] Found 189 slew violations.
+   [INFO RSZ-0038] Inserted 185 buffers in 189 nets.
+   [INFO RSZ-0046] Found 655 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 781 hold buffers.
+   eco: 982 cells added or resized, 1679 nets rerouted
+   worst slack max 170.5          (new nets on placement estimates)
+   worst slack min -25.9
+
+Its incremental global routing (``global_route -end_incremental
+-allow_congestion``) then ran for over an hour in FastRoute's maze routing
+(read from the process's stack with gdb), with no line in its log, and had
+not ended when this record was written; the ECO has no routed result yet.
+Before it was started, ``make top-eco`` had begun to rebuild the whole top,
+because the ECO script counted as a placement input; that was stopped after
+it had removed the synthesis results, which were made again in a scratch
+folder (the synthesis database's hash prefix b7afd5414d699de84801 is the
+same as runs 013's and 014's) and copied back, and the ECO, view, chain and
+picture scripts no longer count as placement inputs (75c9318).
+
+10 Not Run
+==========
+
+- The shift-power top run (``-D power=shift -D workload=shift_power``).
+- Sign-off of the top after its ECO.
+- Flat timing and clocks on the routed parasitics: two flat sessions side by
+  side took 18 GB each, and the kernel killed one of them; the run was
+  stopped. It needs ``FLAT_JOBS=1`` on this machine.
+- Gate-level scan simulation on the routed top: started on the database
+  before the ECO with two compile jobs, stopped while its C++ build held
+  17 GB beside sign-off's own simulation build.
+- Hand-off views of the top.

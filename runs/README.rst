@@ -164,3 +164,14 @@ and DRC count are blank where routing was not reached.
      - 972 (router, after 11 iterations)
      - 5,815 after the tree
      - ``013_top_route.rst``
+   * - 014
+     - top
+     - a36829e
+     - rebuilt with two-cut rail stacks and a 55 um spine; routed clean and streamed to GDS; first whole sign-off run (before the ECO); ECO unfinished
+     - setup met in every mode and corner (sign-off)
+     - 0
+     - -54.2 at SS, -30.8 at FF (sign-off, functional mode)
+     - 0
+     - 0 (router, after 15 iterations)
+     - 6,040 after routing, taps included
+     - ``014_top_strap_stacks.rst``

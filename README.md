@@ -51,7 +51,7 @@ measurement, with the run that made it (records in `runs/`).
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
-| Core clock at SS, top's own paths | 1.111 ns | after the tree, estimated: setup WNS +139.2 ps; hold +6.6 ps after 1,367 hold buffers | 011, 9181751 |
+| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off before the ECO: setup WNS +153.2 ps (functional, SS), met in every mode and corner; hold missed: -54.2 ps at SS and -30.8 ps at FF (functional), -50.5 ps at SS (capture), -6.4 ps at FF (shift) | 014, a36829e |
 | Flat timing over both levels, func | 0 | after the top's trunks, placement parasitics for the top: hold +7.7 ps at SS and -0.2 ps at FF (across the tile boundary), setup +41.6 ps (inside the tiles) | 011, 9181751, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
@@ -70,13 +70,13 @@ measurement, with the run that made it (records in `runs/`).
 | Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
 | Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
 | Skew per domain | 100 ps | tile 33.3 ps at SS; flat after the top's trunks: ring_clk 42.3 ps, scan_clk0 54.3 ps, scan_clk3 39.1 ps; clk 461 ps from the sequencer's seven flops, scan_clk1 and 2 147 and 150 ps from the lockup latches (missed) | 008; 011, 9181751, `scripts/clock_tree.tcl` |
-| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not run | 010 |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not measured: its bump feed points lay beyond the M9 straps' ends (top power 80.5 mW, 60.1 mW of it in the tiles) | 010; 014 |
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
-| Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed) | 009 |
+| Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed; the same on the routed top) | 009; 014, `scripts/check_chains.py` |
 | Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches) | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top routing | clean | global routing without overflow after 21 iterations; detailed routing unfinished, 972 violations after its eleventh iteration | 013, 3abd447 |
+| Top routing | clean | 0 violations after 15 detailed iterations (1 h 47 min); global routing without overflow after 9 iterations; sign-off routing and LVS pass | 014, a36829e |
 
 ## Layout of the repository
 
@@ -113,7 +113,7 @@ fetched from outside.
 | `make tile-route tile-eco` | tile clock tree, routing and GDS, hold ECO, hand-off views, picture and chain check of the patched tile |
 | `make top-place top-early` | top flow through placement |
 | `make top-route` | top clock tree, routing and GDS on the patched tile's views |
-| `make top-eco` | lockup clock and hold ECO on the routed top, in `build/top_eco` (written, not yet run) |
+| `make top-eco` | lockup clocks, slew and functional hold ECO on the routed top, in `build/top_eco` (run 014: its incremental global routing did not finish) |
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes, then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
