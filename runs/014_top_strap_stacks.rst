@@ -224,7 +224,38 @@ layout and timing results repeat section 7. Beyond those:
   74ad1c3), ``--only equiv`` passes 6 of 6 and ``--only rtl`` 7 of 7, 24 of
   19,959 points resting on 20,000 random cycles.
 
-FULL_RUN_RESULT
+The audits of this run (clocks, sdc, constrained, exceptions) gave the
+results of section 7 again, after 58 minutes. The run did not end in the
+session: its mutants group and its drc were still running when this record
+was written. The DRC deck had finished 68 of its 198 windows after an hour;
+over the first 65 it found 106,660 markers, led by rules on the grid's vias:
+
+.. code-block:: text
+
+   V5.M6.AUX.2   59,330   V5 must exactly be the same width as M6 along the
+                          direction perpendicular to the M6 length
+   V7.M8.AUX.2   12,012   (the same for V7 and M8)
+   M4.S.5        11,032   min. parallel run length of two M4 on adjacent
+                          tracks: 44 nm
+   V6.M7.AUX.2    5,452
+   V2.M3.AUX.2    5,400
+   M5.S.5         4,240
+   LIG.S.4-5      3,850
+   V1.S.4           806
+
+The V5 markers sit on the rail stacks' single V5 cut (for example
+154.268 to 154.292 by 161.174 to 161.206 um, under the strap at
+x = 154.0 to 154.6 um), where the stack's M6 pad is 0.054 um high against
+the cut's 0.032 um; the V7 markers on the M7 to M8 connections. The tile's
+own grid (M1 and M2 rails, M5 and M6 straps) passed the same deck (run
+010), so the top's grid connections need cuts and pads of the layers' own
+widths; that is not yet built. How many of the M4 and M5 spacing markers
+come from the stacks' pads and how many from signal wires was not counted.
+
+The top's chains on this routed database, ``scripts/check_chains.py``: 12
+chains of 3,742 to 3,750 cells (0.21% apart), 36 latches, and 12 top
+segments of 501 to 502 flops, longer than the tile chains of 406 (the open
+row ``scan_top_segments``).
 
 9 ECO
 =====

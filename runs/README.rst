@@ -167,7 +167,7 @@ and DRC count are blank where routing was not reached.
    * - 014
      - top
      - a36829e
-     - rebuilt with two-cut rail stacks and a 55 um spine; routed clean and streamed to GDS; first whole sign-off run (before the ECO); ECO unfinished
+     - rebuilt with two-cut rail stacks and a 55 um spine; routed clean and streamed to GDS; first whole sign-off run (before the ECO, DRC unfinished with grid via markers); ECO unfinished
      - setup met in every mode and corner (sign-off)
      - 0
      - -54.2 at SS, -30.8 at FF (sign-off, functional mode)
