@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 014: Top with Two-Cut Rail Stacks and a 55 um Spine
-=====================================================
+=======================================================
 
 1 Purpose
 =========
