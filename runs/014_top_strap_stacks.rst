@@ -225,10 +225,12 @@ layout and timing results repeat section 7. Beyond those:
   19,959 points resting on 20,000 random cycles.
 
 The audits of this run (clocks, sdc, constrained, exceptions) gave the
-results of section 7 again, after 58 minutes. The run did not end in the
-session: its mutants group and its drc were still running when this record
-was written. The DRC deck had finished 68 of its 198 windows after an hour;
-over the first 65 it found 106,660 markers, led by rules on the grid's vias:
+results of section 7 again, after 58 minutes, and mutants passed, 2 of 2
+(5,191 s). The run did not end in the session: the DRC deck was stopped after
+110 of its 198 windows (135,543 markers; V5.M6.AUX.2 66,062, V7.M8.AUX.2
+18,879, M4.S.5 12,136, V6.M7.AUX.2 9,219, V2.M3.AUX.2 9,100), so the run has
+no verdict. After an hour it had finished 68 windows; over the first 65 it
+had found 106,660 markers, led by rules on the grid's vias:
 
 .. code-block:: text
 

@@ -27,13 +27,13 @@ two cuts wide, since at the straps' full width their M3 pads closed the M3
 tracks under every strap, and the spine is 55 um high. The top's first whole
 `signoff` run (functional power mode, on the routed top before its ECO)
 passes placement, grid, routing, LVS, power, parasitics, corners, sdc,
-constrained, exceptions, bench, coverage and gatesim; it fails on hold in all
+constrained, exceptions, bench, coverage, mutants and gatesim; it fails on hold in all
 three modes, slew and port buffers, the clock tree (seven sequencer flops on
 the clk port net, 83 ps clock slew at TT on six pins), the tile abstract it
 was routed with, and IR drop (bump feed points beyond the M9 straps' ends),
 and its DRC found over 100,000 markers in a third of the die, mostly the grid
-via rules V5.M6.AUX.2 and V7.M8.AUX.2; that run's DRC and mutants had not
-ended when this state was recorded. Its structure, crossings, equiv and rtl
+via rules V5.M6.AUX.2 and V7.M8.AUX.2; that run's DRC was stopped after 110
+of its 198 windows (135,543 markers), so the run has no verdict. Its structure, crossings, equiv and rtl
 failures came from the sign-off configuration and pass with the entries added
 since (runs of those checks alone). The top's ECO (slew, functional hold,
 lockup clocks, M9 straps, final database on the tile's own abstract) had not
@@ -90,7 +90,7 @@ measurement, with the run that made it (records in `runs/`).
 | Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed; the same on the routed top) | 009; 014, `scripts/check_chains.py` |
 | Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches) | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top DRC and LVS | clean | LVS pass; DRC unfinished: 106,660 markers in 65 of 198 windows, mostly V5.M6.AUX.2 and V7.M8.AUX.2 on the grid's vias (missed) | 014, a36829e, sign-off before the ECO |
+| Top DRC and LVS | clean | LVS pass; DRC stopped after 110 of 198 windows with 135,543 markers, mostly V5.M6.AUX.2 and V7.M8.AUX.2 on the grid's vias (missed) | 014, a36829e, sign-off before the ECO |
 | Top routing | clean | 0 violations after 15 detailed iterations (1 h 47 min); global routing without overflow after 9 iterations; sign-off routing and LVS pass | 014, a36829e |
 
 ## Layout of the repository
