@@ -284,8 +284,13 @@ on ``clkload0``, a dummy load of the tree builder that drives nothing
 
 Its incremental global routing (``global_route -end_incremental
 -allow_congestion``) then ran for over an hour in FastRoute's maze routing
-(read from the process's stack with gdb), with no line in its log, and had
-not ended when this record was written; the ECO has no routed result yet.
+(read from the process's stack with gdb), with no line in its log, and
+ended with congestion (GRT-0115) after about 80 minutes. Detailed routing
+then left 22,969 violations after its first iteration and was 90% into its
+second (12,526) when the ECO was stopped at the end of the session, so the
+ECO has no routed result. Legalizing 982 new and resized cells into a spine
+that routed with no spare capacity undid much of the routing; the next
+attempt needs fewer hold buffers on the report ports or room for them.
 Before it was started, ``make top-eco`` had begun to rebuild the whole top,
 because the ECO script counted as a placement input; that was stopped after
 it had removed the synthesis results, which were made again in a scratch
