@@ -288,9 +288,10 @@ Its incremental global routing (``global_route -end_incremental
 ended with congestion (GRT-0115) after about 80 minutes. Detailed routing
 then left 22,969 violations after its first iteration and was 90% into its
 second (12,526) when the ECO was stopped at the end of the session, so the
-ECO has no routed result. Legalizing 982 new and resized cells into a spine
-that routed with no spare capacity undid much of the routing; the next
-attempt needs fewer hold buffers on the report ports or room for them.
+ECO has no routed result. The markers were not read; the counts suggest
+that 982 new and resized cells in a spine that routed with no spare
+capacity disturbed much more than the 1,679 rerouted nets, so the next
+attempt needs fewer hold buffers on the report ports, or room for them.
 Before it was started, ``make top-eco`` had begun to rebuild the whole top,
 because the ECO script counted as a placement input; that was stopped after
 it had removed the synthesis results, which were made again in a scratch
