@@ -118,8 +118,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/to
 TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
                      flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl
 # Scripts of the ECO, views, chains and picture act on finished databases
-TOP_LATE_SCRIPTS  := flow/top/eco.tcl flow/top/final_abstract.tcl flow/top/write_views.tcl \
-                     flow/top/write_chains.tcl flow/top/save_picture.tcl
+TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/write_views.tcl flow/top/final_abstract.tcl
+TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_chains.tcl flow/top/save_picture.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
                 $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*)) \
@@ -161,7 +161,7 @@ top-route: top-place tile-eco
 TOP_ECO_DIR      := $(BUILD)/top_eco
 TOP_ECO_RESULTS  := $(TOP_ECO_DIR)/results/asap7/msched_top/base
 TOP_ROUTED_VIEWS := $(BUILD)/top/routed_views
-TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) flow/top/eco.tcl flow/top/write_views.tcl flow/top/final_abstract.tcl \
+TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) \
                        $(BUILD)/tile_eco/views/msched_tile.lef $(BUILD)/tile_eco/views/msched_tile_*.lib \
                        | sha256sum | cut -c1-16)
 # The final database is read again with the tile's own abstract; the cell
