@@ -116,7 +116,8 @@ tile-eco: tile-route
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(BUILD)/top
 # Stages after placement read these, so they do not move the placement
 TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
-                     flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl
+                     flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl \
+                     flow/top/mode_repair.tcl flow/top/session.tcl
 # Scripts of the ECO, views, chains and picture act on finished databases
 TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/write_views.tcl flow/top/final_abstract.tcl
 TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_chains.tcl flow/top/save_picture.tcl
@@ -125,6 +126,9 @@ TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*)) \
                 constraints/msched_top.flow.sdc constraints/msched_top.func.sdc)
 TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef | sha256sum | cut -c1-16)
+TOP_LOGS := $(BUILD)/top/logs/asap7/msched_top/base
+# Detailed routing threads; sign-off and other runs beside it share the cores
+TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl $(TOP_ROUTE_SCRIPTS)
 TOP_ROUTE_HASH    = $$(cat $(TOP_ROUTE_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef \
                        $(BUILD)/tile_eco/views/msched_tile_*.lib | sha256sum | cut -c1-16)
@@ -154,7 +158,14 @@ top-place: tile-eco
 top-route: top-place tile-eco
 	$(call stamped,$(BUILD)/top/route.stamp,$(TOP_ROUTE_HASH),$(TOP_RESULTS)/6_final.gds,\
 	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts && \
-	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views NUM_CORES=8 do-route do-finish do-gds)
+	  $(TOP_ECO_ENV) REPAIR_MODE=shift REPAIR_HOLD_MARGIN=15 SESSION_ODB=$(TOP_RESULTS)/4_1_cts.odb \
+	    REPAIR_RESULT=$(TOP_RESULTS)/4_2_shift.odb \
+	    openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_2_mode_shift.log flow/top/mode_repair.tcl && \
+	  $(TOP_ECO_ENV) REPAIR_MODE=capture REPAIR_HOLD_MARGIN=30 SESSION_ODB=$(TOP_RESULTS)/4_2_shift.odb \
+	    REPAIR_RESULT=$(TOP_RESULTS)/4_3_capture.odb \
+	    openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_3_mode_capture.log flow/top/mode_repair.tcl && \
+	  cp $(TOP_RESULTS)/4_3_capture.odb $(TOP_RESULTS)/4_cts.odb && \
+	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views NUM_CORES=$(TOP_ROUTE_THREADS) do-route do-finish do-gds)
 
 # Lockup clock and hold ECO on the routed top, laid out as a work folder of
 # its own (build/top_eco) that sign-off reads with -D work=
@@ -180,12 +191,7 @@ top-eco: top-route
 	    $(TOP_ECO_ENV) VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_ROUTED_VIEWS) \
 	      openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
 	  done && \
-	  $(TOP_ECO_ENV) ECO_MODE=shift ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_shift.odb \
-	    ECO_CELL_LIST=$(TOP_ECO_RESULTS)/7_eco_cells.txt \
-	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
-	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco_shift.log flow/top/eco.tcl && \
-	  $(TOP_ECO_ENV) ECO_MODE=func ECO_ODB=$(TOP_ECO_RESULTS)/7_eco_shift.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco.odb \
-	    ECO_CELL_LIST=$(TOP_ECO_RESULTS)/7_eco_cells.txt \
+	  $(TOP_ECO_ENV) SESSION_ODB=$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco.odb \
 	    ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
 	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
 	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco.log flow/top/eco.tcl && \

@@ -101,8 +101,9 @@ export TNS_END_PERCENT      = 100
 
 # The stream ports have no rows near them once the tile rows sit on the
 # core's edges, so port buffers and the placer's own timing buffers were
-# pushed into the die corners and placement diverged (GPL-0305). The stream
-# ports drive their spine registers directly across the tiles on M7.
+# pushed into the die corners and placement diverged (GPL-0305). Each port
+# gets its own buffer instead, at the spine's edge below or above its pin
+# (port_buffers.tcl, from place_regions.tcl).
 export DONT_BUFFER_PORTS      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN      = 0

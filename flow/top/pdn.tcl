@@ -58,8 +58,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 10.8 -off
 # Bump mesh, power only
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
   -offset $m8_offset -starts_with POWER
+# The grid generator ends each M9 strap at its last M8 strap, short of the
+# south VDD and north VSS bumps' feed points, so M9 is carried to the die edge
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \
-  -offset $m9_offset -starts_with POWER
+  -offset $m9_offset -starts_with POWER -extend_to_boundary
 
 # V6 cuts at the default pitch break the deck's spacing and the M8 to M9
 # arrays break the wide-metal cut rule, so both connections get a cut pitch.

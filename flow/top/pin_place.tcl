@@ -31,7 +31,9 @@ proc spread_pins {names layer edge low high} {
   set step [expr {max(1, int(floor(double($high - $low) / $count / $pitch))) * $pitch}]
   set start [expr {($low + $high - ($count - 1) * $step) / 2}]
   set start [expr {$origin + int(round(double($start - $origin) / $pitch)) * $pitch}]
-  set width [expr {2 * [$layer_object getWidth]}]
+  # The deck bars M6 and M7 widths that are an even multiple of the minimum
+  # (M6.W.3, M7.W.3), which the earlier 2x pins broke, so pins take the minimum
+  set width [$layer_object getWidth]
   set depth [expr {[$layer_object getWidth] * 16}]
 
   foreach name $names {

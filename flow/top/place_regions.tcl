@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(TOP_FLOW_DIR)/floorplan_geometry.tcl
+source $::env(TOP_FLOW_DIR)/port_buffers.tcl
 
 set block [ord::get_db_block]
 
@@ -87,3 +88,49 @@ dict for {name pattern} $units {
     [floorplan::microns $x] [floorplan::microns $x1]]
   set x $x1
 }
+
+# Port buffers named at the top level join the unit of the logic that they
+# drive or that drives them, else the unit whose share of the spine holds
+# their place (scan_en, test_mode and the like)
+proc unit_of_neighbours {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+set by_logic 0
+set by_place 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![string match *u_port_buf_* [$inst getName]]} {
+    continue
+  }
+  set group [unit_of_neighbours $inst]
+  if {$group ne "NULL"} {
+    $group addInst $inst
+    incr by_logic
+    continue
+  }
+  set x [lindex [$inst getLocation] 0]
+  foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    if {$x >= [$box xMin] && $x < [$box xMax]} {
+      [lindex [$region getGroups] 0] addInst $inst
+      incr by_place
+      break
+    }
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    utl::error FLW 32 "port buffer [$inst getName] at x [floorplan::microns $x] lies in no unit's share"
+  }
+}
+utl::info FLW 33 "port buffers named at the top: $by_logic joined the unit of their logic, $by_place the unit of their place"

@@ -1,0 +1,121 @@
+# ============================================================================
+# port_buffers.tcl : a buffer between each signal port and the logic
+# ============================================================================
+# The top is built with DONT_BUFFER_PORTS = 1, because the report and grant
+# ports on the south and north edges have no rows near them (the tiles sit on
+# the core's edges), and the flow's port buffers there were pushed into the
+# die corners. Run 014's sign-off found 184 ports with no buffer between port
+# and logic (port_buffers), among them clk, which drove the clock sequencer's
+# seven registers with no tree cell between (tree). Here every signal port
+# gets a buffer of its own before global placement: the west and east ports
+# beside their pins, the south and north ports at the spine's edge below or
+# above their pins, where their wires across the tiles come down.
+#
+# Sourced by place_regions.tcl, after floorplan_geometry.tcl.
+
+namespace eval port_buffers {
+  variable block [ord::get_db_block]
+  variable dbu   [$block getDbUnitsPerMicron]
+  variable die   [$block getDieArea]
+  variable core  [$block getCoreArea]
+
+  # Clock ports get a strong buffer, as the root of their trees
+  variable clock_ports {clk ring_clk}
+  variable clock_cell  BUFx12_ASAP7_75t_L
+  variable data_cell   BUFx4_ASAP7_75t_L
+  # Buffers stand this far inside the core or the spine
+  variable inset_um    1.0
+}
+
+# Cells other than the port buffers on a net
+proc port_buffers::other_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![string match *u_port_buf_* [[$iterm getInst] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc port_buffers::sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc port_buffers::insert {} {
+  variable block
+  variable dbu
+  variable die
+  variable core
+  variable clock_ports
+  variable clock_cell
+  variable data_cell
+  variable inset_um
+
+  set inset  [expr {int($inset_um * $dbu)}]
+  set counts [dict create w 0 e 0 s 0 n 0]
+  set ports  {}
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} {
+      utl::error FLW 90 "port [$bterm getName] has [llength $pins] pins, expected 1"
+    }
+    set box [[lindex $pins 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+      set side w
+      set x [expr {[$core xMin] + $inset}]
+    } elseif {[$box xMax] == [$die xMax]} {
+      set side e
+      set x [expr {[$core xMax] - 3 * $inset}]
+    } elseif {[$box yMin] == [$die yMin]} {
+      set side s
+      set y [expr {$floorplan::spine_bottom + $inset}]
+    } elseif {[$box yMax] == [$die yMax]} {
+      set side n
+      set y [expr {$floorplan::spine_top - 2 * $inset}]
+    } else {
+      utl::error FLW 95 "port [$bterm getName] lies on no die edge"
+    }
+    if {[llength [$net getITerms]] == 0} {
+      utl::error FLW 91 "port [$bterm getName] reaches no cell"
+    }
+
+    set name  [$bterm getName]
+    set cell  [expr {$name in $clock_ports ? $clock_cell : $data_cell}]
+    set index [dict get $counts $side]
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -location $location \
+      -buffer_name u_port_buf_${side}${index}_ -net_name port_net_${side}${index}_
+    dict incr counts $side
+
+    # An output's net may also feed cells inside (a group clock into its own
+    # mux): the buffer then stands before all of them, and those cells get a
+    # buffer of their own, so that the port meets only buffers.
+    set net [$bterm getNet]
+    set others [other_pins $net]
+    if {[llength $others]} {
+      insert_buffer -load_pins [lmap iterm $others {sta_pin $iterm}] -buffer_cell $data_cell \
+        -location $location -buffer_name u_port_buf_${side}${index}_inner_ \
+        -net_name port_net_${side}${index}_inner_
+    }
+    lappend ports $bterm
+  }
+
+  # Each buffered port now meets port buffers only
+  foreach bterm $ports {
+    set net [$bterm getNet]
+    if {[llength [other_pins $net]] || [llength [$net getITerms]] == 0} {
+      utl::error FLW 92 "port [$bterm getName] meets [llength [other_pins $net]] cells other than its buffer"
+    }
+  }
+  utl::info FLW 94 [format "port buffers: %d west, %d east, %d south, %d north" \
+    [dict get $counts w] [dict get $counts e] [dict get $counts s] [dict get $counts n]]
+}
+
+port_buffers::insert
