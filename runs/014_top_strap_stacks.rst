@@ -254,6 +254,27 @@ own grid (M1 and M2 rails, M5 and M6 straps) passed the same deck (run
 widths; that is not yet built. How many of the M4 and M5 spacing markers
 come from the stacks' pads and how many from signal wires was not counted.
 
+*Correction, read after landing.* The paragraph above misreads the DRC.
+Sign-off's ASAP7 DRC judges only the rules that stock blocks do not break
+(``signoff help decks``); the vias' AUX.2 rules, the M4 to M7 spacing rules
+S.3 to S.5, V1.S.4, LIG.S.4-5 and the other cell rules are in its stock set,
+counted as ``drc_stock_markers`` and not judged. The tile's windows hold the
+same stock markers (V4.M5.AUX.2 5,424, V2.M3.AUX.2 2,712, V5.M6.AUX.2 684 in
+run 010) and its DRC passed. Of the 116 window reports on disk when the run
+was stopped, the markers on judged rules were GCUT.AUX.1 214, M6.W.3 60,
+M4.W.5 36, M2.A.1 17, V1.M2.EN.2 14, M3.A.1 12, M3.W.1 10, M1.A.1 4, and
+M2.S.2 and M2.S.6 2 each. With each report's window taken again from the
+die's 10 um grid (its place found from the report's V0 shapes), only the 56
+M6.W.3 markers lie inside their windows; the others lie in the 0.6 um margin
+that each window's cut adds, where sign-off does not count them. This
+reading is the project's own, from the reports, not the tool's verdict,
+which the stopped run did not give. The M6.W.3 markers are the west edge's
+M6 pins (0.512 by 0.064 um): the rule bars an M6 height that is an even
+multiple of the 0.032 um minimum, and M7.W.3 bars the same widths on M7,
+where the 1,568 stream pins are 0.064 um wide too (no M7.W.3 marker was
+among the reports). The grid's vias need no change; the pins need the minimum width
+(run 015).
+
 The top's chains on this routed database, ``scripts/check_chains.py``: 12
 chains of 3,742 to 3,750 cells (0.21% apart), 36 latches, and 12 top
 segments of 501 to 502 flops, longer than the tile chains of 406 (the open

@@ -126,12 +126,7 @@ export TOP_SDC                = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
-# Tree buffers keep off the tiles (DPL-0036 on 149 tree buffers placed over
-# the tiles without -obstruction_aware)
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
-                                -apply_ndr none -root_buf BUFx12_ASAP7_75t_L \
-                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                                -sink_clustering_size 20 -sink_clustering_max_diameter 40
+# The tree builder's own settings (CTS_ARGS) are in route.mk
 
 # Own trunks along the spine: group 0's registers below four column taps of
 # a binary tree, and one feeder a group to its tiles' clock pins. The feeders
