@@ -161,7 +161,7 @@ top-route: top-place tile-eco
 	  $(TOP_ECO_ENV) REPAIR_MODE=shift REPAIR_HOLD_MARGIN=15 SESSION_ODB=$(TOP_RESULTS)/4_1_cts.odb \
 	    REPAIR_RESULT=$(TOP_RESULTS)/4_2_shift.odb \
 	    openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_2_mode_shift.log flow/top/mode_repair.tcl && \
-	  $(TOP_ECO_ENV) REPAIR_MODE=capture REPAIR_HOLD_MARGIN=30 SESSION_ODB=$(TOP_RESULTS)/4_2_shift.odb \
+	  $(TOP_ECO_ENV) REPAIR_MODE=capture REPAIR_HOLD_MARGIN=15 SESSION_ODB=$(TOP_RESULTS)/4_2_shift.odb \
 	    REPAIR_RESULT=$(TOP_RESULTS)/4_3_capture.odb \
 	    openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_3_mode_capture.log flow/top/mode_repair.tcl && \
 	  cp $(TOP_RESULTS)/4_3_capture.odb $(TOP_RESULTS)/4_cts.odb && \
