@@ -191,10 +191,14 @@ top-eco: top-route
 	    $(TOP_ECO_ENV) VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_ROUTED_VIEWS) \
 	      openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
 	  done && \
-	  $(TOP_ECO_ENV) SESSION_ODB=$(TOP_RESULTS)/6_final.odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco.odb \
-	    ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
-	    ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
-	    openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco.log flow/top/eco.tcl && \
+	  odb=$(TOP_RESULTS)/6_final.odb && \
+	  for mode in func capture shift; do \
+	    $(TOP_ECO_ENV) ECO_MODE=$$mode SESSION_ODB=$$odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_$$mode.odb \
+	      ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
+	      ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
+	      openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco_$$mode.log flow/top/eco.tcl || exit 1; \
+	    odb=$(TOP_ECO_RESULTS)/7_eco_$$mode.odb; \
+	  done && \
 	  $(TOP_FINAL_ENV) FINAL_DEF=$(TOP_ECO_RESULTS)/6_final.def FINAL_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	    openroad -no_init -exit -threads 1 -log $(TOP_ECO_DIR)/logs/7_final_abstract.log flow/top/final_abstract.tcl && \
 	  cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/ && \

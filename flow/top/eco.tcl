@@ -1,20 +1,29 @@
 # ============================================================================
-# eco.tcl : slew and hold ECO on the routed top, functional mode
+# eco.tcl : slew and hold ECO on the routed top, one mode a session
 # ============================================================================
 # The lockup clocks and the test modes' hold are repaired before routing
-# (mode_repair.tcl). Here the routed top, with its extracted parasitics, gets
-# the functional mode's slew and hold repair; with nothing to repair, the
-# routing is kept as it is.
+# (mode_repair.tcl), on placement parasitics. Here the routed top, with its
+# extracted parasitics, gets the slew and hold repair of the mode ECO_MODE;
+# with nothing to repair, the routing is kept as it is. OpenSTA's modes gave
+# implausible figures in a scratch test, so each mode has a session.
 
 source [file join [file dirname [info script]] session.tcl]
 
+set mode $::env(ECO_MODE)
+if {$mode ni {func shift capture}} {
+  utl::error FLW 110 "ECO_MODE $mode is not a mode of the top"
+}
+
 # Extracted in a session of its own, because extraction reorders the
-# wires of the database and the detailed router then crashes on them
+# wires of the database and the detailed router then crashes on them. Cells
+# and nets added by an earlier session of this ECO are not in the extraction
+# and keep placement estimates.
+estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 set ::clock_tree_built 1
-read_sdc $project/constraints/msched_top.func.sdc
+read_sdc $project/constraints/msched_top.$mode.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -76,7 +85,7 @@ if {[llength $changed]} {
   # (DRT-1231) on a net that the edit never touched. That net's wire is destroyed
   # as well and the route is run again.
   set route_command [list detailed_route -droute_end_iter 64 -verbose 1 \
-    -output_drc $::env(ECO_REPORTS)/7_eco_drc.rpt]
+    -output_drc $::env(ECO_REPORTS)/7_eco_${mode}_drc.rpt]
   set route_rounds 4
   for {set round 1} {$round <= $route_rounds} {incr round} {
     set failed [catch {tee -variable route_log $route_command} message]
