@@ -117,7 +117,7 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/to
 # Stages after placement read these, so they do not move the placement
 TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
                      flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl \
-                     flow/top/mode_repair.tcl flow/top/session.tcl
+                     flow/top/mode_repair.tcl flow/top/session.tcl flow/top/delay_cells.tcl
 # Scripts of the ECO, views, chains and picture act on finished databases
 TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/write_views.tcl flow/top/final_abstract.tcl
 TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_chains.tcl flow/top/save_picture.tcl

@@ -167,6 +167,12 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# Hold repair may use the kit's delay cells, which the platform's *xp* pattern
+# bars: HB4xp67 gives about 50 ps at SS for 0.102 um2, a BUFx2 19 ps for
+# 0.073. With BUFx2 alone, run 015's first attempt spent 7,624 hold buffers,
+# 8.9% of the cell area (limit 8%), mostly on the report ports' margin.
+source $::env(TOP_FLOW_DIR)/delay_cells.tcl
+
 if {$::env(TOP_REPAIR_HOLD)} {
   repair_timing_helper
 } else {
