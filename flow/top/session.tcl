@@ -18,8 +18,8 @@ foreach {corner process} {slow SS fast FF} {
   read_liberty -corner $corner $tile/msched_tile_$corner.lib
 }
 
-source [file join [file dirname [info script]] delay_cells.tcl]
 read_db $::env(SESSION_ODB)
+source [file join [file dirname [info script]] delay_cells.tcl]
 source $::env(COMMON_DIR)/asap7_rc.tcl
 source $::env(COMMON_DIR)/clock_report.tcl
 
