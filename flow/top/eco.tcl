@@ -42,8 +42,15 @@ global_route -start_incremental
 # On run 014's routed top, sign-off found 224 pins over the slew limit at SS:
 # the report wires from the south edge (up to 0.50 ns at their registers)
 # and the test_mode net (1.0 ns). They are repaired on the extracted
-# parasitics ahead of hold.
-repair_design -verbose
+# parasitics ahead of hold, in the functional session. repair_design passes
+# over nets that case analysis holds constant, while sign-off's electrical
+# check measures them, so the mode ports are freed for it and held again.
+if {$mode eq "func"} {
+  set mode_ports [get_ports {test_mode scan_en}]
+  unset_case_analysis $mode_ports
+  repair_design -verbose
+  set_case_analysis 0 $mode_ports
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # ----------------------------------------------------------------------------
