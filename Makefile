@@ -119,8 +119,8 @@ TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_rout
                      flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl \
                      flow/top/mode_repair.tcl flow/top/session.tcl flow/top/delay_cells.tcl
 # Scripts of the ECO, views, chains and picture act on finished databases
-TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/write_views.tcl flow/top/final_abstract.tcl
-TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_chains.tcl flow/top/save_picture.tcl
+TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/extract.tcl flow/top/final_abstract.tcl
+TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_views.tcl flow/top/write_chains.tcl flow/top/save_picture.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
                 $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*)) \
@@ -171,7 +171,6 @@ top-route: top-place tile-eco
 # its own (build/top_eco) that sign-off reads with -D work=
 TOP_ECO_DIR      := $(BUILD)/top_eco
 TOP_ECO_RESULTS  := $(TOP_ECO_DIR)/results/asap7/msched_top/base
-TOP_ROUTED_VIEWS := $(BUILD)/top/routed_views
 TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) \
                        $(BUILD)/tile_eco/views/msched_tile.lef $(BUILD)/tile_eco/views/msched_tile_*.lib \
                        | sha256sum | cut -c1-16)
@@ -186,16 +185,14 @@ TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJE
 
 top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
-	  rm -rf $(TOP_ECO_DIR) $(TOP_ROUTED_VIEWS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports && \
-	  for corner in slow fast; do \
-	    $(TOP_ECO_ENV) VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_ROUTED_VIEWS) \
-	      openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
-	  done && \
+	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports && \
 	  odb=$(TOP_RESULTS)/6_final.odb && \
 	  for mode in func capture shift; do \
+	    $(TOP_ECO_ENV) EXTRACT_ODB=$$odb EXTRACT_SPEF=$(TOP_ECO_DIR)/7_eco_$$mode.spef \
+	      openroad -no_init -exit -threads 4 -log $(TOP_ECO_DIR)/logs/7_extract_$$mode.log flow/top/extract.tcl || exit 1; \
 	    $(TOP_ECO_ENV) ECO_MODE=$$mode SESSION_ODB=$$odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_$$mode.odb \
 	      ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
-	      ECO_SPEF_SLOW=$(TOP_ROUTED_VIEWS)/msched_top_slow.spef ECO_SPEF_FAST=$(TOP_ROUTED_VIEWS)/msched_top_fast.spef \
+	      ECO_SPEF_SLOW=$(TOP_ECO_DIR)/7_eco_$$mode.spef ECO_SPEF_FAST=$(TOP_ECO_DIR)/7_eco_$$mode.spef \
 	      openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco_$$mode.log flow/top/eco.tcl || exit 1; \
 	    odb=$(TOP_ECO_RESULTS)/7_eco_$$mode.odb; \
 	  done && \

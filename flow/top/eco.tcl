@@ -14,11 +14,9 @@ if {$mode ni {func shift capture}} {
   utl::error FLW 110 "ECO_MODE $mode is not a mode of the top"
 }
 
-# Extracted in a session of its own, because extraction reorders the
-# wires of the database and the detailed router then crashes on them. Cells
-# and nets added by an earlier session of this ECO are not in the extraction
-# and keep placement estimates.
-estimate_parasitics -placement
+# Extracted from this session's database in a session of its own
+# (extract.tcl), because extraction reorders the wires of the database and
+# the detailed router then crashes on them
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
