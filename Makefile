@@ -249,6 +249,8 @@ signoff: top-eco bumps-check
 	exit $$status
 
 # Chains, scan simulation, flat timing and clocks, cell mix and iteration figures
+# A flat top session takes about 18 GB (run 014), so one at a time
+FLAT_JOBS ?= 1
 checks:
 	status=0; \
 	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
@@ -262,7 +264,7 @@ checks:
 	  --simulator verilator --jobs 3 --work $(BUILD)/scan/top || status=1; \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
 	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
-	  bash scripts/flat_timing.sh all || status=1; \
+	  FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh all || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- tile $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_ECO_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
 	$(PYTHON) scripts/iteration_figures.py || status=1; \
