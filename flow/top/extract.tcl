@@ -6,6 +6,8 @@
 # written back. Both corners read this one extraction, as in write_views.tcl,
 # whose rules file has a single model.
 
+# A Liberty file sets the command units that the layer resistances need
+read_liberty [lindex [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_LVT_SS_nldm_*.lib*] 0]
 read_db $::env(EXTRACT_ODB)
 source $::env(COMMON_DIR)/asap7_rc.tcl
 define_process_corner -ext_model_index 0 X
