@@ -69,3 +69,52 @@ the commit after ``session.tcl``'s fix):
   4,487 hold buffers in a scratch run on run 014's tree, 15 ps gave 43.
 - ``flow/top/eco.tcl``: the ECO after routing runs one session a mode
   (func, capture, shift) and routes only when a session changed cells.
+
+4 Placement and Tree
+====================
+
+``make top-place`` from an empty ``build/top`` (placement inputs at
+09f89ba): 1,618 port buffers (37 west, 13 east, 1,040 south, 528 north),
+regions as in run 014, placement in about 18 minutes. ``make top-route``,
+tree stage (11 min 17 s), from ``4_1_cts.log``:
+
+.. code-block:: text
+
+   trunk balance  0: taps 374.9/389.3/384.5/392.4 ps, tile target 145.8 ps, 1 steps
+   trunk balance 10: taps 466.0/480.2/474.9/483.5 ps, tile target 236.7 ps, 0 steps
+   ring balance   2: top ring registers 215.9 ps, tile pin target 118.2 ps, 0 steps
+   clocks repaired  slow  clk  regs 5855  min 37.4  mean 476.7  max 491.3 ps
+   [INFO RSZ-0032] Inserted 1706 hold buffers.
+   worst slack max 24.9
+   worst slack min 6.8
+
+Hold buffers took 3.30% of the cell area after the test-mode sessions
+(``scripts/cell_mix.py`` on ``4_cts.odb``: 2,052 cells, 197.9 um2 of
+5,991.5 um2; SLVT 22.5% of instances). The worst setup path after the tree
+is a report port: its hold cells (an HB4xp67 behind the port, 149 ps at
+118 ps of input slew) leave +24.9 ps at SS on placement parasitics.
+
+The test-mode sessions (``4_2_mode_shift.log``, ``4_3_mode_capture.log``):
+
+.. code-block:: text
+
+   shift:   lockup group 1 round 0 latches 264.2 ps, tile registers 408.0 ps
+            lockup group 1 round 8 latches 403.9 ps, tile registers 394.5 ps
+            lockup group 2 round 8 latches 385.5 ps, tile registers 379.8 ps
+            worst slack min -3.1 -> 15.0 ps, 304 hold buffers
+   capture: worst slack min -3.0 -> 15.0 ps, 42 hold buffers
+
+5 Routing
+=========
+
+Global routing: no overflow at the first pass, 781,313 um, 156 s (run 014:
+870 s after 9 congestion iterations). On the router's estimate with the
+flow's constraints, setup +27.8 ps and hold -44.4 ps (the flow's report
+ports carry the 70 ps margin); 17 buffers on 13 slew nets. A scratch
+session on this database (``global_route`` again, then the sign-off's
+functional constraints) read hold at SS met (worst +1.8 ps, a scan input)
+and -4.4 ps at FF, -26.9 ps in all.
+
+Detailed routing, 14 threads: 29,665 / 9,886 / 9,418 / 1,431 / 516 / 198 /
+80 / 35 / 21 / 21 / 6 / 6 / 0 violations after iterations 0 to 12,
+54 min 43 s, peak 11.3 GB.

@@ -43,11 +43,17 @@ global_route -start_incremental
 # parasitics ahead of hold, in the functional session. repair_design passes
 # over nets that case analysis holds constant, while sign-off's electrical
 # check measures them, so the mode ports are freed for it and held again.
+# The kit's delay cells, which session.tcl frees for hold, are barred here:
+# in this ECO's first run repair_design chose HB1xp67 as a repeater on the
+# report wires (716 ps of slew behind it, setup -254.6 ps at SS).
 if {$mode eq "func"} {
-  set mode_ports [get_ports {test_mode scan_en}]
+  set delay_cells [get_lib_cells -quiet {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  set mode_ports  [get_ports {test_mode scan_en}]
+  set_dont_use $delay_cells
   unset_case_analysis $mode_ports
   repair_design -verbose
   set_case_analysis 0 $mode_ports
+  unset_dont_use $delay_cells
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
@@ -86,10 +92,12 @@ report_worst_slack -min -digits 1
 if {[llength $changed]} {
   global_route -end_incremental -allow_congestion
 
+  # The ECO's first run spent 60 of its 64 iterations on one or two markers;
+  # 24 are allowed, and what is left stands in the report below.
   # On a routed database the router can stop at a pin without access point
   # (DRT-1231) on a net that the edit never touched. That net's wire is destroyed
   # as well and the route is run again.
-  set route_command [list detailed_route -droute_end_iter 64 -verbose 1 \
+  set route_command [list detailed_route -droute_end_iter 24 -verbose 1 \
     -output_drc $::env(ECO_REPORTS)/7_eco_${mode}_drc.rpt]
   set route_rounds 4
   for {set round 1} {$round <= $route_rounds} {incr round} {
