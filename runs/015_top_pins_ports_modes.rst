@@ -28,8 +28,8 @@ had too. The correction stands in run 014's record, section 8.
 3 Changes
 =========
 
-All at commits 09f89ba to the start of this run (the route was started at
-the commit after ``session.tcl``'s fix):
+Placement inputs at 09f89ba and route inputs at 66a31d1 (route hash
+bf031e936068d1c1):
 
 - ``flow/top/pin_place.tcl``: pins take the layer's minimum width (0.032 um
   on M6 and M7; read back from the floorplan database, 1,568 M7 and 50 M6
@@ -118,3 +118,93 @@ and -4.4 ps at FF, -26.9 ps in all.
 Detailed routing, 14 threads: 29,665 / 9,886 / 9,418 / 1,431 / 516 / 198 /
 80 / 35 / 21 / 21 / 6 / 6 / 0 violations after iterations 0 to 12,
 54 min 43 s, peak 11.3 GB.
+
+6 ECO, First Run
+================
+
+``make top-eco`` at 2bb59db (the extraction step first stopped on
+ORD-0013, no command units, mended by reading one Liberty file):
+
+- Functional session, on its own extraction: setup -49.4 ps, hold -16.3 ps
+  on arrival. 187 slew nets (182 of them the report wires at their first
+  hold cell, behind about 130 um of port wire, and the ``test_mode`` net at
+  0.71 ns) took 188 buffers, 21 hold endpoints 21 buffers; 210 cells and
+  418 nets. The incremental global route took about two minutes. Detailed
+  routing left 2,904 markers after its first iteration (12 min) and then 1
+  or 2 for 60 more, until its limit of 64.
+- Capture session: no hold miss on its own view (worst +14.6 ps), so the
+  routing was kept.
+- A scratch session read the functional mode on the capture session's
+  extraction: setup -254.6 ps at SS, -10,161.8 ps in all. repair_design had
+  chosen HB1xp67, freed for hold by ``delay_cells.tcl``, as the repeater on
+  the report wires (716 ps of slew behind it). The ECO was stopped during
+  its shift session, and ``eco.tcl`` now bars the delay cells from
+  repair_design and allows 24 routing iterations (565059a).
+
+7 Sign-off Before the ECO
+=========================
+
+``signoff run signoff/msched_top.toml -D work=build/top -j 7`` on the
+routed top before its ECO (``6_final.odb`` and ``6_final.gds`` of this
+run). The machine was replaced while drc, mutants, levels, goals and the
+record were still running, so the run gave no verdict and no report was
+kept; the figures below were read from its console output before then.
+
+- Passed: lock, design, coverage, bench, placement, size, grid, structure,
+  equiv, parasitics, corners, crossings, routing, gatesim, power, rtl, lvs,
+  ir (the M9 straps now reach the bumps' feed points), exceptions, clocks
+  (18 of 18 items: the tree's TT clock slew and the sequencer's feed are
+  mended), constrained and sdc; antenna N/A.
+- macros failed: the database was routed on the copy of the tile abstract
+  without its M6 obstruction; the ECO's last step reads it with the tile's
+  own LEF.
+- electrical failed: 227 pins over the slew limit at SS, the ``test_mode``
+  net (0.71 ns at the clock muxes' A2 pins) and the report wires at their
+  first hold cell; ``port_buffers`` passed.
+- slack failed:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Mode
+       - Check
+       - SS
+       - TT
+       - FF
+     * - func
+       - setup
+       - -49.7 ps (20 endpoints, report ports)
+       - met
+       - met
+     * - func
+       - hold
+       - -17.0 ps (3, scan input to SI)
+       - -15.1 ps
+       - -15.9 ps (4)
+     * - shift
+       - hold
+       - met
+       - met
+       - -5.5 ps (3, ``u_top_csr`` update toggle into its synchroniser)
+     * - capture
+       - hold
+       - -35.3 ps (36, ``u_tile2`` module match into the grant formatter)
+       - -32.0 ps (74)
+       - -32.1 ps (139)
+
+  The functional setup misses are the report ports: an HB4xp67 hold cell
+  behind about 130 um of port wire, at 171 ps of input slew. The capture
+  misses were not seen by the flow's capture session on its own
+  extraction (worst +14.6 ps in the ECO's first run, section 6), a gap of
+  about 50 ps that is not yet explained.
+
+A shift power run (``-D power=shift -D workload=shift_power --only
+power,ir``) was started and ended with the machine, without a result.
+
+8 ECO, Second Run
+=================
+
+``make top-eco`` at 565059a reached the functional session's detailed
+routing (2,647 / 56 / 34 / 5 / 5 markers after iterations 0 to 4) when the
+machine was replaced; its database was lost with it. The top is rebuilt
+from the committed files in run 016.
