@@ -158,13 +158,15 @@ top-place: tile-eco
 top-route: top-place tile-eco
 	$(call stamped,$(BUILD)/top/route.stamp,$(TOP_ROUTE_HASH),$(TOP_RESULTS)/6_final.gds,\
 	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts && \
-	  $(TOP_ECO_ENV) REPAIR_MODE=shift REPAIR_HOLD_MARGIN=15 SESSION_ODB=$(TOP_RESULTS)/4_1_cts.odb \
-	    REPAIR_RESULT=$(TOP_RESULTS)/4_2_shift.odb \
-	    openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_2_mode_shift.log flow/top/mode_repair.tcl && \
-	  $(TOP_ECO_ENV) REPAIR_MODE=capture REPAIR_HOLD_MARGIN=15 SESSION_ODB=$(TOP_RESULTS)/4_2_shift.odb \
-	    REPAIR_RESULT=$(TOP_RESULTS)/4_3_capture.odb \
-	    openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_3_mode_capture.log flow/top/mode_repair.tcl && \
-	  cp $(TOP_RESULTS)/4_3_capture.odb $(TOP_RESULTS)/4_cts.odb && \
+	  odb=$(TOP_RESULTS)/4_1_cts.odb && \
+	  for session in shift:slow shift:fast capture:slow capture:fast; do \
+	    name=$${session%:*}_$${session#*:}; \
+	    $(TOP_ECO_ENV) REPAIR_MODE=$${session%:*} SESSION_CORNERS=$${session#*:} REPAIR_HOLD_MARGIN=15 \
+	      SESSION_ODB=$$odb REPAIR_RESULT=$(TOP_RESULTS)/4_2_$$name.odb \
+	      openroad -no_init -exit -threads 8 -log $(TOP_LOGS)/4_2_mode_$$name.log flow/top/mode_repair.tcl || exit 1; \
+	    odb=$(TOP_RESULTS)/4_2_$$name.odb; \
+	  done && \
+	  cp $$odb $(TOP_RESULTS)/4_cts.odb && \
 	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views NUM_CORES=$(TOP_ROUTE_THREADS) do-route do-finish do-gds)
 
 # Lockup clock and hold ECO on the routed top, laid out as a work folder of
@@ -186,15 +188,22 @@ TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJE
 top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
 	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports && \
-	  odb=$(TOP_RESULTS)/6_final.odb && \
-	  for mode in func capture shift; do \
-	    $(TOP_ECO_ENV) EXTRACT_ODB=$$odb EXTRACT_SPEF=$(TOP_ECO_DIR)/7_eco_$$mode.spef \
-	      openroad -no_init -exit -threads 4 -log $(TOP_ECO_DIR)/logs/7_extract_$$mode.log flow/top/extract.tcl || exit 1; \
-	    $(TOP_ECO_ENV) ECO_MODE=$$mode SESSION_ODB=$$odb ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_$$mode.odb \
+	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && \
+	  for session in func:slow,fast capture:slow capture:fast shift:slow shift:fast; do \
+	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr , ' '); name=$${mode}_$$(echo $${session#*:} | tr , _); \
+	    if [ $$changed != 0 ]; then \
+	      spef=$(TOP_ECO_DIR)/7_eco_$$name.spef; \
+	      $(TOP_ECO_ENV) EXTRACT_ODB=$$odb EXTRACT_SPEF=$$spef \
+	        openroad -no_init -exit -threads 4 -log $(TOP_ECO_DIR)/logs/7_extract_$$name.log flow/top/extract.tcl || exit 1; \
+	    fi; \
+	    $(TOP_ECO_ENV) ECO_MODE=$$mode SESSION_CORNERS="$$corners" SESSION_ODB=$$odb \
+	      ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_$$name.odb \
 	      ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
-	      ECO_SPEF_SLOW=$(TOP_ECO_DIR)/7_eco_$$mode.spef ECO_SPEF_FAST=$(TOP_ECO_DIR)/7_eco_$$mode.spef \
-	      openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco_$$mode.log flow/top/eco.tcl || exit 1; \
-	    odb=$(TOP_ECO_RESULTS)/7_eco_$$mode.odb; \
+	      ECO_SPEF_SLOW=$$spef ECO_SPEF_FAST=$$spef \
+	      openroad -no_init -exit -threads 8 -log $(TOP_ECO_DIR)/logs/7_eco_$$name.log flow/top/eco.tcl || exit 1; \
+	    changed=$$(sed -n 's/^eco: \([0-9]*\) cells added or resized.*/\1/p' $(TOP_ECO_DIR)/logs/7_eco_$$name.log); \
+	    [ -n "$$changed" ] || { echo "no ECO count in 7_eco_$$name.log"; exit 1; }; \
+	    odb=$(TOP_ECO_RESULTS)/7_eco_$$name.odb; \
 	  done && \
 	  $(TOP_FINAL_ENV) FINAL_DEF=$(TOP_ECO_RESULTS)/6_final.def FINAL_ODB=$(TOP_ECO_RESULTS)/6_final.odb \
 	    openroad -no_init -exit -threads 1 -log $(TOP_ECO_DIR)/logs/7_final_abstract.log flow/top/final_abstract.tcl && \

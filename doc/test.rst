@@ -8,9 +8,12 @@ Zhytomyr-SCH Scan Chains and Test Sequence
 Each level has twelve scan chains. A tile chain runs from ``scan_in[c]``
 through 405 or 406 SDFH flip-flops to ``scan_out[c]``, which is ANDed with
 ``test_mode``. Top chain c runs from ``scan_in[c]`` through the top's own
-segment c and then through tile chain c of ``u_tile0``, ``u_tile4``,
-``u_tile1``, ``u_tile5``, ``u_tile2``, ``u_tile6``, ``u_tile3`` and ``u_tile7``
-to ``scan_out[c]``. Tiles k and k+4 form group k, which shifts on group clock
+segment 2c, tile chain c of ``u_tile0``, the top's segment 2c+1, and then
+tile chain c of ``u_tile4``, ``u_tile1``, ``u_tile5``, ``u_tile2``,
+``u_tile6``, ``u_tile3`` and ``u_tile7`` to ``scan_out[c]``. The top's 24
+segments are cut from one path through its scan flip-flops in columns along
+the spine, west to east (``flow/top/scan_stitch.tcl``), so that none is
+longer than a tile chain. Tiles k and k+4 form group k, which shifts on group clock
 k (``scan_clk0`` to ``scan_clk3``), and the top's own flip-flops are in
 group 0. A lockup latch sits at each of the three group crossings of every
 chain, so the top has 36 of them. The sequencer flip-flops of ``u_clk_gen``

@@ -77,10 +77,10 @@ load_ff   = 5.0
 
 # Scan added by the layout flow
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0, "u_tile0/scan_in*" = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_tile0/scan_in*" = 0, "u_tile4/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after synthesis; the top's own chain segments end on u_tile0's scan inputs, which the tile reads only with scan_en high"
+reason = "scan flops are swapped in and chains stitched after synthesis; the top's own chain segments end on the scan inputs of u_tile0 and u_tile4, which the tiles read only with scan_en high"
 
 # Lockup latches where a chain passes from one phase group to the next
 [[allow]]

@@ -21,8 +21,9 @@ module msched_tb;
   localparam int RING_STAGES     = 10;
 
   // The power window opens after SHIFT_SETTLE shift cycles, by which time
-  // random data has filled every chain segment that one netlist holds (about
-  // 500 flops in the top's own segment, 406 in a tile).
+  // random data has filled every chain flop that one netlist holds (the
+  // top's second segment of a chain ends about 910 flops from scan_in: two
+  // top segments of about 251 and u_tile0's chain of 406).
   localparam int SHIFT_CYCLES    = 1500;
   localparam int SHIFT_SETTLE    = 1000;
 

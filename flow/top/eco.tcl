@@ -17,8 +17,15 @@ if {$mode ni {func shift capture}} {
 # Extracted from this session's database in a session of its own
 # (extract.tcl), because extraction reorders the wires of the database and
 # the detailed router then crashes on them
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+proc read_eco_spef {} {
+  foreach corner $::session_corners {
+    read_spef -corner $corner $::env(ECO_SPEF_[string toupper $corner])
+  }
+}
+if {$mode ne "func" && [llength $session_corners] != 1} {
+  utl::error FLW 111 "a test mode is repaired one corner a session, not $session_corners"
+}
+read_eco_spef
 
 set ::clock_tree_built 1
 read_sdc $project/constraints/msched_top.$mode.sdc
@@ -53,6 +60,11 @@ if {$mode eq "func"} {
   unset_case_analysis $mode_ports
   repair_design -verbose
   set_case_analysis 0 $mode_ports
+  # Run 015's routed top missed setup by 49.7 ps at SS (sign-off; this
+  # session's own reading on its extraction was -49.4 ps) on the report
+  # ports, whose hold cells sit behind about 130 um of port wire. Setup is
+  # repaired after the slew, and the hold repair below keeps it.
+  repair_timing -setup -setup_margin 0 -verbose
   unset_dont_use $delay_cells
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
@@ -80,8 +92,7 @@ foreach inst $changed {
 puts "eco: [llength $changed] cells added or resized, [llength $touched] nets rerouted"
 
 estimate_parasitics -placement
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_eco_spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -8,7 +8,9 @@
 # from separate sequencer registers in capture), and an ECO after routing
 # took over an hour in incremental global routing. Here each test mode gets a
 # session of its own on the built tree, with placement parasitics and a hold
-# margin, before global routing. REPAIR_MODE is shift or capture.
+# margin, before global routing. REPAIR_MODE is shift or capture; each mode
+# has a session a corner (SESSION_CORNERS, see session.tcl), and the lockup
+# clocks are set in the shift session of the slow corner.
 
 source [file join [file dirname [info script]] session.tcl]
 
@@ -75,7 +77,10 @@ proc pin_arrival {pin clock} {
 # latches were clocked 120 to 150 ps ahead of the group's tile registers.
 # Each gate is delayed until its latches meet the tile registers, which see
 # the tile pin plus the tile's own insertion.
-if {$mode eq "shift"} {
+if {[llength $session_corners] != 1} {
+  utl::error FLW 106 "a test mode is repaired one corner a session, not $session_corners"
+}
+if {$mode eq "shift" && $session_corners eq "slow"} {
   set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
   set tolerance    8.0
 
@@ -119,7 +124,7 @@ if {$mode eq "shift"} {
 repair_timing -hold -hold_margin $margin -setup_margin 0 -verbose
 
 set changed [legalize_changed $old_masters]
-puts "mode repair: $mode, [llength $changed] cells added or resized"
+puts "mode repair: $mode at $session_corners, [llength $changed] cells added or resized"
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -2,16 +2,22 @@
 # scan_stitch.tcl : top chain segments ahead of the tiles
 # ============================================================================
 
-# Chain c enters at scan_in[c], passes the top's own segment c and then the
-# tiles in group order, which the RTL already connects. The top's flops are
-# all in group 0, like u_tile0, so no lockup latch is needed between them.
+# Chain c enters at scan_in[c], passes the top's own segment 2c, then u_tile0,
+# the top's segment 2c+1, u_tile4 and the other tiles in group order, which
+# the RTL connects. The top's flops are all in group 0, like u_tile0 and
+# u_tile4, so no lockup latch is needed between them. Two segments a chain
+# keep each of them shorter than a tile chain (specification, scan targets):
+# the top's 6,020 scan flops made one segment of 502 a chain against tile
+# chains of 406 (runs 009 and 014).
 proc top_scan_stitch {} {
-  set block  [ord::get_db_block]
-  set db     [ord::get_db]
-  set chains 12
-  set buffer [$db findMaster BUFx2_ASAP7_75t_L]
-  set tile   [$block findInst u_tile0]
-  set links  0
+  set block    [ord::get_db_block]
+  set db       [ord::get_db]
+  set chains   12
+  set segments [expr {2 * $chains}]
+  set buffer   [$db findMaster BUFx2_ASAP7_75t_L]
+  set tile0    [$block findInst u_tile0]
+  set tile4    [$block findInst u_tile4]
+  set links    0
 
   # Flops and locations
   set location [dict create]
@@ -32,7 +38,7 @@ proc top_scan_stitch {} {
     }
   }
   set total [expr {[llength $core] + [llength $ring]}]
-  if {$total < $chains} {
+  if {$total < $segments} {
     error "scan_stitch: only $total scan flops"
   }
 
@@ -78,8 +84,9 @@ proc top_scan_stitch {} {
   }
 
   # The spine is a row, so the path runs west to east in columns of about
-  # a chain's length, down one half of a column and up the other.
-  set order [spine_order $units $chains]
+  # a segment's length, down one half of a column and up the other; a
+  # chain's two segments are neighbouring columns.
+  set order [spine_order $units $segments]
 
   # Equal cuts, moved off synchronizer first stages and off the ring run ends
   # A chain must neither start nor end inside the ring run, because in the
@@ -94,8 +101,8 @@ proc top_scan_stitch {} {
     set ring_span [list [tcl::mathfunc::min {*}$positions] [tcl::mathfunc::max {*}$positions]]
   }
   set cuts {0}
-  for {set chain 1} {$chain < $chains} {incr chain} {
-    set cut [expr {($chain * $total + $chains / 2) / $chains}]
+  for {set segment 1} {$segment < $segments} {incr segment} {
+    set cut [expr {($segment * $total + $segments / 2) / $segments}]
     if {[llength $ring_span]} {
       lassign $ring_span first last
       if {$cut >= $first - 2 && $cut <= $last + 3} {
@@ -108,24 +115,42 @@ proc top_scan_stitch {} {
     lappend cuts $cut
   }
   lappend cuts $total
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    if {[lindex $cuts [expr {$segment + 1}]] <= [lindex $cuts $segment]} {
+      error "scan_stitch: segment $segment is empty (cuts $cuts)"
+    }
+  }
 
   # Stitch
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lrange $order [lindex $cuts $chain] [expr {[lindex $cuts [expr {$chain + 1}]] - 1}]]
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    set chain   [expr {$segment / 2}]
+    set members [lrange $order [lindex $cuts $segment] [expr {[lindex $cuts [expr {$segment + 1}]] - 1}]]
 
-    set in_port [$block findBTerm "scan_in\[$chain\]"]
-    set tile_in [$tile findITerm "scan_in\[$chain\]"]
-    if {$in_port eq "NULL" || $tile_in eq "NULL"} {
-      error "scan_stitch: no scan input for chain $chain"
+    if {$segment % 2 == 0} {
+      # From the port through an input buffer, into u_tile0
+      set in_port [$block findBTerm "scan_in\[$chain\]"]
+      set tile_in [$tile0 findITerm "scan_in\[$chain\]"]
+      if {$in_port eq "NULL" || $tile_in eq "NULL"} {
+        error "scan_stitch: no scan input for chain $chain"
+      }
+      set in_net    [$in_port getNet]
+      set previous  [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+      set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
+      [$in_buffer findITerm A] connect $in_net
+      [$in_buffer findITerm Y] connect $previous
+      place_at_port $in_buffer $in_port
+    } else {
+      # From u_tile0's scan output, into u_tile4
+      set tile_out [$tile0 findITerm "scan_out\[$chain\]"]
+      set tile_in  [$tile4 findITerm "scan_in\[$chain\]"]
+      if {$tile_out eq "NULL" || $tile_in eq "NULL"} {
+        error "scan_stitch: no u_tile0 output or u_tile4 input for chain $chain"
+      }
+      set previous [$tile_out getNet]
+      if {$previous eq "NULL" || [$tile_in getNet] ne $previous} {
+        error "scan_stitch: u_tile0 scan_out\[$chain\] does not drive u_tile4 scan_in\[$chain\]"
+      }
     }
-
-    # Input buffer
-    set in_net    [$in_port getNet]
-    set previous  [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
-    set in_buffer [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
-    [$in_buffer findITerm A] connect $in_net
-    [$in_buffer findITerm Y] connect $previous
-    place_at_port $in_buffer $in_port
 
     # Segment
     # Links between ring and core flops get two buffers, because the flow
@@ -153,12 +178,12 @@ proc top_scan_stitch {} {
       set previous_ring $ring_flop
     }
 
-    # Into the tiles
+    # Into the tile
     $tile_in disconnect
     $tile_in connect $previous
 
-    puts [format "scan_stitch: chain %2d  %4d top flops  %s to %s" $chain [llength $members] \
-      [lindex $members 0] [lindex $members end]]
+    puts [format "scan_stitch: chain %2d segment %d  %4d top flops  %s to %s" $chain [expr {$segment % 2}] \
+      [llength $members] [lindex $members 0] [lindex $members end]]
   }
 
   global_connect

@@ -2,21 +2,41 @@
 # session.tcl : a timing session on a top database, for one mode
 # ============================================================================
 # Shared by mode_repair.tcl (before routing) and eco.tcl (after routing).
-# Reads both corners' libraries, the database SESSION_ODB and the layer
-# resistances; the caller adds parasitics and the mode's constraints.
+# Reads the libraries of the corners in SESSION_CORNERS (slow, fast or both;
+# both when unset), the database SESSION_ODB and the layer resistances; the
+# caller adds parasitics and the mode's constraints.
+#
+# A test mode's group clocks are generated behind the sequencer flops. With
+# two corners in one session, OpenSTA mixes the corners in a generated
+# clock's latency, so the test modes are repaired one corner a session, as
+# sign-off times them. Run 015: the capture session with both corners read
+# its worst hold as +14.6 ps on the routed top, where sign-off, one corner at
+# a time, read -35.3 ps at SS and -32.1 ps at FF.
 
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set tile    $::env(TILE_VIEWS)
+set session_corners [expr {[info exists ::env(SESSION_CORNERS)] ? $::env(SESSION_CORNERS) : {slow fast}}]
+set corner_process  [dict create slow SS fast FF]
+if {![llength $session_corners]} {
+  utl::error FLW 120 "SESSION_CORNERS is empty"
+}
+foreach corner $session_corners {
+  if {![dict exists $corner_process $corner]} {
+    utl::error FLW 121 "SESSION_CORNERS names $corner, not slow or fast"
+  }
+}
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+define_corners {*}$session_corners
+foreach corner $session_corners {
+  set process [dict get $corner_process $corner]
   foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${process}_nldm_*.lib*]] {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner $tile/msched_tile_$corner.lib
 }
+puts "session: corners $session_corners"
 
 read_db $::env(SESSION_ODB)
 source [file join [file dirname [info script]] delay_cells.tcl]
