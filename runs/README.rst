@@ -175,3 +175,14 @@ and DRC count are blank where routing was not reached.
      - 0 (router, after 15 iterations)
      - 6,040 after routing, taps included
      - ``014_top_strap_stacks.rst``
+   * - 015
+     - top
+     - 09f89ba, 66a31d1
+     - rebuilt with minimum-width pins, port buffers and test-mode hold sessions; routed clean; sign-off before the ECO interrupted by a machine replacement before drc; ECO interrupted
+     - -49.7 (sign-off, 20 report-port endpoints)
+     - not kept
+     - -17.0 at SS, -15.9 at FF (sign-off, functional mode); capture -35.3 at SS
+     - 0
+     - 0 (router, after 13 iterations)
+     - 5,995.5 after the test-mode sessions (``scripts/cell_mix.py``)
+     - ``015_top_pins_ports_modes.rst``
