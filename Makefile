@@ -189,8 +189,8 @@ top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
 	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports && \
 	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && \
-	  for session in func:slow,fast capture:slow capture:fast shift:slow shift:fast; do \
-	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr , ' '); name=$${mode}_$$(echo $${session#*:} | tr , _); \
+	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast; do \
+	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr + ' '); name=$${mode}_$$(echo $${session#*:} | tr + _); \
 	    if [ $$changed != 0 ]; then \
 	      spef=$(TOP_ECO_DIR)/7_eco_$$name.spef; \
 	      $(TOP_ECO_ENV) EXTRACT_ODB=$$odb EXTRACT_SPEF=$$spef \
