@@ -1,0 +1,147 @@
+==================================================================
+Run 016: Rebuild on a New Machine, Two Scan Segments a Chain, ECO
+==================================================================
+
+1 Purpose
+=========
+
+The machine that held run 015's databases was replaced, so both levels are
+rebuilt from the committed files. The rebuild takes in three changes found
+by run 015: the top's scan flops in two segments a chain, the test-mode
+hold sessions one corner at a time, and setup repair in the ECO's
+functional session. The ECO then runs on the routed top, and both levels
+get their whole sign-off runs.
+
+2 Changes
+=========
+
+At effe512:
+
+- ``flow/top/scan_stitch.tcl``: the top's scan flops are cut into 24
+  segments along the spine instead of 12. Chain c runs from ``scan_in[c]``
+  through segment 2c into ``u_tile0``, then from ``u_tile0``'s
+  ``scan_out[c]`` through segment 2c+1 into ``u_tile4``, and on through the
+  other tiles as the RTL connects them. Run 015's routed top had one
+  segment of 501 to 502 flops a chain against tile chains of 405 to 406
+  (specification, scan targets: no top segment longer than a tile chain).
+  The script stops if a segment is empty or if ``u_tile0``'s scan output
+  does not drive ``u_tile4``'s scan input. The sign-off configuration holds
+  ``u_tile4``'s scan inputs at 0 in the functional comparison, as it does
+  ``u_tile0``'s.
+- ``flow/top/session.tcl``, ``mode_repair.tcl``, ``eco.tcl`` and the
+  Makefile: a session loads the corners in ``SESSION_CORNERS``; the test
+  modes are repaired one corner a session (shift at slow, with the lockup
+  clocks, then at fast; capture at slow, then at fast), both before routing
+  and in the ECO. The tool notes on closing warn that with several corners
+  loaded, a generated clock's latency mixes them, and the test modes'
+  group clocks are generated behind the sequencer flops. A session given a
+  corner other than slow or fast stops with FLW-121 (seen with
+  ``SESSION_CORNERS=typical``), and a test-mode session given both corners
+  with FLW-106 (seen when the Makefile of the previous commit ran the shift
+  session with both corners, section 4).
+- ``flow/top/eco.tcl``: the functional session repairs setup after the
+  slew repair and before hold, for run 015's report-port setup miss.
+
+3 Tile
+======
+
+``make top-eco`` from an empty ``build/`` rebuilt the tile first (TILE_HASH
+9dc70950f067b051). Its ECO log reads as in run 010: one hold endpoint at FF
+(``u_tile_csr.u_snap_ack_sync.stage1``, -1.4 ps), one buffer. Both of the
+tile's whole sign-off runs, ``signoff run signoff/msched_tile.toml -j 5
+--record`` and the same with ``-D power=shift -D workload=shift_power -j 4
+--record``, gave SIGNOFF PASS with the figures of run 010 (setup +41.6 ps,
+hold +1.0 ps, 7.518 mW and 5.560 mW); ``runs/signoff.csv`` was rewritten
+unchanged.
+
+4 Placement, Tree and Test-Mode Sessions
+========================================
+
+Top placement as in run 015, with the new stitching (``3_*`` logs):
+
+.. code-block:: text
+
+   scan_stitch: chain  0 segment 0   251 top flops  u_slot_timer/slot_count\[12\]$_SDFFE_PN0P_ to ...
+   scan_stitch: chain  0 segment 1   251 top flops  u_slot_timer/phase\[3\]$_SDFF_PP0_ to ...
+   ...
+   scan_stitch: chain 11 segment 1   251 top flops  gen_module\[7\].u_gnt_fmt/result_port\[46\]$_DFFE_PP_ to ...
+
+24 segments of 250 to 251 flops. The tree (``4_1_cts.log``, 6 min 57 s):
+
+.. code-block:: text
+
+   trunk balance  0: taps 392.3/388.5/367.0/371.6 ps, tile target 140.4 ps, 1 steps
+   trunk balance 10: taps 483.4/478.6/479.6/462.7 ps, tile target 236.6 ps, 1 steps
+   [INFO RSZ-0032] Inserted 1789 hold buffers.
+   worst slack max 28.9
+   worst slack min 4.4
+
+The ``make`` that had started before the session change ran the recipe it
+had read, which called the shift session with both corners; it stopped
+with FLW-106 as intended. The rest of the ``top-route`` recipe was then run
+by hand from ``4_1_cts.odb`` with the committed recipe's own lines (a make
+file that adds one target to the Makefile, holding those lines), and the
+route stamp was written with the route hash at effe512 (41dac7f1291a6194).
+
+.. code-block:: text
+
+   shift at slow:    worst slack min 38.7, lockup group 1 404.2 ps against tile registers 394.5 ps,
+                     group 2 385.9 against 380.0; 16 cells
+   shift at fast:    worst slack min 13.3 -> 15.0, 343 hold buffers
+   capture at slow:  worst slack min 41.9, nothing to repair
+   capture at fast:  worst slack min 15.0, nothing to repair
+
+A scratch session with both corners on ``4_1_cts.odb`` read the capture
+hold at -3.1 ps. These readings were all made on ideal clocks (section 6),
+so they do not show what the one-corner sessions were made for.
+``scripts/cell_mix.py`` on ``4_cts.odb``: 43,040 cells, 6,003.6 um2, hold
+buffers 2,132 cells and 205.4 um2 (3.42%), SLVT 22.5%, utilization 36.6%.
+
+5 Routing
+=========
+
+Global routing removed its first overflow in three extra iterations:
+775,123 um, 0 overflow, 64 s; estimate after its repairs setup +8.9 ps and
+hold -40.7 ps (the flow's constraints, whose report ports carry 70 ps of
+extra hold). Detailed routing, 14 threads: 29,618 / 9,482 / 9,206 / 1,453 /
+509 / 218 / 103 / 101 / 57 / 35 / 25 / 25 / 6 / 6 / 1 / 1 / 0 violations
+after iterations 0 to 16 (44 min 30 s, peak 11.4 GB), then the GDS.
+
+6 Sign-off Before the ECO, and Ideal Clocks in the Test-Mode Sessions
+=====================================================================
+
+``signoff run signoff/msched_top.toml -D work=build/top -j 6 --out
+build/signoff/top016_route_func`` on the routed top before its ECO. Its
+first results (the whole run is in section 8):
+
+.. code-block:: text
+
+   FAIL  macros       fail lef/msched_tile: 1 differences from the LEF that the layout was made with: the obstructions on M6
+   FAIL  electrical   fail slew/func/SS: 206 pins over; worst u_clk_gen/u_group_mux3/u_mux/A2 0.7589 ns (at most 0.32), ...
+   FAIL  slack        fail setup/func/SS: -0.073154 ns (at least 0), rpt_data[726] to gen_module[5].u_rpt_rx/port_data[86]$_DFF_P_/D; 27 of 13304 endpoints miss
+                      fail hold/capture/SS: -0.062996 ns (at least 0), u_tile2/pm_match[6] to gen_module[2].u_gnt_fmt/result_match[6]$_DFFE_PP_/D; 64 of 13272 endpoints miss
+                      fail hold/capture/TT: -0.050474 ns, 95 endpoints
+                      fail hold/capture/FF: -0.042959 ns, 152 endpoints
+
+Functional hold and shift hold are met at every corner. The capture
+misses are again the tiles' match results into the grant formatters: in
+capture the tile is on its group clock (``scan_clk2`` for ``u_tile2``, 282.5
+ps to the tile pin at SS, then the view's 331.8 ps to ``pm_match``), while
+the formatter's registers, like all of the top's, are on ``scan_clk0``
+(695.2 ps, through the port buffers of ``scan_clk0_out`` and the root's
+delay chain).
+
+The project's capture session had read +41.9 ps at SS before routing. A
+scratch session on this routed database with sign-off's own SPEF
+(``parasitics/SS.spef``, byte for byte the size of the ECO's extraction)
+read +40.9 ps; its report showed ``clock network delay (ideal)`` on every
+clock. The functional constraints make OpenSTA propagate the clocks through
+the reference-pin port budgets of the sign-off helper, but the shift and
+capture constraints have none, and neither ``mode_repair.tcl`` nor
+``eco.tcl`` set them propagated. With ``set_propagated_clock`` on every
+clock that is not virtual, the same scratch session read -63.0 ps, the
+figure of sign-off, on the same path. So every test-mode repair so far,
+here and in runs 014 and 015, was made on ideal clocks; this is the gap
+that run 015 could not explain. Both scripts now propagate the clocks
+(5683ad8). This run's route was made before that commit; its ECO's capture
+and shift sessions ran after it.
