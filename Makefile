@@ -187,7 +187,7 @@ TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJE
 
 top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
-	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs $(TOP_ECO_DIR)/reports && \
+	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs/asap7/msched_top/base $(TOP_ECO_DIR)/reports && \
 	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && \
 	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast; do \
 	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr + ' '); name=$${mode}_$$(echo $${session#*:} | tr + _); \
