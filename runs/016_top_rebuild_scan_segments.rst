@@ -145,3 +145,43 @@ here and in runs 014 and 015, was made on ideal clocks; this is the gap
 that run 015 could not explain. Both scripts now propagate the clocks
 (5683ad8). This run's route was made before that commit; its ECO's capture
 and shift sessions ran after it.
+
+7 ECO
+=====
+
+``make top-eco`` from the routed top, ``build/top_eco``:
+
+.. code-block:: text
+
+   func    (slow and fast): setup -73.1, hold +1.2 ps on arrival; 171 slew nets, 172 buffers, 2 resized;
+                            "No setup violations found" once the slew was repaired; 9 hold buffers;
+                            183 cells, 365 nets rerouted; router 2,047 / 47 / 18 / 5 / 1 / 1 / 0
+   capture (slow):          hold -53.6 -> +4.0 ps, 71 hold buffers; router 463 / 113 / 75 / 6 / 3 / 3 / 0
+   capture (fast):          hold -12.6 -> +4.1 ps, 120 hold buffers; router 727 / 128 / 140 / 3 / 1 / 1 / 0
+   shift   (slow):          hold +27.0 ps, nothing to repair
+   shift   (fast):          hold +4.7 ps, nothing to repair
+
+Each detailed route took 16 to 18 minutes on 8 threads. Two faults of the
+project's own stopped the ECO on the way, and the rest was run by hand with
+the committed recipe's own lines:
+
+- The propagation lines of 5683ad8 were written into ``eco.tcl`` while the
+  functional session was running. OpenROAD reads its script as it runs, so
+  after ``write_db`` it read the file's new last bytes and stopped on
+  ``invalid command name "Rxp5"``. Its database was complete (69,822
+  fillers, every net routed, read back in a scratch session), and the
+  functional session does not depend on the new lines (its constraints
+  propagate every clock already), so the capture and shift sessions were
+  run from it.
+- The GDS step wrote its log into a folder that the ECO recipe had not
+  made (``tee: ... 6_1_merge.log: No such file or directory``); the merged
+  GDS itself was written. The recipe now makes the folder, and the GDS step
+  was run again.
+
+The ECO stamp was then written with the ECO hash of the committed inputs
+(dbeb0187683907be). ``scripts/cell_mix.py`` on the final database: 43,422
+cells, 6,039.3 um2, hold buffers 2,332 cells and 225.8 um2 (3.74%, limit
+8%), SLVT 22.7% (limit 32%), utilization 36.8%. The chains of the final
+database (``flow/top/write_chains.tcl``, ``scripts/check_chains.py``): 12
+chains of 3,742 to 3,750 bits (0.21% apart), 36 latches, longest top
+segment 251, longest tile chain 406: PASS.
