@@ -67,9 +67,11 @@ The faults found by the first review are listed below.
        ``scan_clk0_out`` and ``scan_clk3_out`` forward the group clocks.
      - ``testmode`` (first edge raises ``scan_clk0_out``); shift and capture
        timing in ``signoff`` at the tile (run 010) and on the routed top
-       before its ECO (run 014: setup met, hold missed by 6.4 ps in shift
-       and 50.5 ps in capture); gate-level scan simulation from a
-       functional state (runs 008, 009)
+       (run 016: before its ECO shift met and capture hold missed by 63.0 ps
+       at SS, since the project's test-mode sessions had timed on ideal
+       clocks; after the ECO, whose test-mode sessions propagate the clocks,
+       both modes met at every corner); gate-level scan simulation from a
+       functional state (runs 008, 009), routed top not yet run
    * - R6
      - A capture closed all lockup latches on their pre-capture bits, and
        switching ``scan_en`` with 50% duty clocks raised clocks of four tiles.
@@ -77,7 +79,9 @@ The faults found by the first review are listed below.
      - Lockup latches are transparent while ``scan_en`` is low, and each
        group clock in the test modes is a flip-flop output (see S1).
      - ``testmode``; gate-level scan load, capture and unload through all 36
-       latches of the placed top (run 009), routed top not yet run
+       latches of the placed top (run 009), routed top not yet run; the
+       routed top's chains cross groups only through the 36 latches
+       (``scripts/check_chains.py``, run 016)
    * - R7
      - Staging flops behind 12 clock gates sat directly on the ``wld_data``
        port paths, beyond the port-register arrival rule.
@@ -94,7 +98,10 @@ The faults found by the first review are listed below.
        balanced with that group's tree.
      - ``scripts/clock_tree.tcl`` in shift and capture on the tile (33.3 ps
        with the ring flops counted); hold in ``signoff`` at the tile (run 010);
-       the top's ring flops, not yet measured in the test modes
+       on the routed top, shift and capture hold met at every corner and
+       sign-off's clocks check passed (18 of 18 items) after the ECO (run
+       016); the flat measure of the top's ring flops in the test modes is
+       in ``scripts/flat_timing.sh`` (section 8 of run 016's record)
    * - R9
      - The first match after a core reset read unwritten staging, and the
        seed carried the unknown value on.
@@ -118,8 +125,9 @@ The faults found by the first review are listed below.
      - Runs named ``msched_tile-func`` and ``msched_tile-shift`` (run 010);
        each top run reads ``build/signoff/msched_tile-$power/report.json``
        through ``[[macro]] report``; the top's functional run counted each
-       tile at the 7.518 mW of ``msched_tile-func`` (run 014), and its
-       shift run is not yet made
+       tile at the 7.518 mW of ``msched_tile-func`` and its shift run at the
+       5.560 mW of ``msched_tile-shift`` (run 016: 81.3 mW and 50.5 mW for
+       the top, IR drop 1.39% and 0.62%)
 
 3 Cases From the Second Reading
 ===============================

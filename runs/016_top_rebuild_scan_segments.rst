@@ -185,3 +185,70 @@ cells, 6,039.3 um2, hold buffers 2,332 cells and 225.8 um2 (3.74%, limit
 database (``flow/top/write_chains.tcl``, ``scripts/check_chains.py``): 12
 chains of 3,742 to 3,750 bits (0.21% apart), 36 latches, longest top
 segment 251, longest tile chain 406: PASS.
+
+8 Sign-off After the ECO, Flat Timing and Hand-Off Views
+========================================================
+
+Whole runs on ``build/top_eco``, both with ``--record`` (the first rows of
+``msched_top-func`` and ``msched_top-shift`` in ``runs/signoff.csv``); the
+console output is in ``reports/016_top_eco_signoff.txt``. The run before
+the ECO (section 6) ended with drc, clocks, lvs, ir, mutants and every
+other check passing but macros, electrical, slack and record
+(``reports/016_top_route_signoff.txt``).
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 8 pins over; worst hold2891/A 0.3613 ns (at most 0.32), hold2714/A 0.3611 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.038952 ns (at least 0), rpt_data[5] to gen_module[0].u_rpt_rx/port_data[5]$_DFF_P_/D; 10 of 13304 endpoints miss, by 0.1094 ns in all
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   SIGNOFF FAIL msched_top-func (not signed off): 27 passed; failed: slack, electrical
+   SIGNOFF FAIL msched_top-shift (not signed off): 27 passed; failed: slack, electrical
+
+Figures (functional run): cell area 6,039.3 um2, wire 690,130 um, 81.3 mW
+(shift run 50.5 mW), setup -39.0 ps, hold +4.0 ps, IR drop 1.33% on VDD
+and 1.39% on VSS (shift 0.59% and 0.62%). Hold is met in every mode and
+corner. The DRC deck ran on 198 of the die's 990 windows; 129,266 markers
+lie on the 18 rules that stock blocks break too and are not judged.
+
+The remaining setup misses are all report ports of module 0. On the worst,
+the port's input budget follows the clock's mean arrival (524 ps at SS),
+while the register hangs on ``clk_tap_0`` at 432 ps; behind about 133 um of
+port wire the HB4xp67 hold cell sees a slow input and takes 269 ps. A
+scratch session on the final database with sign-off's SPEF read the report
+ports' hold at +15.2 ps at FF and +37.3 ps at SS, so there is no room to
+trade the delay cell for setup: the early clock of the west tap closes the
+window. The functional ECO session read "No setup violations found" after
+its slew repair, because the nets of its new buffers had no parasitics
+until they were routed. The eight slew pins are the inputs of hold cells on
+report wires of the same kind. Neither is mended in this run; both stand in
+``signoff/pending``.
+
+The mutant runs passed (2 of 2 items) and named six survivors, as in the
+runs before: ``clk_gen.sv:47``, ``sync_2ff.sv:13``, ``match_ctl.sv:155``
+and ``:162``, ``ring_node.sv:62`` and ``gnt_fmt.sv:122``.
+
+Flat timing (``scripts/flat_timing.sh all``, ``FLAT_JOBS=1``, on the
+sign-off netlists and SPEFs of both functional runs):
+
+.. code-block:: text
+
+   FLAT func slow  setup_wns_ps=-39.0 setup_tns_ps=-109.4 hold_wns_ps=8.4  ... result=FAIL
+   FLAT func fast  setup_wns_ps=146.8 hold_wns_ps=-0.2 ... tile_hold_ps=-0.2 result=FAIL
+   FLAT shift slow setup_wns_ps=471.6 hold_wns_ps=13.6 ... result=PASS
+   FLAT shift fast setup_wns_ps=816.6 hold_wns_ps=-0.2 ... tile_hold_ps=-0.2 result=FAIL
+
+The -0.2 ps at FF lies inside ``u_tile5`` (the tile alone: +1.0 ps), the
+few picoseconds by which flat timing reads a block's inside worse than its
+own run; the tile keeps no margin for it.
+
+Hand-off views: ``make -o top-eco handoff`` built ``build/handoff`` (GDS,
+LEF, Liberty and SPEF of each corner, netlist and the SDC of each mode of
+both levels, and the top's chain file). A plain ``make handoff`` was
+started first: since 5683ad8 changed ``mode_repair.tcl``, an input of the
+top's route, its ``top-route`` prerequisite removed the route stamp and
+started the tree again. It was stopped within a minute, before it wrote
+any database (``4_1_cts.odb`` kept its time of 18:01), and the route stamp
+was written back with this route's hash. So ``build/top`` no longer matches
+the committed route inputs, and the next ``make top-route`` builds the top
+again from its tree.

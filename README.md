@@ -11,7 +11,7 @@ OpenROAD-flow-scripts.
 
 ![Routed top](doc/images/msched_top_routed.png)
 
-The routed top (run 014, commit a36829e): eight tiles in two rows with the
+The routed top after its ECO (run 016): eight tiles in two rows with the
 north row mirrored, on the core's south and north edges, and the 55 um spine
 between them holding the west-end units, the receivers and grant formatters
 of each column, and the module match at the centre. The top after its tree
@@ -21,25 +21,17 @@ is in `doc/images/msched_top_cts.png` (run 011), the placed top of run 005 in
 
 **The design is not signed off.** The tile is signed off: both of its whole
 `signoff` runs, one for each power mode (functional workload and shift with
-random scan data), gave SIGNOFF PASS, each timing all three modes (run 010).
-The top now routes clean (run 014): its spine's rail-to-strap via stacks are
-two cuts wide, since at the straps' full width their M3 pads closed the M3
-tracks under every strap, and the spine is 55 um high. The top's first whole
-`signoff` run (functional power mode, on the routed top before its ECO)
-passes placement, grid, routing, LVS, power, parasitics, corners, sdc,
-constrained, exceptions, bench, coverage, mutants and gatesim; it fails on hold in all
-three modes, slew and port buffers, the clock tree (seven sequencer flops on
-the clk port net, 83 ps clock slew at TT on six pins), the tile abstract it
-was routed with, and IR drop (bump feed points beyond the M9 straps' ends),
-and its DRC found over 100,000 markers in a third of the die, mostly the grid
-via rules V5.M6.AUX.2 and V7.M8.AUX.2; that run's DRC was stopped after 110
-of its 198 windows (135,543 markers), so the run has no verdict. Its structure, crossings, equiv and rtl
-failures came from the sign-off configuration and pass with the entries added
-since (runs of those checks alone). The top's ECO (slew, functional hold,
-lockup clocks, M9 straps, final database on the tile's own abstract) had not
-finished routing either. So the top has a GDS but no signed-off layout, no
-hand-off views and no shift-power run yet.
-Every open item stands in `signoff/pending`.
+random scan data), gave SIGNOFF PASS, each timing all three modes (run 010,
+repeated unchanged on a rebuilt machine in run 016). The top is routed clean
+and has a GDS after its ECO (run 016), and both of its whole `signoff` runs
+were made on it (section "Sign-off of the top" below). Before the ECO, the
+same top passed drc, lvs, ir, clocks, mutants and every other check but
+macros, electrical and slack (run 016). After the ECO, hold is met in every
+mode and corner, the tile abstract matches, and what fails is setup at SS
+on the report ports of module 0 (-39.0 ps, 10 endpoints), whose registers
+are clocked about 90 ps before the mean arrival that their port budgets
+follow, and the slew at eight hold cells behind report-port wires (up to
+0.361 ns against 0.32 ns). Every open item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
@@ -64,8 +56,8 @@ measurement, with the run that made it (records in `runs/`).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
-| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 010, d4e904a |
-| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off before the ECO: setup WNS +153.2 ps (functional, SS), met in every mode and corner; hold missed: -54.2 ps at SS and -30.8 ps at FF (functional), -50.5 ps at SS (capture), -6.4 ps at FF (shift) | 014, a36829e |
+| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO (repeated in run 016) | 010, d4e904a; 016 |
+| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup -39.0 ps at SS in the functional mode (10 report-port endpoints of module 0, missed), met in shift and capture; hold met in every mode and corner. Before the ECO: setup -73.1 ps, capture hold -63.0 ps at SS | 016, 5683ad8 |
 | Flat timing over both levels, func | 0 | after the top's trunks, placement parasitics for the top: hold +7.7 ps at SS and -0.2 ps at FF (across the tile boundary), setup +41.6 ps (inside the tiles) | 011, 9181751, `scripts/flat_timing.tcl` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
@@ -75,8 +67,8 @@ measurement, with the run that made it (records in `runs/`).
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% of instances | tile 9.8%; top 23.6% after the clock tree | 008; 011, 9181751, `cell_mix.py` |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 1.71% after the clock tree | 008; 011, 9181751, `cell_mix.py` |
+| SLVT share | at most 32% of instances | tile 9.8%; top 22.7% after the ECO | 008; 016, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 3.74% after the ECO (2,332 cells, 225.8 um2) | 008; 016, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
 | Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check |
@@ -84,14 +76,35 @@ measurement, with the run that made it (records in `runs/`).
 | Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
 | Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
 | Skew per domain | 100 ps | tile 33.3 ps at SS; flat after the top's trunks: ring_clk 42.3 ps, scan_clk0 54.3 ps, scan_clk3 39.1 ps; clk 461 ps from the sequencer's seven flops, scan_clk1 and 2 147 and 150 ps from the lockup latches (missed) | 008; 011, 9181751, `scripts/clock_tree.tcl` |
-| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top not measured: its bump feed points lay beyond the M9 straps' ends (top power 80.5 mW, 60.1 mW of it in the tiles) | 010; 014 |
-| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top not run | 010 |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top 1.39% (VSS; VDD 1.33%) at 81.3 mW, routed after the ECO | 010; 016, sign-off |
+| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% (VSS; VDD 0.59%) at 50.5 mW, routed after the ECO | 010; 016, sign-off |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
-| Scan chains, top | top segments no longer than a tile chain | 12 segments of 501 to 502 flops (missed; the same on the routed top) | 009; 014, `scripts/check_chains.py` |
-| Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches) | 008, 009 |
+| Scan chains, top | top segments no longer than a tile chain | 24 segments of 250 to 251 flops, two a chain, against tile chains of 405 to 406; 12 chains of 3,742 to 3,750 bits, 36 latches (routed top after the ECO) | 016, `scripts/check_chains.py` |
+| Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches); routed top not yet run | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top DRC and LVS | clean | LVS pass; DRC stopped after 110 of 198 windows with 135,543 markers, mostly V5.M6.AUX.2 and V7.M8.AUX.2 on the grid's vias (missed) | 014, a36829e, sign-off before the ECO |
-| Top routing | clean | 0 violations after 15 detailed iterations (1 h 47 min); global routing without overflow after 9 iterations; sign-off routing and LVS pass | 014, a36829e |
+| Top DRC and LVS | clean | DRC pass (sign-off's deck on 198 of the die's 990 windows, judged rules; 129,266 markers on the 18 rules that stock blocks break too, not judged) and LVS pass, after the ECO in both power-mode runs; the same before the ECO | 016, sign-off |
+| Top routing | clean | 0 violations after 17 detailed iterations (44 min 30 s); global routing without overflow after 3 extra iterations; each of the ECO's three routing passes ended at 0; sign-off routing and LVS pass | 016 |
+
+## Sign-off of the top
+
+Whole `signoff` runs of the routed top, run 016 (console output in
+`runs/reports/016_top_route_signoff.txt` and `016_top_eco_signoff.txt`):
+
+| Run | Database | Verdict | Failed checks |
+|---|---|---|---|
+| `msched_top-func`, before the ECO | `build/top` | FAIL | macros (routed on the abstract copy without the tile's M6 obstruction), electrical (206 pins over the slew limit at SS), slack (setup -73.1 ps at SS on report ports, capture hold -63.0 ps at SS), record (no row yet) |
+| `msched_top-func`, after the ECO, `--record` | `build/top_eco` | FAIL | slack (setup -39.0 ps at SS, 10 report-port endpoints of module 0), electrical (8 hold-cell inputs over the slew limit at SS, 3 at TT) |
+| `msched_top-shift`, after the ECO, `--record` | `build/top_eco` | FAIL | the same two |
+
+Every other check passed in both runs after the ECO: lock, design, bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, size,
+placement, macros, grid, routing, drc, lvs, parasitics, corners, power, ir,
+clocks, constrained, exceptions, sdc, levels and goals; antenna is N/A (the
+kit has no antenna rules). The two failures stand in `signoff/pending`. The
+hand-off views of both levels were built from these databases by the
+`handoff` recipe alone (`make -o top-eco handoff`), because the committed
+inputs of the top's route have changed since this route was made (run 016's
+record, section 8), and a plain `make handoff` would route the top again.
 
 ## Layout of the repository
 
@@ -127,8 +140,8 @@ fetched from outside.
 | `make tile-place tile-views tile-early` | tile flow through placement, abstract and timing views, early sign-off |
 | `make tile-route tile-eco` | tile clock tree, routing and GDS, hold ECO, hand-off views, picture and chain check of the patched tile |
 | `make top-place top-early` | top flow through placement |
-| `make top-route` | top clock tree and its functional repair, shift-mode lockup clocks and test-mode hold (`flow/top/mode_repair.tcl`), routing and GDS on the patched tile's views |
-| `make top-eco` | slew and hold ECO on the routed top, one session a mode, each on an extraction of its own database, then the final database on the tile's own abstract and its GDS, in `build/top_eco` |
+| `make top-route` | top clock tree and its functional repair, shift-mode lockup clocks and test-mode hold one corner a session on propagated clocks (`flow/top/mode_repair.tcl`), routing and GDS on the patched tile's views |
+| `make top-eco` | slew, setup and hold ECO on the routed top: the functional mode with both corners, then capture and shift one corner a session, each on an extraction of its own database; then the final database on the tile's own abstract and its GDS, in `build/top_eco` |
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes, then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
