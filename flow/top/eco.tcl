@@ -72,7 +72,10 @@ if {$mode eq "func"} {
   # Run 015's routed top missed setup by 49.7 ps at SS (sign-off; this
   # session's own reading on its extraction was -49.4 ps) on the report
   # ports, whose hold cells sit behind about 130 um of port wire. Setup is
-  # repaired after the slew, and the hold repair below keeps it.
+  # repaired after the slew, and the hold repair below keeps it. In run 016
+  # this found no setup miss: the nets of the slew buffers have no
+  # parasitics until they are routed (estimated after the session: +5.4 ps;
+  # sign-off after routing: -39.0 ps, module 0's report ports).
   repair_timing -setup -setup_margin 0 -verbose
   unset_dont_use $delay_cells
 }

@@ -7,11 +7,11 @@
 # caller adds parasitics and the mode's constraints.
 #
 # A test mode's group clocks are generated behind the sequencer flops. With
-# two corners in one session, OpenSTA mixes the corners in a generated
+# two corners in one session, OpenSTA can mix the corners in a generated
 # clock's latency, so the test modes are repaired one corner a session, as
-# sign-off times them. Run 015: the capture session with both corners read
-# its worst hold as +14.6 ps on the routed top, where sign-off, one corner at
-# a time, read -35.3 ps at SS and -32.1 ps at FF.
+# sign-off times them. (Run 015's gap between the capture session, +14.6 ps,
+# and sign-off, -35.3 ps, came from ideal clocks in the test-mode sessions,
+# found in run 016; the callers now propagate the clocks.)
 
 set project [file normalize [file join [file dirname [info script]] .. ..]]
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
