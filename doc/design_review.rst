@@ -100,8 +100,9 @@ The faults found by the first review are listed below.
        with the ring flops counted); hold in ``signoff`` at the tile (run 010);
        on the routed top, shift and capture hold met at every corner and
        sign-off's clocks check passed (18 of 18 items) after the ECO (run
-       016); the flat measure of the top's ring flops in the test modes is
-       in ``scripts/flat_timing.sh`` (section 8 of run 016's record)
+       016); flat over both levels (run 016, ``scripts/flat_timing.sh``),
+       every group clock's skew in shift and capture, ring flops included,
+       is at most 91.6 ps at SS
    * - R9
      - The first match after a core reset read unwritten staging, and the
        seed carried the unknown value on.
@@ -115,7 +116,9 @@ The faults found by the first review are listed below.
      - High
      - Functional insertion planned at 560 ps, divider and its cells in LVT.
      - ``scripts/clock_tree.tcl`` in all modes on the tile (260 ps at SS); the
-       top's first tree misses 600 ps (run 009), flat run pending
+       top's first tree misses 600 ps (run 009); flat over both levels on the
+       routed top (run 016, ``scripts/flat_timing.sh``): clk 508.8 ps and the
+       shift clocks at most 656.6 ps at SS, within 600 and 700 ps
    * - R11
      - The top's IR-drop run could take a tile's shift-mode power for the
        functional case.

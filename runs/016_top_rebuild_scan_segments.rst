@@ -252,3 +252,34 @@ any database (``4_1_cts.odb`` kept its time of 18:01), and the route stamp
 was written back with this route's hash. So ``build/top`` no longer matches
 the committed route inputs, and the next ``make top-route`` builds the top
 again from its tree.
+Comments in ``session.tcl`` and ``eco.tcl`` were corrected after the ECO
+(the cause of run 015's capture gap, and why the functional session found
+no setup miss); they change the route and ECO hashes as well.
+
+9 Flat Timing and Clocks, Whole Run
+===================================
+
+``scripts/flat_timing.sh all`` ended with exit status 1 after all 18
+sessions (``reports/016_top_flat.txt``). Besides the timing of section 8:
+
+.. code-block:: text
+
+   FLAT capture slow setup_wns_ps=1029.9 hold_wns_ps=-17.1 ... cross_hold_ps=-17.1 ... result=FAIL
+   FLAT capture fast setup_wns_ps=1115.5 hold_wns_ps=-18.9 ... cross_hold_ps=-18.9 ... result=FAIL
+   CLOCK FAIL top func slow clk       regs=44179 min_ps=34.4 mean_ps=460.4 max_ps=508.8 ... skew_ps=474.3 limit_ps=100
+   CLOCK FAIL top func slow ring_clk  regs=816 min_ps=184.7 mean_ps=227.6 max_ps=288.5 ... skew_ps=103.9 limit_ps=100
+   CLOCK PASS top shift slow scan_clk1 regs=9754 min_ps=508.9 mean_ps=531.1 max_ps=600.5 ... skew_ps=91.6 limit_ps=100
+   CLOCK PASS top capture slow scan_clk0 regs=15762 min_ps=578.4 mean_ps=606.8 max_ps=650.8 ... skew_ps=72.4 limit_ps=100
+
+The capture hold misses lie across the tile boundary (worst ``u_tile1``
+``pm_port[25]`` into ``gen_module[1].u_gnt_fmt/result_port[25]``), where
+sign-off, timing the tiles by their Liberty views, reads capture hold met;
+the ECO's capture sessions read the same views. Every group clock meets
+both limits in shift and capture, the lockup latches of groups 1 and 2
+included (run 011: 147 and 150 ps). In the functional mode clk meets its
+insertion limit (508.8 ps at SS) and misses skew through the clock
+sequencer's flops on the root, and ring_clk misses skew by 3.9 ps at SS.
+All of these stand in ``signoff/pending``.
+
+``make ci`` from a fresh clone at 780aeb3 (empty HOME, ``build/`` linked to
+an empty cache folder): 11 passed, 0 failed, 19 min 37 s.

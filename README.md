@@ -58,7 +58,7 @@ measurement, with the run that made it (records in `runs/`).
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO (repeated in run 016) | 010, d4e904a; 016 |
 | Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup -39.0 ps at SS in the functional mode (10 report-port endpoints of module 0, missed), met in shift and capture; hold met in every mode and corner. Before the ECO: setup -73.1 ps, capture hold -63.0 ps at SS | 016, 5683ad8 |
-| Flat timing over both levels, func | 0 | after the top's trunks, placement parasitics for the top: hold +7.7 ps at SS and -0.2 ps at FF (across the tile boundary), setup +41.6 ps (inside the tiles) | 011, 9181751, `scripts/flat_timing.tcl` |
+| Flat timing over both levels, func | 0 | routed top after the ECO, sign-off parasitics of both levels: setup -39.0 ps at SS (module 0's report ports), hold +8.4 ps at SS and -0.2 ps at FF (inside `u_tile5`); capture hold -17.1 ps at SS and -18.9 ps at FF across the tile boundary (missed) | 016, `scripts/flat_timing.sh` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
@@ -73,9 +73,9 @@ measurement, with the run that made it (records in `runs/`).
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
 | Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels after the top's trunks, placement parasitics: 489.5 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat after the top's trunks: 552.2 to 660.8 ps | 008; 011, 9181751, `scripts/clock_tree.tcl` |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat after the top's trunks: ring_clk 42.3 ps, scan_clk0 54.3 ps, scan_clk3 39.1 ps; clk 461 ps from the sequencer's seven flops, scan_clk1 and 2 147 and 150 ps from the lockup latches (missed) | 008; 011, 9181751, `scripts/clock_tree.tcl` |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 508.8 ps at SS | 008; 016, `scripts/flat_timing.sh` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 546.6 to 656.6 ps at SS | 008; 016, `scripts/flat_timing.sh` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: scan_clk0 to scan_clk3 at most 91.6 ps (lockup latches included); clk 474.3 ps from the earliest registers (the clock sequencer's flops) and ring_clk 103.9 ps (missed) | 008; 016, `scripts/flat_timing.sh` |
 | IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top 1.39% (VSS; VDD 1.33%) at 81.3 mW, routed after the ECO | 010; 016, sign-off |
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% (VSS; VDD 0.59%) at 50.5 mW, routed after the ECO | 010; 016, sign-off |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
