@@ -186,3 +186,14 @@ and DRC count are blank where routing was not reached.
      - 0 (router, after 13 iterations)
      - 5,995.5 after the test-mode sessions (``scripts/cell_mix.py``)
      - ``015_top_pins_ports_modes.rst``
+   * - 016
+     - both
+     - effe512, 5683ad8
+     - rebuilt on a new machine with two top scan segments a chain; tile signed off again; top routed clean, ECO (test modes on propagated clocks), GDS, whole sign-off in both power modes, flat timing and clocks, hand-off views
+     - -39.0 (sign-off after the ECO, 10 report-port endpoints of module 0)
+     - -109.4
+     - +4.0 at the worst corner (sign-off after the ECO; met in every mode and corner)
+     - 0
+     - 0 (router, after 17 iterations; each ECO pass 0)
+     - 6,039.3 after the ECO (``scripts/cell_mix.py``)
+     - ``016_top_rebuild_scan_segments.rst``
