@@ -26,12 +26,19 @@ repeated unchanged on a rebuilt machine in run 016). The top is routed clean
 and has a GDS after its ECO (run 016), and both of its whole `signoff` runs
 were made on it (section "Sign-off of the top" below). Before the ECO, the
 same top passed drc, lvs, ir, clocks, mutants and every other check but
-macros, electrical and slack (run 016). After the ECO, hold is met in every
+macros, electrical, slack and record (no row yet; run 016). After the ECO, hold is met in every
 mode and corner, the tile abstract matches, and what fails is setup at SS
 on the report ports of module 0 (-39.0 ps, 10 endpoints), whose registers
 are clocked about 90 ps before the mean arrival that their port budgets
 follow, and the slew at eight hold cells behind report-port wires (up to
-0.361 ns against 0.32 ns). Every open item stands in `signoff/pending`.
+0.361 ns against 0.32 ns). Flat timing over both levels (`make checks`'
+`scripts/flat_timing.sh`) adds capture hold misses across the tile boundary
+(-18.9 ps at FF) and misses clk skew (the clock sequencer's flops on the
+root) and ring_clk skew by 3.9 ps; the gate-level scan simulation of the
+routed top has not yet run to its end. Run 016's top was placed and routed
+from the inputs at effe512 and its ECO ran at 5683ad8; the route's inputs
+have changed since, so the next `make` routes the top again. Every open
+item stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
