@@ -283,3 +283,15 @@ All of these stand in ``signoff/pending``.
 
 ``make ci`` from a fresh clone at 780aeb3 (empty HOME, ``build/`` linked to
 an empty cache folder): 11 passed, 0 failed, 19 min 37 s.
+
+10 Gate-Level Scan Simulation of the Routed Top
+===============================================
+
+``scripts/scan_shift_sim.py`` on the routed top's chain file and database
+(``--simulator verilator``) was started three times and stopped by hand
+each time: twice because its compiler process passed 13 GB beside the
+sign-off runs, and the third time for the end of the session, after 48
+minutes of one compiler process at 29.8 GB. Verilator wrote the whole
+testbench and netlist into one C++ file of 45.5 MB
+(``Vscan_shift_tb___024root__0.cpp``), compiled at ``-Os``. The script
+gave no result; the routed top's chains pass ``scripts/check_chains.py``.
