@@ -21,17 +21,7 @@ if {$mode ni {shift capture}} {
 }
 
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $project/constraints/msched_top.$mode.sdc
-# The clocks are propagated on the built tree. The functional constraints
-# propagate them through their reference-pin port budgets, the test modes'
-# constraints do not: run 016's first sessions timed shift and capture on
-# ideal clocks, and sign-off found capture hold missed by 63.0 ps at SS.
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
+read_mode_constraints $mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

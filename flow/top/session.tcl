@@ -43,6 +43,21 @@ source [file join [file dirname [info script]] delay_cells.tcl]
 source $::env(COMMON_DIR)/asap7_rc.tcl
 source $::env(COMMON_DIR)/clock_report.tcl
 
+# Reads the constraints of a mode on the built tree, with every clock that is
+# not virtual propagated. The functional constraints propagate them through
+# their reference-pin port budgets, the test modes' constraints do not: run
+# 016's first sessions timed shift and capture on ideal clocks, and sign-off
+# found capture hold missed by 63.0 ps at SS.
+proc read_mode_constraints {mode} {
+  set ::clock_tree_built 1
+  read_sdc $::project/constraints/msched_top.$mode.sdc
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+}
+
 # {instance master} of every cell, before the session's edits
 proc session_masters {} {
   set masters [dict create]
