@@ -63,9 +63,9 @@ measurement, with the run that made it (records in `runs/`).
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
-| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO (repeated in run 016) | 010, d4e904a; 016 |
+| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO (repeated in run 016) | 010, d4e904a; 016 (tile inputs as at d4e904a) |
 | Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup -39.0 ps at SS in the functional mode (10 report-port endpoints of module 0, missed), met in shift and capture; hold met in every mode and corner. Before the ECO: setup -73.1 ps, capture hold -63.0 ps at SS | 016, 5683ad8 |
-| Flat timing over both levels, func | 0 | routed top after the ECO, sign-off parasitics of both levels: setup -39.0 ps at SS (module 0's report ports), hold +8.4 ps at SS and -0.2 ps at FF (inside `u_tile5`); capture hold -17.1 ps at SS and -18.9 ps at FF across the tile boundary (missed) | 016, `scripts/flat_timing.sh` |
+| Flat timing over both levels, func | 0 | routed top after the ECO, sign-off parasitics of both levels: setup -39.0 ps at SS (module 0's report ports), hold +8.4 ps at SS and -0.2 ps at FF (inside `u_tile5`); capture hold -17.1 ps at SS and -18.9 ps at FF across the tile boundary (missed) | 016, 5683ad8, `scripts/flat_timing.sh` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
@@ -74,23 +74,23 @@ measurement, with the run that made it (records in `runs/`).
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% of instances | tile 9.8%; top 22.7% after the ECO | 008; 016, `cell_mix.py` |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 3.74% after the ECO (2,332 cells, 225.8 um2) | 008; 016, `cell_mix.py` |
+| SLVT share | at most 32% of instances | tile 9.8%; top 22.7% after the ECO | 008; 016, 5683ad8, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 3.74% after the ECO (2,332 cells, 225.8 um2) | 008; 016, 5683ad8, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
 | Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 508.8 ps at SS | 008; 016, `scripts/flat_timing.sh` |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 546.6 to 656.6 ps at SS | 008; 016, `scripts/flat_timing.sh` |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: scan_clk0 to scan_clk3 at most 91.6 ps (lockup latches included); clk 474.3 ps from the earliest registers (the clock sequencer's flops) and ring_clk 103.9 ps (missed) | 008; 016, `scripts/flat_timing.sh` |
-| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top 1.39% (VSS; VDD 1.33%) at 81.3 mW, routed after the ECO | 010; 016, sign-off |
-| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% (VSS; VDD 0.59%) at 50.5 mW, routed after the ECO | 010; 016, sign-off |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 508.8 ps at SS | 008; 016, 5683ad8, `scripts/flat_timing.sh` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 546.6 to 656.6 ps at SS | 008; 016, 5683ad8, `scripts/flat_timing.sh` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: scan_clk0 to scan_clk3 at most 91.6 ps (lockup latches included); clk 474.3 ps from the earliest registers (the clock sequencer's flops) and ring_clk 103.9 ps (missed) | 008; 016, 5683ad8, `scripts/flat_timing.sh` |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top 1.39% (VSS; VDD 1.33%) at 81.3 mW, routed after the ECO | 010; 016, 5683ad8, sign-off |
+| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% (VSS; VDD 0.59%) at 50.5 mW, routed after the ECO | 010; 016, 5683ad8, sign-off |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
-| Scan chains, top | top segments no longer than a tile chain | 24 segments of 250 to 251 flops, two a chain, against tile chains of 405 to 406; 12 chains of 3,742 to 3,750 bits, 36 latches (routed top after the ECO) | 016, `scripts/check_chains.py` |
+| Scan chains, top | top segments no longer than a tile chain | 24 segments of 250 to 251 flops, two a chain, against tile chains of 405 to 406; 12 chains of 3,742 to 3,750 bits, 36 latches (routed top after the ECO) | 016, 5683ad8, `scripts/check_chains.py` |
 | Gate-level scan load, capture and unload | every chain | tile: pass on the patched tile; top: pass on the placed top with eight patched tiles (44,988 flops, 36 latches); routed top not yet run | 008, 009 |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top DRC and LVS | clean | DRC pass (sign-off's deck on 198 of the die's 990 windows, judged rules; 129,266 markers on the 18 rules that stock blocks break too, not judged) and LVS pass, after the ECO in both power-mode runs; the same before the ECO | 016, sign-off |
-| Top routing | clean | 0 violations after 17 detailed iterations (44 min 30 s); global routing without overflow after 3 extra iterations; each of the ECO's three routing passes ended at 0; sign-off routing and LVS pass | 016 |
+| Top DRC and LVS | clean | DRC pass (sign-off's deck on 198 of the die's 990 windows, judged rules; 129,266 markers on the 18 rules that stock blocks break too, not judged) and LVS pass, after the ECO in both power-mode runs; the same before the ECO | 016, 5683ad8, sign-off |
+| Top routing | clean | 0 violations after 17 detailed iterations (44 min 30 s); global routing without overflow after 3 extra iterations; each of the ECO's three routing passes ended at 0; sign-off routing and LVS pass | 016, 5683ad8 |
 
 ## Sign-off of the top
 
