@@ -16,7 +16,8 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
-        tile-route tile-eco top-route top-eco bumps-check checks handoff
+        tile-route tile-eco top-route top-eco bumps-check checks handoff \
+        signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
 
 all: bench tile-place
 
@@ -188,15 +189,16 @@ TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJE
 top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
 	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs/asap7/msched_top/base $(TOP_ECO_DIR)/reports && \
-	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && \
-	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast; do \
-	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr + ' '); name=$${mode}_$$(echo $${session#*:} | tr + _); \
+	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && pass=0 && \
+	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast func:slow+fast; do \
+	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr + ' '); pass=$$((pass + 1)); \
+	    name=$${pass}_$${mode}_$$(echo $${session#*:} | tr + _); \
 	    if [ $$changed != 0 ]; then \
 	      spef=$(TOP_ECO_DIR)/7_eco_$$name.spef; \
 	      $(TOP_ECO_ENV) EXTRACT_ODB=$$odb EXTRACT_SPEF=$$spef \
 	        openroad -no_init -exit -threads 4 -log $(TOP_ECO_DIR)/logs/7_extract_$$name.log flow/top/extract.tcl || exit 1; \
 	    fi; \
-	    $(TOP_ECO_ENV) ECO_MODE=$$mode SESSION_CORNERS="$$corners" SESSION_ODB=$$odb \
+	    $(TOP_ECO_ENV) ECO_MODE=$$mode ECO_NAME=$$name SESSION_CORNERS="$$corners" SESSION_ODB=$$odb \
 	      ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_$$name.odb \
 	      ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
 	      ECO_SPEF_SLOW=$$spef ECO_SPEF_FAST=$$spef \
@@ -247,14 +249,45 @@ SHIFT_POWER  := -D power=shift -D workload=shift_power
 TILE_ECO_DIR := $(BUILD)/tile_eco
 TOP_CHAINS   := $(BUILD)/top/msched_top.chains
 
-signoff: top-eco bumps-check
+SIGNOFF_LOGS := $(BUILD)/signoff/logs
+TILE_SIGNOFF_JOBS ?= 3
+
+# A failed run does not stop the others: each one leaves its exit status,
+# and the signoff target fails on any of them. The tile runs go beside the
+# top's routing and ECO, and the two top runs beside each other. The
+# sub-makes are started with -j1, since the flow's own makefile is given
+# stages as separate goals that must run in order.
+signoff-lock:
 	signoff lock
+	mkdir -p $(SIGNOFF_LOGS)
+
+signoff-tile-func: signoff-lock
+	signoff run signoff/msched_tile.toml -j $(TILE_SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/tile-func.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/tile-func.status
+
+signoff-tile-shift: signoff-lock
+	signoff run signoff/msched_tile.toml $(SHIFT_POWER) -j $(TILE_SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/tile-shift.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/tile-shift.status
+
+signoff-top-func: signoff-lock
+	signoff run signoff/msched_top.toml -D work=build/top_eco -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/top-func.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/top-func.status
+
+signoff-top-shift: signoff-lock
+	signoff run signoff/msched_top.toml -D work=build/top_eco $(SHIFT_POWER) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/top-shift.log 2>&1; \
+	  echo $$? > $(SIGNOFF_LOGS)/top-shift.status
+
+signoff: signoff-lock tile-eco
+	rm -f $(SIGNOFF_LOGS)/*.status
+	$(MAKE) -j1 signoff-tile-func & $(MAKE) -j1 signoff-tile-shift & \
+	  $(MAKE) -j1 top-eco bumps-check; built=$$?; wait; exit $$built
+	$(MAKE) -j1 signoff-top-func & $(MAKE) -j1 signoff-top-shift & wait
 	status=0; \
-	signoff run signoff/msched_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/msched_tile.toml $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/msched_top.toml -D work=build/top_eco -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/msched_top.toml -D work=build/top_eco $(SHIFT_POWER) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) checks || status=1; \
+	for run in tile-func tile-shift top-func top-shift; do \
+	  grep -E '^(SIGNOFF|OPEN|ERROR)' $(SIGNOFF_LOGS)/$$run.log || echo "$$run: no verdict in its log"; \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) -j1 checks || status=1; \
 	exit $$status
 
 # Chains, scan simulation, flat timing and clocks, cell mix and iteration figures

@@ -57,16 +57,19 @@ if {$mode eq "func"} {
   set mode_ports  [get_ports {test_mode scan_en}]
   set_dont_use $delay_cells
   unset_case_analysis $mode_ports
-  repair_design -verbose
+  # The nets of new repeaters have only placement estimates until they are
+  # routed. Run 016's ECO put BUFx2 repeaters on module 0's report wires,
+  # which sign-off then read at up to 361 ps of slew against 320, so the
+  # repair aims 20% below the limits.
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
   set_case_analysis 0 $mode_ports
-  # Run 015's routed top missed setup by 49.7 ps at SS (sign-off; this
-  # session's own reading on its extraction was -49.4 ps) on the report
-  # ports, whose hold cells sit behind about 130 um of port wire. Setup is
-  # repaired after the slew, and the hold repair below keeps it. In run 016
-  # this found no setup miss: the nets of the slew buffers have no
-  # parasitics until they are routed (estimated after the session: +5.4 ps;
-  # sign-off after routing: -39.0 ps, module 0's report ports).
-  repair_timing -setup -setup_margin 0 -verbose
+  # Run 016's routed top missed setup by 39.0 ps at SS on module 0's report
+  # ports, behind a port wire of about 150 um and a hold cell that the flow
+  # had placed before routing (+210 ps of hold at FF after routing). The
+  # functional session runs again as the last one, on the extraction of the
+  # routed ECO, where the setup repair may resize or remove such cells and
+  # the hold repair below restores hold wherever that takes it away.
+  repair_timing -setup -setup_margin 10 -verbose
   unset_dont_use $delay_cells
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
@@ -111,7 +114,7 @@ if {[llength $changed]} {
   # (DRT-1231) on a net that the edit never touched. That net's wire is destroyed
   # as well and the route is run again.
   set route_command [list detailed_route -droute_end_iter 24 -verbose 1 \
-    -output_drc $::env(ECO_REPORTS)/7_eco_${mode}_drc.rpt]
+    -output_drc $::env(ECO_REPORTS)/7_eco_$::env(ECO_NAME)_drc.rpt]
   set route_rounds 4
   for {set round 1} {$round <= $route_rounds} {incr round} {
     set failed [catch {tee -variable route_log $route_command} message]

@@ -56,6 +56,17 @@ proc read_mode_constraints {mode} {
       set_propagated_clock $clock
     }
   }
+
+  # Capture hold from the tiles of groups 1 to 3 into the top's group 0
+  # registers reads worse in flat timing than through the tile views. On run
+  # 016's routed top, u_tile1/pm_port[25] into its grant formatter had -18.9 ps
+  # flat and +12.7 ps in this session at FF, so those clock pairs are repaired
+  # with 35 ps more hold uncertainty than the SDC's 10 ps.
+  if {$mode eq "capture"} {
+    foreach group {1 2 3} {
+      set_clock_uncertainty -hold 45 -from [get_clocks scan_clk$group] -to [get_clocks scan_clk0]
+    }
+  }
 }
 
 # {instance master} of every cell, before the session's edits
