@@ -58,8 +58,14 @@ proc register_arrivals {} {
 # ----------------------------------------------------------------------------
 # Domains
 # ----------------------------------------------------------------------------
+# The clock sequencer's registers sit at the root on purpose. They read only
+# test_mode, scan_en and each other, and drive only the group clock muxes and
+# the forwarded clock ports, so they exchange no data with the tree's
+# registers. They are listed on a line of their own and kept out of the skew.
+set sequencer_pattern u_clk_gen/*
+
 proc check_domains {arrivals} {
-  global level mode corner domains skew_limit figures
+  global level mode corner domains skew_limit figures sequencer_pattern
 
   foreach {clock limit} $domains {
     if {![dict exists $arrivals $clock] || ![dict size [dict get $arrivals $clock]]} {
@@ -67,11 +73,24 @@ proc check_domains {arrivals} {
       fail "$clock reaches no register"
       continue
     }
-    set values [dict values [dict get $arrivals $clock]]
+    set registers [dict get $arrivals $clock]
+    if {$level eq "top"} {
+      set sequencer [dict filter $registers key $sequencer_pattern]
+      if {[dict size $sequencer]} {
+        set registers [dict filter $registers script {name time} {expr {![string match $sequencer_pattern $name]}}]
+        puts [format "clock %s %s %s %s sequencer regs=%d min_ps=%.1f max_ps=%.1f (not in the skew)" \
+          $level $mode $corner $clock [dict size $sequencer] \
+          [tcl::mathfunc::min {*}[dict values $sequencer]] [tcl::mathfunc::max {*}[dict values $sequencer]]]
+      }
+    }
+    set values [dict values $registers]
     set low    [tcl::mathfunc::min {*}$values]
     set high   [tcl::mathfunc::max {*}$values]
     set skew   [expr {$high - $low}]
     dict set figures mean,$clock [mean $values]
+    set earliest [lindex [lsort -real -stride 2 -index 1 $registers] 0]
+    set latest   [lindex [lsort -real -decreasing -stride 2 -index 1 $registers] 0]
+    puts [format "clock %s %s %s %s earliest %s latest %s" $level $mode $corner $clock $earliest $latest]
 
     set misses {}
     if {$limit ne "" && $high > $limit} {

@@ -763,10 +763,13 @@ def run(args):
                            "--threads", str(args.jobs), "--top-module", "scan_shift_tb",
                            "--timescale", "1ps/1ps", "--x-initial", "unique",
                            "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                           # Unsplit, the routed top gave one 45.5 MB C++ file that
-                           # the compiler had not finished after 48 minutes at 29.8 GB
+                           # The routed top's testbench makes one C++ file of 45.5 MB.
+                           # Optimized, its compiler reached 29.8 GB without finishing
+                           # (-Os, 48 minutes) or 11.6 GB before it was stopped (-O1);
+                           # unoptimized in 24 groups, the build took 17 minutes.
                            "--output-split", "20000", "--output-split-cfuncs", "2000",
-                           "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
+                           "--output-groups", "24",
+                           "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                            "-Mdir", str(work / "verilator"), "-o", "scan_shift",
                            str(work / "scan_shift_tb.sv"), str(work / "cell_models.v"), *map(str, netlists)]
         # Every flop starts at a random value in place of X. A seed of zero
