@@ -190,7 +190,7 @@ top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
 	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs/asap7/msched_top/base $(TOP_ECO_DIR)/reports && \
 	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && pass=0 && \
-	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast func:slow+fast; do \
+	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast final:slow+fast; do \
 	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr + ' '); pass=$$((pass + 1)); \
 	    name=$${pass}_$${mode}_$$(echo $${session#*:} | tr + _); \
 	    if [ $$changed != 0 ]; then \

@@ -9,7 +9,13 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
-set mode $::env(ECO_MODE)
+# ECO_MODE final is the last functional session, on the extraction of the
+# routed ECO
+set mode  $::env(ECO_MODE)
+set final [expr {$mode eq "final"}]
+if {$final} {
+  set mode func
+}
 if {$mode ni {func shift capture}} {
   utl::error FLW 110 "ECO_MODE $mode is not a mode of the top"
 }
@@ -52,25 +58,28 @@ global_route -start_incremental
 # The kit's delay cells, which session.tcl frees for hold, are barred here:
 # in this ECO's first run repair_design chose HB1xp67 as a repeater on the
 # report wires (716 ps of slew behind it, setup -254.6 ps at SS).
-if {$mode eq "func"} {
+if {$mode eq "func" && !$final} {
   set delay_cells [get_lib_cells -quiet {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   set mode_ports  [get_ports {test_mode scan_en}]
   set_dont_use $delay_cells
   unset_case_analysis $mode_ports
-  # The nets of new repeaters have only placement estimates until they are
-  # routed. Run 016's ECO put BUFx2 repeaters on module 0's report wires,
-  # which sign-off then read at up to 361 ps of slew against 320, so the
-  # repair aims 20% below the limits.
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  repair_design -verbose
   set_case_analysis 0 $mode_ports
-  # Run 016's routed top missed setup by 39.0 ps at SS on module 0's report
-  # ports, behind a port wire of about 150 um and a hold cell that the flow
-  # had placed before routing (+210 ps of hold at FF after routing). The
-  # functional session runs again as the last one, on the extraction of the
-  # routed ECO, where the setup repair may resize or remove such cells and
-  # the hold repair below restores hold wherever that takes it away.
-  repair_timing -setup -setup_margin 10 -verbose
+  repair_timing -setup -setup_margin 0 -verbose
   unset_dont_use $delay_cells
+}
+
+# The report ports cross a tile on M7, and a new repeater there is legalized
+# into the spine or a channel, up to 80 um off its wire. Run 017's first
+# attempt repaired slew with a 20% margin, and the report wires of modules 3
+# and 4 then carried up to 72.7 fF (setup -450.7 ps at SS after routing,
+# against +29.6 ps estimated). The new nets of a session are only estimated
+# until they are routed, so the last session repairs setup on the routed
+# extraction by removing and resizing cells, and inserts none but hold cells.
+# Run 016's worst report port had a pre-route hold cell of 165 ps at the end
+# of its port wire, with +210 ps of hold at FF after routing.
+if {$final} {
+  repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
