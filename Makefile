@@ -291,8 +291,8 @@ signoff: signoff-lock tile-eco
 	exit $$status
 
 # Chains, scan simulation, flat timing and clocks, cell mix and iteration figures
-# A flat top session takes about 18 GB (run 014), so one at a time
-FLAT_JOBS ?= 1
+# A flat top session takes about 18 GB (run 014), so two at a time at most
+FLAT_JOBS ?= 2
 checks:
 	status=0; \
 	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
