@@ -291,25 +291,30 @@ signoff: signoff-lock tile-eco
 	exit $$status
 
 # Chains, scan simulation, flat timing and clocks, cell mix and iteration figures
-# A flat top session takes about 18 GB (run 014), so two at a time at most
-FLAT_JOBS ?= 2
+# The scan simulations run in the background beside the flat sessions. A flat
+# top session takes about 18 GB (run 014) and the top's scan simulation
+# several more, so one flat session at a time.
+FLAT_JOBS ?= 1
 checks:
+	mkdir -p $(BUILD)/scan
 	status=0; \
 	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
 	CHAIN_ODB=$(TOP_ECO_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/top/write_chains.tcl || status=1; \
 	python3 scripts/check_chains.py $(TOP_CHAINS) --tile-chains $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
-	python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	  --work $(BUILD)/scan/tile || status=1; \
-	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_ECO_RESULTS)/6_final.odb \
-	  --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	  --simulator verilator --jobs 3 --work $(BUILD)/scan/top || status=1; \
+	( python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	    --work $(BUILD)/scan/tile && \
+	  python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_ECO_RESULTS)/6_final.odb \
+	    --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	    --simulator verilator --jobs 2 --work $(BUILD)/scan/top ) > $(BUILD)/scan/checks.log 2>&1 & scan=$$!; \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
 	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
 	  FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh all || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- tile $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_ECO_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
 	$(PYTHON) scripts/iteration_figures.py || status=1; \
+	wait $$scan || status=1; \
+	cat $(BUILD)/scan/checks.log; \
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
