@@ -197,3 +197,14 @@ and DRC count are blank where routing was not reached.
      - 0 (router, after 17 iterations; each ECO pass 0)
      - 6,039.3 after the ECO (``scripts/cell_mix.py``)
      - ``016_top_rebuild_scan_segments.rst``
+   * - 017
+     - both
+     - b927a44, f00582f
+     - top routed again with propagated clocks in the test-mode sessions and capture hold uncertainty across groups; first ECO (20% slew margin) stopped at -450.7 ps; second ECO with a last functional session on the routed extraction; ``make signoff`` with all four runs and ``make checks``, every project check passing
+     - +10.6 (sign-off after the ECO; met in every mode and corner)
+     - 0
+     - +5.0 at the worst corner (sign-off after the ECO)
+     - 0
+     - 0 (router, after 15 iterations; each ECO pass 0)
+     - 6,177.4 after the ECO (sign-off)
+     - ``017_top_eco_final_session.rst``
