@@ -69,18 +69,69 @@ if {$mode eq "func" && !$final} {
   unset_dont_use $delay_cells
 }
 
+# Slew at the ends of the report wires
 # The report ports cross a tile on M7, and a new repeater there is legalized
 # into the spine or a channel, up to 80 um off its wire. Run 017's first
 # attempt repaired slew with a 20% margin, and the report wires of modules 3
 # and 4 then carried up to 72.7 fF (setup -450.7 ps at SS after routing,
-# against +29.6 ps estimated). The new nets of a session are only estimated
-# until they are routed, so the last session repairs setup on the routed
-# extraction by removing and resizing cells, and inserts none but hold cells.
+# against +29.6 ps estimated). So the last session works on the routed
+# extraction and only resizes and removes cells, besides hold cells.
+# The first session's repeaters on the report wires are BUFx2 cells in the
+# channels, about 150 um of M7 short of the spine. Run 017's sign-off read up
+# to 370 ps of slew at the hold cells there, against 320 ps, where this
+# extraction read 14 pins over against sign-off's 21. On the routed
+# extraction, every input over 288 ps gets its driver sized up within its
+# family until it is within that, which keeps the wire.
+proc larger_sizes {master} {
+  if {![regexp {^(BUFx|INVx|SDFHx)([0-9]+)(f?)(_ASAP7_75t_(?:L|SL))$} $master -> family size fast suffix]} {
+    return {}
+  }
+  set found {}
+  foreach cell [get_lib_cells */${family}*$suffix] {
+    if {[regexp "^${family}(\[0-9\]+)(f?)$suffix\$" [get_name $cell] -> other other_fast]} {
+      set rank [expr {$other + ($other_fast eq "f" ? 0.5 : 0)}]
+      if {$rank > $size + ($fast eq "f" ? 0.5 : 0)} {
+        lappend found [list [get_name $cell] $rank]
+      }
+    }
+  }
+  lmap entry [lsort -real -index 1 -unique $found] {lindex $entry 0}
+}
+
+if {$final} {
+  set aim 288
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name != msched_tile" *] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $aim} {
+      continue
+    }
+    set name   [get_full_name $pin]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set master [expr {[llength $driver] == 1 ? [get_property [get_cells -of_objects $driver] ref_name] : "none"}]
+    set sizes  [larger_sizes $master]
+    if {![llength $sizes]} {
+      puts [format "eco: slew %s %.1f ps, driven by %s, left" $name $slew $master]
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    foreach larger $sizes {
+      replace_cell $inst $larger
+      if {[get_property $pin slew_max] <= $aim} {
+        break
+      }
+    }
+    puts [format "eco: slew %s %.1f ps, driver %s %s to %s, now %.1f ps" $name $slew [get_full_name $inst] \
+      $master [get_property $inst ref_name] [get_property $pin slew_max]]
+  }
+}
+
+# Setup on the routed extraction
 # Run 016's worst report port had a pre-route hold cell of 165 ps at the end
 # of its port wire, with +210 ps of hold at FF after routing.
 if {$final} {
   repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose
 }
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # ----------------------------------------------------------------------------
