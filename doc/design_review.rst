@@ -70,8 +70,9 @@ The faults found by the first review are listed below.
        (run 016: before its ECO shift met and capture hold missed by 63.0 ps
        at SS, since the project's test-mode sessions had timed on ideal
        clocks; after the ECO, whose test-mode sessions propagate the clocks,
-       both modes met at every corner); gate-level scan simulation from a
-       functional state (runs 008, 009), routed top not yet run
+       both modes met at every corner, again in run 017); gate-level scan
+       simulation from a functional state (runs 008, 009) and on the routed
+       top after its ECO (runs 016 and 017, ``scripts/scan_shift_sim.py``)
    * - R6
      - A capture closed all lockup latches on their pre-capture bits, and
        switching ``scan_en`` with 50% duty clocks raised clocks of four tiles.
@@ -79,9 +80,9 @@ The faults found by the first review are listed below.
      - Lockup latches are transparent while ``scan_en`` is low, and each
        group clock in the test modes is a flip-flop output (see S1).
      - ``testmode``; gate-level scan load, capture and unload through all 36
-       latches of the placed top (run 009), routed top not yet run; the
-       routed top's chains cross groups only through the 36 latches
-       (``scripts/check_chains.py``, run 016)
+       latches of the placed top (run 009) and of the routed top after its
+       ECO (runs 016 and 017); the routed top's chains cross groups only
+       through the 36 latches (``scripts/check_chains.py``, runs 016, 017)
    * - R7
      - Staging flops behind 12 clock gates sat directly on the ``wld_data``
        port paths, beyond the port-register arrival rule.
@@ -102,7 +103,7 @@ The faults found by the first review are listed below.
        sign-off's clocks check passed (18 of 18 items) after the ECO (run
        016); flat over both levels (run 016, ``scripts/flat_timing.sh``),
        every group clock's skew in shift and capture, ring flops included,
-       is at most 91.6 ps at SS
+       is at most 91.6 ps at SS (run 017: 81.1 ps)
    * - R9
      - The first match after a core reset read unwritten staging, and the
        seed carried the unknown value on.
@@ -118,7 +119,8 @@ The faults found by the first review are listed below.
      - ``scripts/clock_tree.tcl`` in all modes on the tile (260 ps at SS); the
        top's first tree misses 600 ps (run 009); flat over both levels on the
        routed top (run 016, ``scripts/flat_timing.sh``): clk 508.8 ps and the
-       shift clocks at most 656.6 ps at SS, within 600 and 700 ps
+       shift clocks at most 656.6 ps at SS, within 600 and 700 ps (run 017:
+       509.8 and 662.4 ps)
    * - R11
      - The top's IR-drop run could take a tile's shift-mode power for the
        functional case.
