@@ -308,10 +308,21 @@ drc and lvs do not apply) read:
    figures: period_ns=1.111 setup_slack_ns=0.010291 hold_slack_ns=0.005029
 
 The eight pins left lie inside the module match, behind weak inverters and
-flops, so the committed form also sizes INV and SDFH drivers. That form was
-started as a second scratch session, whose result is given in section 11
-where it finished. Neither form has run inside ``make``, so the next
-``make top-eco`` runs the ECO again.
+flops, so the committed form also sizes INV and SDFH drivers. A second
+scratch session ran that form on the same database: it resized 30 cells
+(22 pins over 288 ps were left, hold cells on port wires and pins behind
+NAND2 gates), its routing pass ended at 0 violations after 6 iterations,
+and the same partial sign-off read:
+
+.. code-block:: text
+
+   OPEN  electrical   16 of 19 items passed
+           fail slew/func/SS: 2 pins over; worst gen_module[2].u_rpt_rx/_1949_/Y 0.3318 ns (at most 0.32), hold2996/A 0.3246 ns (at most 0.32)
+   PASS  slack        45 of 45 items passed
+   figures: period_ns=1.111 setup_slack_ns=0.010293 hold_slack_ns=0.005014
+
+Neither form has run inside ``make``, so the next ``make top-eco`` runs the
+ECO again, and the two pins left are not read yet.
 
 11 Open
 =======
