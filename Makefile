@@ -302,11 +302,13 @@ checks:
 	CHAIN_ODB=$(TOP_ECO_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/top/write_chains.tcl || status=1; \
 	python3 scripts/check_chains.py $(TOP_CHAINS) --tile-chains $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
-	( python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	    --work $(BUILD)/scan/tile && \
+	( scan_status=0; \
+	  python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	    --work $(BUILD)/scan/tile || scan_status=1; \
 	  python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_ECO_RESULTS)/6_final.odb \
 	    --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	    --simulator verilator --jobs 2 --work $(BUILD)/scan/top ) > $(BUILD)/scan/checks.log 2>&1 & scan=$$!; \
+	    --simulator verilator --jobs 2 --work $(BUILD)/scan/top || scan_status=1; \
+	  exit $$scan_status ) > $(BUILD)/scan/checks.log 2>&1 & scan=$$!; \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
 	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
 	  FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh all || status=1; \
