@@ -10,7 +10,12 @@
 source [file join [file dirname [info script]] session.tcl]
 
 # ECO_MODE final is the last functional session, on the extraction of the
-# routed ECO
+# routed ECO. The report ports cross a tile on M7, and a new repeater there is
+# legalized into the spine or a channel, up to 80 um off its wire. Run 017's
+# first attempt repaired slew with a 20% margin, and the report wires of
+# modules 3 and 4 then carried up to 72.7 fF (setup -450.7 ps at SS after
+# routing, against +29.6 ps estimated). So the last session only resizes and
+# removes cells, besides hold cells.
 set mode  $::env(ECO_MODE)
 set final [expr {$mode eq "final"}]
 if {$final} {
@@ -70,12 +75,6 @@ if {$mode eq "func" && !$final} {
 }
 
 # Slew at the ends of the report wires
-# The report ports cross a tile on M7, and a new repeater there is legalized
-# into the spine or a channel, up to 80 um off its wire. Run 017's first
-# attempt repaired slew with a 20% margin, and the report wires of modules 3
-# and 4 then carried up to 72.7 fF (setup -450.7 ps at SS after routing,
-# against +29.6 ps estimated). So the last session works on the routed
-# extraction and only resizes and removes cells, besides hold cells.
 # The first session's repeaters on the report wires are BUFx2 cells in the
 # channels, about 150 um of M7 short of the spine. Run 017's sign-off read up
 # to 370 ps of slew at the hold cells there, against 320 ps, where this
