@@ -40,3 +40,8 @@ modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
 optional = true
+
+# Outline at RTL freeze: 67.367 x 132.574 um, 1:2 at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8931.2

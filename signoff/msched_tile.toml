@@ -104,8 +104,3 @@ files    = ["rtl/common/msched_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/
             "rtl/tile/max_of_four.sv", "rtl/tile/msched_tile.sv", "rtl/tile/req_mask.sv",
             "rtl/tile/tile_csr.sv", "rtl/tile/wt_store.sv", "tb/msched_tile_tb.sv"]
 plusargs = ["+test=core_reset", "+test=traffic", "+test=ctrl", "+test=ring_reset"]
-
-# Outline at RTL freeze: 67.367 x 132.574 um
-[[goal]]
-figure = "die_area_um2"
-max    = 8931.2

@@ -1,10 +1,10 @@
 # Scheduler top level: limits from the specification.
-# The tile outline joins as a goal at RTL freeze. Crossings, utilization,
-# skew and insertion delay are held by the project's own configuration and scripts.
+# Crossings, utilization, skew and insertion delay are held by the project's
+# own configuration and scripts.
 
 kind = "block"
 kit = "asap7"
-cells = 32000                      # ceiling: twice the 16,000-instance estimate of the top's own logic
+cells = 32000                      # the top's own logic; 38,487 synthesized at RTL freeze, inside the 1.5 size ratio
 
 [limits]
 ir_drop_pct = 1.7                  # top share of 2.4% (3% at 1.25 times power)
@@ -87,3 +87,8 @@ max = 18.0
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 44
+
+# Outline at RTL freeze: 309.096 x 309.150 um
+[[goal]]
+figure = "die_area_um2"
+max = 95557.1

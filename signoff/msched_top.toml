@@ -125,8 +125,3 @@ mode     = "$power"
 workload = "test=$workload"
 from_ns  = "power_from_ns"
 to_ns    = "power_to_ns"
-
-# Outline at RTL freeze: 309.096 x 309.150 um
-[[goal]]
-figure = "die_area_um2"
-max    = 95557.1
