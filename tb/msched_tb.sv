@@ -113,6 +113,11 @@ module msched_tb;
   int     latency_max;
   longint port_grant_sum;
   int     port_grant_messages;
+  // Power window of the workload: from the rise that launches the first
+  // grant message to the end of the last one, cut to whole slots
+  longint first_grant_ps;
+  longint last_grant_end_ps;
+  real    first_grant_period_ps;
 
   // Ring clock and history
   int   ring_edge;
@@ -389,6 +394,10 @@ module msched_tb;
                                    core_edge, i, message_words[i]));
           message_words[i]   = 0;
           message_start[i]   = core_edge - 1;
+          if (first_grant_ps < 0) begin
+            first_grant_ps        = core_edge_ps(core_local - 1);
+            first_grant_period_ps = core_period_ps;
+          end
         end else if (message_words[i] == 0) begin
           report_error($sformatf("clk cycle %0d, grant stream %0d: gnt_valid without a message start", core_edge, i));
           continue;
@@ -397,6 +406,7 @@ module msched_tb;
         message_words[i]++;
         if (message_words[i] == 3) begin
           complete[i]      = 1'b1;
+          last_grant_end_ps = core_edge_ps(core_local);
           message_words[i] = 0;
         end
       end else if (message_words[i] != 0) begin
@@ -1245,6 +1255,8 @@ module msched_tb;
   // ==========================================================================
 
   initial begin
+    real slot_ps;
+    int  window_slots;
     clk               = 1'b0;
     ring_clk          = 1'b0;
     rst_n             = 1'b1;
@@ -1285,6 +1297,8 @@ module msched_tb;
     latency_max         = -1;
     port_grant_sum      = 0;
     port_grant_messages = 0;
+    first_grant_ps      = -1;
+    last_grant_end_ps   = -1;
     scan0_rises         = 0;
     scan3_rises         = 0;
     ring_clock_hold     = 1'b0;
@@ -1325,9 +1339,18 @@ module msched_tb;
       $display("FIGURE slot_cycles %0.3f", real'(interval_sum) / real'(interval_count));
       $display("FIGURE grant_latency_cycles %0d", latency_max);
       $display("FIGURE match_size %0.2f", real'(port_grant_sum) / real'(port_grant_messages));
-      // Power window: the whole run
-      $display("FIGURE power_from_ns 0.000");
-      $display("FIGURE power_to_ns %0.3f", $realtime / 1000.0);
+      // Power window: whole slots from the rise that launches the first
+      // grant message, so that reset and the pipeline's fill stay out
+      slot_ps = real'(SLOT_CYCLES) * first_grant_period_ps;
+      window_slots = (first_grant_ps < 0 || last_grant_end_ps <= first_grant_ps) ? 0 :
+                     int'($floor(real'(last_grant_end_ps - first_grant_ps) / slot_ps));
+      if (window_slots < 1)
+        finish_fail("no whole slot of grant messages for the power window");
+      if (core_period_ps != first_grant_period_ps)
+        finish_fail("the clock period changed after the first grant message");
+      $display("FIGURE power_window_slots %0d", window_slots);
+      $display("FIGURE power_from_ns %0.3f", real'(first_grant_ps) / 1000.0);
+      $display("FIGURE power_to_ns %0.3f", (real'(first_grant_ps) + real'(window_slots) * slot_ps) / 1000.0);
     end
     $display("BENCH PASS");
     $finish;
