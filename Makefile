@@ -116,7 +116,7 @@ tile-eco: tile-route
 # ----------------------------------------------------------------------------
 TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(BUILD)/top
 # Stages after placement read these, so they do not move the placement
-TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
+TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/tree_leaves.tcl flow/top/pre_route.tcl flow/top/tile_tracks.tcl \
                      flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl \
                      flow/top/mode_repair.tcl flow/top/session.tcl flow/top/delay_cells.tcl
 # Scripts of the ECO, views, chains and picture act on finished databases

@@ -55,6 +55,25 @@ proc register_arrivals {} {
   return $arrivals
 }
 
+# Worst slew at the registers' clock pins of each clock, as a figure: the
+# limit is sign-off's to judge (clocks check), so nothing fails here
+proc report_clock_pin_slews {} {
+  global level mode corner
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set worst -1
+    set worst_pin ""
+    foreach pin [dict keys $pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "clock %s %s %s %s clock_pin_slew_max_ps=%.1f at %s (%d pins)" \
+      $level $mode $corner $clock $worst $worst_pin [dict size $pins]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Domains
 # ----------------------------------------------------------------------------
@@ -229,6 +248,7 @@ if {[catch {
   load_design
   set arrivals [register_arrivals]
   check_domains $arrivals
+  report_clock_pin_slews
   check_groups $arrivals
   report_ports $arrivals
 } message]} {

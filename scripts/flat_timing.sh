@@ -14,6 +14,9 @@ timing_level=${FLAT_LEVEL:-top}
 clock_levels=${CLOCK_LEVELS:-tile top}
 modes="func shift capture"
 corners="slow fast"
+# The clock runs add the typical corner, at which the specification states
+# the clock slew limit; they report the worst clock-pin slew of each domain.
+clock_corners="slow fast typical"
 
 if (( threads > 4 )); then
   echo "FLAT_THREADS is at most 4" >&2
@@ -30,7 +33,11 @@ mkdir -p "$build"
 # ----------------------------------------------------------------------------
 spef() {
   local folder=$1 corner=$2 process
-  process=$([[ $corner == slow ]] && echo SS || echo FF)
+  case $corner in
+    slow) process=SS ;;
+    fast) process=FF ;;
+    *)    process=TT ;;
+  esac
   if [[ -f $folder/$process.spef ]]; then
     echo "$folder/$process.spef"
   else
@@ -73,7 +80,7 @@ fi
 if [[ $what == clocks || $what == all ]]; then
   for level in $clock_levels; do
     for mode in $modes; do
-      for corner in $corners; do
+      for corner in $clock_corners; do
         start "clock.$level.$mode.$corner" clock_tree.tcl "$level" "$mode" "$corner"
       done
     done

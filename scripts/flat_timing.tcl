@@ -70,7 +70,7 @@ proc excluded {name} {
 # ----------------------------------------------------------------------------
 # Parasitics files
 # ----------------------------------------------------------------------------
-set process_of   {slow SS fast FF}
+set process_of   {slow SS fast FF typical TT}
 set corner_names {slow slow SS slow fast fast FF fast typical typical TT typical}
 
 # sign-off names its files by process (SS.spef), the flow by corner
@@ -186,7 +186,7 @@ proc load_design {} {
     error "FLAT_MODE must be func, shift or capture, not $mode"
   }
   if {![dict exists $::process_of $corner]} {
-    error "FLAT_CORNER must be slow or fast, not $corner"
+    error "FLAT_CORNER must be slow, fast or typical, not $corner"
   }
   file mkdir $out_dir $out_dir/liberty
 

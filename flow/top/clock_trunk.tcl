@@ -175,6 +175,43 @@ namespace eval trunk {
       dict set feeders $group [[$feed getFirstOutput] getInst]
     }
 
+    # ------------------------------------------------------------------------
+    # Ring clock feeders
+    # ------------------------------------------------------------------------
+    # Each column's two tile ring_clk pins get a chain of their own from the
+    # ring clock's port buffer, as the group clocks' tile feeders do. The pins
+    # hung on the port buffer's net before, and the tree builder's long-net
+    # repair put BUFx16f repair buffers on it (run 017: u_tile1 to u_tile3
+    # behind max_length1949 and wire1948, u_tile5 to u_tile7 behind
+    # wire1947), so that the ring balance after the tree, which only delays
+    # early pins, could not bring u_tile3 in. The balance still delays them.
+    set ring_pins [dict create]
+    set ring_net  ""
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set pin [$inst findITerm ring_clk]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        utl::error FLW 69 "tile [$inst getName] has no connected ring_clk pin"
+      }
+      if {$ring_net eq ""} {
+        set ring_net [$pin getNet]
+      } elseif {[$pin getNet] ne $ring_net} {
+        utl::error FLW 70 "the tiles' ring_clk pins are on more than one net"
+      }
+      dict lappend ring_pins [column_of [lindex [$pin getAvgXY] 1]] $pin
+    }
+    if {[dict size $ring_pins] != 4} {
+      utl::error FLW 71 "ring_clk pins found in [dict size $ring_pins] tile columns, expected 4"
+    }
+    dict for {column pins} $ring_pins {
+      set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex [$pin getAvgXY] 1}]] / [llength $pins]}]
+      set feed  [trunk_chain ring_feed_$column $ring_net [driver_x $ring_net] $pin_x]
+      move_loads $pins $feed
+      utl::info FLW 72 "ring_clk pins of column $column on [$feed getName]"
+    }
+
     # Other sinks: the ring clock mux and the lockup gate of group 0 join the
     # half of the tree on their side, ahead of the taps, since their own trees
     # come below them. Leaving them on a tap made the tree builder balance them

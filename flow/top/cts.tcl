@@ -26,6 +26,10 @@ proc report_tile_pins {label} {
   }
 }
 
+# Registers on inner tree nets go to leaf buffers, and no repair buffer may
+# sit on a clock net
+source $::env(TOP_FLOW_DIR)/tree_leaves.tcl
+
 report_clock_summary "tree" {slow fast}
 report_tile_pins "tree"
 

@@ -105,6 +105,17 @@ proc port_buffers::insert {} {
         -net_name port_net_${side}${index}_inner_
     }
     lappend ports $bterm
+    # The wire of a south or north port crosses a tile to the spine. It
+    # stays the specified driver's alone: no repeater and no hold cell may
+    # go on it, since no row lies under its line. On runs 016 and 017 the
+    # pre-route hold repair put delay cells at its spine end, where 328 ps of
+    # input slew made them take 165 ps at SS, and the ECO's repeaters were
+    # legalized into channels up to 64 um off the line. Hold is repaired
+    # behind the port buffer instead, beside the register.
+    if {$side in {s n}} {
+      [$bterm getNet] setDoNotTouch 1
+      dict incr counts crossings
+    }
   }
 
   # Each buffered port now meets port buffers only
@@ -114,8 +125,9 @@ proc port_buffers::insert {} {
       utl::error FLW 92 "port [$bterm getName] meets [llength [other_pins $net]] cells other than its buffer"
     }
   }
-  utl::info FLW 94 [format "port buffers: %d west, %d east, %d south, %d north" \
-    [dict get $counts w] [dict get $counts e] [dict get $counts s] [dict get $counts n]]
+  utl::info FLW 94 [format "port buffers: %d west, %d east, %d south, %d north; %d crossing wires kept free of cells" \
+    [dict get $counts w] [dict get $counts e] [dict get $counts s] [dict get $counts n] \
+    [expr {[dict exists $counts crossings] ? [dict get $counts crossings] : 0}]]
 }
 
 port_buffers::insert
