@@ -16,7 +16,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
-        tile-route tile-eco top-route top-eco bumps-check checks handoff \
+        tile-route tile-eco top-route top-eco bumps-check scan-checks checks handoff \
         signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
 
 all: bench tile-place
@@ -251,6 +251,8 @@ TOP_CHAINS   := $(BUILD)/top/msched_top.chains
 
 SIGNOFF_LOGS := $(BUILD)/signoff/logs
 TILE_SIGNOFF_JOBS ?= 3
+# Each run writes its figures into runs/signoff.csv (SIGNOFF_RECORD= leaves it)
+SIGNOFF_RECORD ?= --record
 
 # A failed run does not stop the others: each one leaves its exit status,
 # and the signoff target fails on any of them. The tile runs go beside the
@@ -262,61 +264,72 @@ signoff-lock:
 	mkdir -p $(SIGNOFF_LOGS)
 
 signoff-tile-func: signoff-lock
-	signoff run signoff/msched_tile.toml -j $(TILE_SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/tile-func.log 2>&1; \
+	signoff run signoff/msched_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/tile-func.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/tile-func.status
 
 signoff-tile-shift: signoff-lock
-	signoff run signoff/msched_tile.toml $(SHIFT_POWER) -j $(TILE_SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/tile-shift.log 2>&1; \
+	signoff run signoff/msched_tile.toml $(SHIFT_POWER) -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/tile-shift.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/tile-shift.status
 
 signoff-top-func: signoff-lock
-	signoff run signoff/msched_top.toml -D work=build/top_eco -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/top-func.log 2>&1; \
+	signoff run signoff/msched_top.toml -D work=build/top_eco -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/top-func.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/top-func.status
 
 signoff-top-shift: signoff-lock
-	signoff run signoff/msched_top.toml -D work=build/top_eco $(SHIFT_POWER) -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOGS)/top-shift.log 2>&1; \
+	signoff run signoff/msched_top.toml -D work=build/top_eco $(SHIFT_POWER) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/top-shift.log 2>&1; \
 	  echo $$? > $(SIGNOFF_LOGS)/top-shift.status
 
 signoff: signoff-lock tile-eco
 	rm -f $(SIGNOFF_LOGS)/*.status
-	$(MAKE) -j1 signoff-tile-func & $(MAKE) -j1 signoff-tile-shift & \
+	( $(MAKE) -j1 signoff-tile-func; $(MAKE) -j1 signoff-tile-shift ) & \
 	  $(MAKE) -j1 top-eco bumps-check; built=$$?; wait; exit $$built
-	$(MAKE) -j1 signoff-top-func & $(MAKE) -j1 signoff-top-shift & wait
+	$(MAKE) -j1 scan-checks > $(SIGNOFF_LOGS)/scan.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/scan.status & \
+	  $(MAKE) -j1 signoff-top-func & top_func=$$!; $(MAKE) -j1 signoff-top-shift & top_shift=$$!; \
+	  wait $$top_func $$top_shift
 	status=0; \
 	for run in tile-func tile-shift top-func top-shift; do \
 	  grep -E '^(SIGNOFF|OPEN|ERROR)' $(SIGNOFF_LOGS)/$$run.log || echo "$$run: no verdict in its log"; \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$run.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) -j1 checks || status=1; \
+	$(if $(SIGNOFF_RECORD),$(PYTHON) scripts/check_record.py runs/signoff.csv \
+	  $(foreach run,msched_tile-func msched_tile-shift msched_top-func msched_top-shift,$(BUILD)/signoff/$(run)/report.json) || status=1;) \
+	$(MAKE) -j1 checks SCAN_STATUS=$(SIGNOFF_LOGS)/scan.status || status=1; \
 	exit $$status
 
-# Chains, scan simulation, flat timing and clocks, cell mix and iteration figures
-# The scan simulations run in the background beside the flat sessions. A flat
-# top session takes about 18 GB (run 014) and the top's scan simulation
-# several more, so one flat session at a time.
-FLAT_JOBS ?= 1
-checks:
+# Chains of both levels and the gate-level scan simulations of the routed
+# databases. The sign-off target runs them beside the top's sign-off runs.
+scan-checks:
 	mkdir -p $(BUILD)/scan
 	status=0; \
 	python3 scripts/check_chains.py $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
 	CHAIN_ODB=$(TOP_ECO_RESULTS)/6_final.odb TILE_CHAINS=$(TILE_ECO_DIR)/msched_tile.chains CHAIN_FILE=$(TOP_CHAINS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit -threads 4 flow/top/write_chains.tcl || status=1; \
 	python3 scripts/check_chains.py $(TOP_CHAINS) --tile-chains $(TILE_ECO_DIR)/msched_tile.chains || status=1; \
-	( scan_status=0; \
-	  python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	    --work $(BUILD)/scan/tile || scan_status=1; \
-	  python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_ECO_RESULTS)/6_final.odb \
-	    --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
-	    --simulator verilator --jobs 2 --work $(BUILD)/scan/top || scan_status=1; \
-	  exit $$scan_status ) > $(BUILD)/scan/checks.log 2>&1 & scan=$$!; \
+	python3 scripts/scan_shift_sim.py $(TILE_ECO_DIR)/msched_tile.chains $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	  --work $(BUILD)/scan/tile || status=1; \
+	python3 scripts/scan_shift_sim.py $(TOP_CHAINS) $(TOP_ECO_RESULTS)/6_final.odb \
+	  --tile-chains $(TILE_ECO_DIR)/msched_tile.chains --tile-netlist $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb \
+	  --simulator verilator --jobs 2 --work $(BUILD)/scan/top || status=1; \
+	exit $$status
+
+# Scan checks, flat timing and clocks, cell mix and iteration figures
+# The scan checks run in the background beside the flat sessions, unless
+# SCAN_STATUS names the status file of a scan-checks run already made. A flat
+# top session takes about 18 GB (run 014) and the top's scan simulation
+# several more, so one flat session at a time.
+FLAT_JOBS ?= 1
+SCAN_STATUS ?=
+checks:
+	mkdir -p $(BUILD)/scan
+	status=0; \
+	$(if $(SCAN_STATUS),,$(MAKE) -j1 scan-checks > $(BUILD)/scan/checks.log 2>&1 & scan=$$!;) \
 	FLAT_TILE_SPEF_DIR=$(BUILD)/signoff/msched_tile-func/parasitics FLAT_TOP_SPEF_DIR=$(BUILD)/signoff/msched_top-func/parasitics \
 	  FLAT_TILE_NETLIST=$(BUILD)/signoff/msched_tile-func/layout/final.v FLAT_TOP_NETLIST=$(BUILD)/signoff/msched_top-func/layout/final.v \
 	  FLAT_JOBS=$(FLAT_JOBS) bash scripts/flat_timing.sh all || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- tile $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.odb || status=1; \
 	openroad -no_init -exit -threads 1 -python scripts/cell_mix.py -- top $(TOP_ECO_RESULTS)/6_final.odb --utilization 10 65 || status=1; \
 	$(PYTHON) scripts/iteration_figures.py || status=1; \
-	wait $$scan || status=1; \
-	cat $(BUILD)/scan/checks.log; \
+	$(if $(SCAN_STATUS),cat $(SIGNOFF_LOGS)/scan.log; [ "$$(cat $(SCAN_STATUS) 2>/dev/null)" = 0 ] || status=1;,wait $$scan || status=1; cat $(BUILD)/scan/checks.log;) \
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,

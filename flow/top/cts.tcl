@@ -123,11 +123,34 @@ for {set round 0} {$round <= $rounds} {incr round} {
 }
 
 # Ring clock pins of the tiles
-# The ring clock's tree gives the tiles' ring_clk pins about 240 ps and the
-# top's ring registers, behind the ring clock mux, about 480 ps. Each tile's
-# pin is delayed until its ring registers, behind the tile's own ring tree,
-# meet the top's.
+# Each column's ring feeder (clock_trunk.tcl) brings its two tile pins in at
+# about 80 to 140 ps, and the top's ring registers, behind the ring clock mux
+# and their own tree, sit near 180 ps. Each tile's pin is delayed until its
+# ring registers, behind the tile's own ring tree, meet the top's. A pin that
+# is already late delays the top's ring registers instead, through a delay
+# cell ahead of the mux's ring clock input; the ring clock's 10 ns period
+# leaves room for it.
 set ring_latency $::env(TOP_TILE_RING_LATENCY)
+set ring_port_net [[[ord::get_db_block] findBTerm ring_clk] getNet]
+set ring_source   ""
+foreach pin [$ring_port_net getITerms] {
+  foreach term [[$pin getInst] getITerms] {
+    if {[$term isOutputSignal]} {
+      set ring_source [$term getNet]
+    }
+  }
+}
+set mux_pins {}
+foreach pin [$ring_source getITerms] {
+  if {[$pin isInputSignal] && ![string match ring_feed_* [[$pin getInst] getName]]} {
+    lappend mux_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+}
+if {[llength $mux_pins] != 1} {
+  utl::error FLW 77 "the ring clock's port buffer drives [llength $mux_pins] pins besides the ring feeders: $mux_pins"
+}
+set mux_pin [lindex $mux_pins 0]
+
 set rounds 20
 for {set round 0} {$round <= $rounds} {incr round} {
   if {$round == $rounds} {
@@ -142,13 +165,22 @@ for {set round 0} {$round <= $rounds} {incr round} {
   }
   set target [expr {[mean $ring_times] - $ring_latency}]
   set steps  {}
+  set late   0
+  set pins   {}
   for {set tile 0} {$tile < 8} {incr tile} {
-    if {[pin_arrival u_tile$tile/ring_clk ring_clk] < $target - $tolerance} {
+    set arrival [pin_arrival u_tile$tile/ring_clk ring_clk]
+    lappend pins [format %.1f $arrival]
+    if {$arrival > $target + $tolerance} {
+      set late 1
+    } elseif {$arrival + $delay_step <= $target + $tolerance} {
       lappend steps [list u_tile$tile/ring_clk ring_${tile}_$round]
     }
   }
-  puts [format "ring balance %2d: top ring registers %.1f ps, tile pin target %.1f ps, %d steps" \
-    $round [mean $ring_times] $target [llength $steps]]
+  if {$late} {
+    set steps [list [list $mux_pin ring_mux_$round]]
+  }
+  puts [format "ring balance %2d: top ring registers %.1f ps, tile pins %s ps, target %.1f ps, %d steps" \
+    $round [mean $ring_times] [join $pins /] $target [llength $steps]]
   if {![llength $steps]} {
     break
   }

@@ -52,5 +52,9 @@ if {[info commands stock_detailed_placement] eq ""} {
   proc detailed_placement {args} {
     move_off_tiles
     stock_detailed_placement {*}$::env(TOP_LEGALIZE_ARGS) {*}$args
+
+    # Buffers of the placement's resize step have no supply until the
+    # clock tree step's global_connect otherwise (323 on run 017's placement)
+    global_connect
   }
 }
