@@ -1,0 +1,880 @@
+=====================================================
+Zhytomyr-SCH Integration Notes
+=====================================================
+
+1 Design
+========
+
+``msched_top`` is a hard block of 293.490 by 322.380 um in ASAP7 that
+schedules 128 ports every 18-cycle slot at 900 MHz. It contains eight
+instances of the hardened tile ``msched_tile`` (67.367 by 132.574 um) and is
+placed in the chip as one macro. Its ports and registers are specified in
+"Zhytomyr-SCH Interface Specification", called the interface specification
+below, and its behaviour in "Zhytomyr-SCH Module-First Crossbar Scheduler",
+called the specification below.
+
+The tile is signed off. The top is not, and what remains open is listed in
+section 8. Every figure below that a run measured names its run and stands in
+a table, and will be replaced by the figures of the release run. A run
+record is named by its number (run 017 record for
+``runs/017_top_eco_final_session.rst``). The flow has
+changed since run 017 (slew resizing in the ECO's last session at fe13bfe,
+and the top's clock tree and port wires at ca48241), so the next views will
+differ from those described here.
+
+1.1 Hand-off views
+------------------
+
+``make handoff`` writes the views of both levels into ``build/handoff``. The
+files are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - View
+     - ``msched_tile``
+     - ``msched_top``
+   * - GDS
+     - ``msched_tile.gds``
+     - ``msched_top.gds``, which holds the tile layout as the cell
+       ``msched_tile``
+   * - LEF abstract
+     - ``msched_tile.lef``
+     - ``msched_top.lef``
+   * - Liberty
+     - ``msched_tile_slow.lib``, ``msched_tile_typical.lib``,
+       ``msched_tile_fast.lib``
+     - ``msched_top_slow.lib``, ``msched_top_typical.lib``,
+       ``msched_top_fast.lib``
+   * - Verilog netlist
+     - ``msched_tile.v``
+     - ``msched_top.v``, with the tiles as instances of ``msched_tile``
+   * - SPEF
+     - ``msched_tile_slow.spef``, ``msched_tile_typical.spef``,
+       ``msched_tile_fast.spef``
+     - ``msched_top_slow.spef``, ``msched_top_typical.spef``,
+       ``msched_top_fast.spef``
+   * - SDC
+     - ``msched_tile.func.sdc``, ``msched_tile.shift.sdc``,
+       ``msched_tile.capture.sdc``
+     - ``msched_top.func.sdc``, ``msched_top.shift.sdc``,
+       ``msched_top.capture.sdc``, and ``msched_top.views.sdc`` from which
+       the Liberty models were written
+   * - Chain and phase definition
+     - not copied by ``make handoff``, written by ``make tile-eco`` as
+       ``build/tile_eco/msched_tile.chains``
+     - ``msched_top.chains``
+
+The database and run behind each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - Level
+     - Database
+     - Run, commit
+     - Sign-off
+   * - ``msched_tile``
+     - routed tile after its hold ECO (``build/tile_eco``)
+     - built in run 016 from the inputs as at d4e904a
+     - SIGNOFF PASS in both power modes in run 010, repeated unchanged in
+       runs 016 and 017
+   * - ``msched_top``
+     - routed top after its ECO (``build/top_eco``, ECO hash
+       9659054e7700bf16)
+     - run 017, route at b927a44, ECO at f00582f
+     - SIGNOFF FAIL in both power modes, run 017 (section 8)
+
+The Liberty corners are listed below, as the headers of the run 017 hand-off
+models give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Suffix
+     - Process
+     - Voltage
+     - Temperature
+   * - ``slow``
+     - SS
+     - 0.63 V
+     - 100 C
+   * - ``typical``
+     - TT
+     - 0.70 V
+     - 25 C
+   * - ``fast``
+     - FF
+     - 0.77 V
+     - 0 C
+
+Each Liberty model is written one corner a session from the extracted
+database with the functional SDC less its driving cells
+(``flow/tile/write_views.tcl``, ``flow/top/write_views.tcl``). The tile model
+leaves ``test_mode`` and ``scan_en`` free, so it also carries the scan arcs
+and the test-mode arcs of the ring pins. The top model holds functional arcs
+only, on ``clk`` and ``ring_clk``, so the test modes must be timed at the chip
+level on the netlist and SPEF with the shift and capture SDC. The kit gives
+one set of RC rules, so the three SPEF files of a level hold the same
+extraction and differ only in their header.
+
+The SDC files are the committed ``constraints/`` files. They source the
+sign-off helper ``/opt/signoff/sdc.tcl``, which must be present wherever they
+are read (section 6). The chain file records the chains, lockup latches,
+clock groups and capture steps as described in "Zhytomyr-SCH Scan Chains and
+Test Sequence", section 2. Its ``segment`` records refer to the tile chain
+file, which has to be taken from ``build/tile_eco`` of the same tile build.
+
+2 Tiles in the Top
+==================
+
+The tiles stand in four columns and two rows. The south row sits on the
+south edge of the core in orientation R0, and the north row sits on the north
+edge mirrored about the x axis (MX). All tile pins lie on the tile's
+own north edge, so in both rows they face the spine between the rows. A
+mirror about the x axis keeps x, so a tile pin has the same offset from the
+tile's west edge in either row. The placement of run 017 is listed below
+(``6_final.def`` of ``build/top_eco``, where R0 is written N and MX is
+written FS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Column
+     - Row
+     - Lower left (um)
+     - Orientation
+     - Test group
+   * - ``u_tile0``
+     - 0
+     - south
+     - 2.976, 1.080
+     - R0
+     - 0
+   * - ``u_tile1``
+     - 1
+     - south
+     - 76.368, 1.080
+     - R0
+     - 1
+   * - ``u_tile2``
+     - 2
+     - south
+     - 149.760, 1.080
+     - R0
+     - 2
+   * - ``u_tile3``
+     - 3
+     - south
+     - 223.056, 1.080
+     - R0
+     - 3
+   * - ``u_tile4``
+     - 0
+     - north
+     - 2.976, 188.460
+     - MX
+     - 0
+   * - ``u_tile5``
+     - 1
+     - north
+     - 76.368, 188.460
+     - MX
+     - 1
+   * - ``u_tile6``
+     - 2
+     - north
+     - 149.760, 188.460
+     - MX
+     - 2
+   * - ``u_tile7``
+     - 3
+     - north
+     - 223.056, 188.460
+     - MX
+     - 3
+
+In run 017 the spine runs from y = 133.654 um to y = 188.460 um (54.806
+um). Column k of
+the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and k+4, ``mod_match``
+sits at the centre, and ``clk_gen``, ``rst_sync``, ``ring_node`` and
+``slot_timer`` sit at the west end (specification, section 9). The channels
+between the columns are 6.025, 6.025 and 5.929 um wide. The tile obstructs M1
+to M6, so only M7 crosses a tile and every horizontal wire of the top runs in
+the spine.
+
+The tile pins are 0.024 by 0.084 um on M5. Their groups along the tile edge
+are listed below, as centres measured from the tile's west edge in the tile
+LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Count
+     - x (um)
+   * - ``wld_valid``, ``wld_word``, ``wld_drop``
+     - 6
+     - 2.316 to 2.796
+   * - ``wld_data``
+     - 128
+     - 2.892 to 15.084
+   * - ``slot_start``
+     - 1
+     - 15.180
+   * - ``srst_n``, ``ring_srst_n``, ``ring_clk``, ``clk``
+     - 4
+     - 35.148 to 35.436
+   * - ``pm_valid``, ``pm_port``, ``pm_match``
+     - 81
+     - 40.620 to 48.300
+   * - ``ring_out_*``, ``ring_in_*``
+     - 18
+     - 59.052 to 60.684
+   * - ``test_mode``, ``scan_out``, ``scan_in``, ``scan_en``
+     - 26
+     - 61.644 to 64.044
+
+3 Pin Map
+=========
+
+The top has 1,618 signal pins, placed by ``flow/top/pin_place.tcl``. The
+stream pins use M7 so that their wires can cross the tiles to the spine, and
+the other pins sit on M6 over the spine. Every pin takes the minimum width of
+its layer, 0.032 um, and is 0.512 um deep, because the DRC deck bars M6 and
+M7 widths that are an even multiple of the minimum. The pins of each edge are
+listed below, counted in the run 017 hand-off LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 45 10 28
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Span (um)
+   * - south
+     - M7
+     - ``rpt_valid``, ``rpt_sof``, ``rpt_data``
+     - 1,040
+     - x = 7.440 to 285.968
+   * - north
+     - M7
+     - ``gnt_valid``, ``gnt_sof``, ``gnt_data``
+     - 528
+     - x = 5.264 to 288.144
+   * - west
+     - M6
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
+       ``ring_out_data``, ``ring_rst_n``, ``ring_clk``, ``clk``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_clk0_out``, ``scan_in``
+     - 37
+     - y = 135.696 to 186.384
+   * - east
+     - M6
+     - ``scan_out``, ``scan_clk3_out``
+     - 13
+     - y = 136.848 to 185.232
+
+The west pins follow each other from south to north in the order of the table
+row, bus bits in ascending order, at a pitch of 1.408 um. The east pins run
+``scan_out[0]`` to ``scan_out[11]`` and then ``scan_clk3_out`` at 4.032 um.
+
+The stream pins of IM k lie in the west half of column k and those of IM k+4
+in the east half. Within an IM the order from west to east is ``valid``,
+``sof`` and then the data bits in ascending order, at 0.192 um on the south
+edge and 0.448 um on the north edge. The pin centres of each IM are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - IM
+     - Column
+     - Report pins, south (x, um)
+     - Grant pins, north (x, um)
+   * - 0
+     - 0
+     - 7.440 to 32.208
+     - 5.264 to 34.384
+   * - 4
+     - 0
+     - 41.104 to 65.872
+     - 38.928 to 68.048
+   * - 1
+     - 1
+     - 80.784 to 105.552
+     - 78.608 to 107.728
+   * - 5
+     - 1
+     - 114.512 to 139.280
+     - 112.336 to 141.456
+   * - 2
+     - 2
+     - 154.192 to 178.960
+     - 152.016 to 181.136
+   * - 6
+     - 2
+     - 187.856 to 212.624
+     - 185.680 to 214.800
+   * - 3
+     - 3
+     - 227.536 to 252.304
+     - 225.360 to 254.480
+   * - 7
+     - 3
+     - 261.200 to 285.968
+     - 259.024 to 288.144
+
+Each IM has 130 report pins and 66 grant pins. Every signal port meets one
+buffer of its own (``flow/top/port_buffers.tcl``). The buffer of a south or
+north pin stands at the spine edge, about 135 um from the pin across the tile
+below or above it.
+
+4 Power
+=======
+
+The top routes signals on M1 to M7. M8 and M9 carry power only and form a
+mesh under a 40 um checkerboard of VDD and VSS bumps over the block. The
+layers of the grid are listed below (``flow/top/pdn.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 12 34
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch
+   * - M1, M2
+     - cell rails in the spine, the channels and the edge strips
+     - 0.018
+     - 0.54 um, along the rows
+   * - M6
+     - tile supply straps, east to west, which are the tile supply pins
+     - 0.288
+     - 5.4 um
+   * - M7
+     - straps north to south over the whole block, joined to the spine rails
+       and to the tile M6 straps
+     - 0.544
+     - 10.8 um
+   * - M8
+     - mesh, east to west
+     - 1.6
+     - a VDD and VSS pair every 20 um, 4 um apart
+   * - M9
+     - mesh, north to south, carried to the die edge
+     - 1.6
+     - a VDD and VSS pair every 20 um, 4 um apart
+
+The bump array and its feed points are listed below. The feed points are
+written by ``flow/top/pdn.tcl`` and committed as
+``signoff/msched_top.bumps.toml``, which sign-off reads for the IR-drop
+analysis and ``make bumps-check`` compares with the placed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Bump pitch
+     - 40 um, VDD and VSS alternating, centred on the die
+   * - Array
+     - 7 columns by 8 rows, 28 VDD and 28 VSS bumps
+   * - South-west bump
+     - VDD, centred at x = 26.745 um, y = 21.190 um
+   * - Feed points of a bump
+     - four on the bump's own M9 strap, 2 um west of the bump centre for VDD
+       and 2 um east for VSS, at -6, -2, 2 and 6 um in y, inside the 16 um
+       pad
+   * - Feed points of a net
+     - 112 on M9
+
+The LEF abstract shows the supply pins as the M9 strap ends on the north and
+south die edges (15 straps a net, 1.6 by 0.04 um). Bumps are to be connected
+at the feed points of the bump file, which the sign-off IR-drop figures
+assume.
+
+Static IR drop must stay within 3% per rail at 1.25 times the measured power,
+so 2.4% at that power is shared as 0.7% in the tile and 1.7% in the top
+(specification, section 10). The measured drop of each power mode is listed
+below. The top run counts each tile at the power of the tile run in the same
+mode (``signoff/msched_top.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 22 32
+
+   * - Level
+     - Share
+     - Functional workload
+     - Shift with random scan data
+     - Run, source
+   * - ``msched_tile``
+     - 0.7%
+     - 0.48% at 7.52 mW
+     - 0.12% at 5.56 mW
+     - run 010, repeated in runs 016 and 017
+       (``runs/010_tile_signoff_pass.rst``)
+   * - ``msched_top``
+     - 1.7%
+     - 1.39% at 81.4 mW
+     - 0.62% at 50.6 mW
+     - run 017 (``runs/017_top_eco_final_session.rst``, section 7, and
+       ``runs/reports/017_signoff.txt``)
+
+The functional power of run 017 was taken over the whole bench run, reset
+and pipeline fill included (``bench_power_from_ns`` and
+``bench_power_to_ns`` in ``runs/reports/017_signoff.txt``). The bench now
+takes whole slots of grant messages only ("Zhytomyr-SCH Verification Plan",
+section 4), so the release figure will come from a shorter window.
+
+5 Clocks
+========
+
+The clocks of each mode are listed below (specification, section 8.1, and
+``constraints/msched_top.*.sdc``). Every clock has 35 ps of setup and 10 ps
+of hold uncertainty, and cells and nets are derated by 5% early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 12 36
+
+   * - Clock
+     - Source
+     - Modes
+     - Period
+     - Waveform
+   * - ``clk``
+     - west pin
+     - func
+     - 1.111 ns
+     -
+   * - ``ring_clk``
+     - west pin
+     - func
+     - 10 ns
+     - asynchronous to ``clk``
+   * - ``clk``
+     - west pin
+     - shift, capture
+     - 1.25 ns
+     - source of the group clocks
+   * - ``scan_clk0`` to ``scan_clk3``
+     - ``u_clk_gen/u_group_mux0`` to ``u_group_mux3``
+     - shift, capture
+     - 5 ns
+     - 50% duty, rising at 0, 1.25, 2.5 and 3.75 ns in shift and all at 0
+       in capture
+   * - ``scan_clk0_out``
+     - west pin
+     - shift, capture
+     - 5 ns
+     - the waveform of ``scan_clk0``
+   * - ``scan_clk3_out``
+     - east pin
+     - shift, capture
+     - 5 ns
+     - the waveform of ``scan_clk3``
+
+``clk`` and ``ring_clk`` each enter through a BUFx12 port buffer at the west
+end of the spine. Trunks of BUFx16f buffers run along the middle of the
+spine. Group 0 has a binary trunk whose root sits between columns 1 and 2 and
+whose four column taps carry the top's registers. Each group clock has a
+feeder of its own to the ``clk`` pins of its two tiles, delayed until the
+tile pins lead the top's registers by the tile's own mean insertion (239.5 ps
+at SS), and each tile ``ring_clk`` pin is delayed until the tile ring
+registers meet the top's (``flow/top/clock_trunk.tcl``, ``flow/top/cts.tcl``,
+``flow/top/config.mk``).
+
+The measured insertion delays at SS are listed below, flat over both levels
+on the sign-off netlists and SPEFs (``scripts/flat_timing.sh`` in ``make
+checks``). The seven registers of the clock sequencer are left out of
+``clk``, because they exchange no data with the registers of the tree. The
+run 017 record quotes only ``scan_clk0`` and ``scan_clk3``, and
+``README.md`` gives 547.5 to 662.4 ps over all four shift clocks, so
+``scan_clk1`` and ``scan_clk2`` are given from run 016. The last row is the
+arrival that the functional port budgets count from (section 6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 10 9 9 9 9 12 22
+
+   * - Clock
+     - Mode
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+     - Limits (ps)
+     - Run, source
+   * - ``clk``
+     - func
+     - 44,172
+     - 434.2
+     - 460.0
+     - 509.8
+     - 75.6
+     - 600, 100
+     - run 017 record, section 8
+   * - ``ring_clk``
+     - func
+     - 816
+     - 185.5
+     - 222.4
+     - 277.7
+     - 92.2
+     - none, 100
+     - run 017 record, section 8
+   * - ``scan_clk0``
+     - shift
+     - 15,774
+     - 570.6
+     - not quoted
+     - 651.7
+     - 81.1
+     - 700, 100
+     - run 017 record, section 8
+   * - ``scan_clk1``
+     - shift
+     - 9,754
+     - 508.9
+     - 531.1
+     - 600.5
+     - 91.6
+     - 700, 100
+     - run 016, ``runs/reports/016_top_flat.txt``
+   * - ``scan_clk2``
+     - shift
+     - 9,754
+     - 511.6
+     - 525.5
+     - 569.1
+     - 57.4
+     - 700, 100
+     - run 016, ``runs/reports/016_top_flat.txt``
+   * - ``scan_clk3``
+     - shift
+     - 9,742
+     - 627.5
+     - not quoted
+     - 662.4
+     - 34.9
+     - 700, 100
+     - run 017 record, section 8
+   * - ``clk``, tile alone
+     - func
+     - 4,796
+     - 226.3
+     - 239.5
+     - 259.6
+     - 33.3
+     - 600, 100
+     - run 016, ``runs/reports/016_top_flat.txt``
+   * - ``clk``, port reference
+     - func
+     - top only
+     -
+     - 524
+     -
+     -
+     -
+     - run 016 record, section 8, not recorded in run 017
+
+The functional port budgets count from the mean arrival at the top's own
+registers (section 6), so a neighbour that exchanges report or grant words
+with the block balances its port registers against that arrival rather than
+against the ``clk`` pin.
+
+``scan_clk0_out`` and ``scan_clk3_out`` leave straight from the sequencer
+flip-flops C0 and C3 through their port buffers, and both are low in the
+functional mode. In the shift and capture modes every port except
+``scan_out`` is timed against ``scan_clk0_out`` and ``scan_out`` against
+``scan_clk3_out``, so the tester times against the forwarded clocks at the
+pins and needs no insertion figure.
+
+``ring_clk`` is asynchronous to ``clk``. Configuration and snapshot words
+cross between the two domains behind toggled flags with two-flop
+synchronizers, and each crossing is bounded to one ``clk`` period (1.111 ns)
+with no hold check. ``ring_clk`` is unused in the test modes, where the ring
+registers of both levels run on their group clocks. The testbench holds it
+low for the whole test sequence (``tb/msched_tb.sv``, ``run_testmode``).
+
+6 Port Timing
+=============
+
+The port budgets are listed below (``signoff/msched_top.limits.toml``,
+``signoff/msched_top.toml`` and ``constraints/msched_top.*.sdc``). Every
+input is driven by a BUFx2_ASAP7_75t_L and every output carries 5 fF in all
+modes. ``test_mode`` and ``scan_en`` are held constant by case analysis in
+each mode and are not timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 18 21 21
+
+   * - Ports
+     - Modes
+     - Reference
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``rpt_valid``, ``rpt_sof``, ``rpt_data``
+     - func
+     - ``clk``, mean arrival
+     - 555 max, 0 min
+     -
+   * - ``gnt_valid``, ``gnt_sof``, ``gnt_data``
+     - func
+     - ``clk``, mean arrival
+     -
+     - 445 max, 0 min
+   * - ``ring_in_valid``, ``ring_in_data``
+     - func
+     - ``ring_clk``, mean arrival
+     - 4,000 max, 0 min
+     -
+   * - ``ring_out_valid``, ``ring_out_data``
+     - func
+     - ``ring_clk``, mean arrival
+     -
+     - 4,000 max, 0 min
+   * - ``scan_in``
+     - func
+     - ``clk``, mean arrival
+     - 555 max, 0 min
+     -
+   * - ``scan_out``
+     - func
+     - ``clk``, mean arrival
+     -
+     - 445 max, 0 min
+   * - ``rst_n``, ``ring_rst_n``
+     - func
+     - ``clk``, ``ring_clk``
+     - 0, bounded to 1,111 from the pin
+     -
+   * - ``scan_in``, ``rpt_*``, ``ring_in_*``
+     - shift, capture
+     - ``scan_clk0_out``
+     - 2,500 max, 1,250 min
+     -
+   * - ``gnt_*``, ``ring_out_*``
+     - shift, capture
+     - ``scan_clk0_out``
+     -
+     - 1,250 max, 0 min
+   * - ``scan_out``
+     - shift, capture
+     - ``scan_clk3_out``
+     -
+     - 1,250 max, 0 min
+   * - ``rst_n``, ``ring_rst_n``
+     - shift, capture
+     - ``scan_clk0_out``
+     - 0, bounded to 1,250 from the pin
+     -
+
+The functional budgets are given through ``at_mean_arrival`` of
+``/opt/signoff/sdc.tcl``. Before the clock tree exists it yields a plain
+``-clock``. Once the tree is built it adds a ``-reference_pin`` at the mean
+clock arrival, at each corner, taken over the top's own registers because
+the tiles are macros. A report word may therefore reach its pin up to 555
+ps after the ``clk`` edge as it arrives at that mean, and a grant word is
+valid at its pin 445 ps before the next such edge. Note that the launch at
+the reference pin and the capture at the receiving register get no
+common-path credit across a port, so the derate on the whole tree counts
+against the report ports (run 017 record, section 2).
+
+The reset inputs are asynchronous. Each is bounded to one period from the
+pin with the clock latency ignored and has no hold check. In the test modes
+the tester drives inputs between a quarter and a half group period after the
+forwarded edge and strobes outputs a quarter period before the next one.
+
+The timing of the views at sign-off is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - Check
+     - Result
+     - Run, source
+   * - Top, setup, func at SS
+     - +10.6 ps
+     - run 017, ``runs/reports/017_signoff.txt``
+   * - Top, hold, worst corner
+     - +5.0 ps at SS, +9.1 ps at FF
+     - run 017 record, section 7
+   * - Flat, hold across the tile boundary
+     - +41.5 ps at SS, +6.0 ps at FF
+     - run 017 record, section 8
+   * - Flat, hold inside the tiles at FF
+     - +0.4 ps
+     - run 017 record, section 8
+   * - Tile, setup and hold
+     - +41.6 ps and +1.0 ps
+     - run 010, ``runs/reports/010_tile_signoff.txt``
+
+7 Resets, Register Ring and Test Modes
+======================================
+
+7.1 Resets
+----------
+
+The two resets are asynchronous at the pins and independent. They are listed
+below (interface specification, section 7, and specification, section 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 34 30
+
+   * - Pin
+     - Low for at least
+     - Synchronizer
+     - Out of reset
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - two flip-flops and one register in the top, which drives the tiles'
+       ``srst_n``, and one more register in each tile
+     - top at E0+3, tiles at E0+4, report word 0 of slot 0 sampled at E0+3
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the same in the ring domain
+     - first ring byte accepted at T0+3
+
+E0 and T0 are the first edges of ``clk`` and ``ring_clk`` that sample the
+pin high. A core reset leaves the ring usable and the configuration
+registers as written. After a return from a test mode to the functional
+mode both resets must be pulsed before traffic resumes.
+
+7.2 Register ring
+-----------------
+
+The register ring is byte-wide on ``ring_clk`` and passes nine nodes in the
+order top, ``u_tile0``, ``u_tile4``, ``u_tile1``, ``u_tile5``, ``u_tile2``,
+``u_tile6``, ``u_tile3`` and ``u_tile7``. A byte sampled at ``ring_in`` at
+edge T is driven on ``ring_out`` from T+9, so the next device samples it at
+T+10. Every frame returns, and a frame is addressed by a hop count. The
+frames and register maps are given in the interface specification, section
+6.
+
+7.3 Test modes
+--------------
+
+The modes are selected by two static pins, as listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+   * - func
+     - 0
+     - 0
+   * - shift
+     - 1
+     - 1
+   * - capture
+     - 1
+     - 0
+
+Each top chain c runs from ``scan_in[c]`` through two segments of the top's
+own flip-flops and the tile chain c of all eight tiles to ``scan_out[c]``.
+Tiles k and k+4 form group k, and the top's own flip-flops belong to group 0.
+A chain crosses to the next group only through a lockup latch. The chains of
+run 017 are listed below (``msched_top.chains`` of the hand-off).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Value
+     - Run, source
+   * - Chains
+     - 12, of 3,742 to 3,750 bits
+     - run 017, ``msched_top.chains``
+   * - Top scan flip-flops
+     - 6,020 in 24 segments of 250 to 251
+     - run 017, ``msched_top.chains``, run 016 record
+   * - Tile chains
+     - 12 a tile, of 405 to 406 flip-flops
+     - run 017 record, section 9
+   * - Lockup latches
+     - 36
+     - run 017 record, section 9
+   * - Gate-level load, capture and unload
+     - SCAN PASS, 44,988 chain flip-flops, no unknown bit
+     - run 017 record, section 9
+
+``test_mode`` and ``scan_en`` change only while ``clk`` is stopped low, and
+``clk`` stays low for at least 2 ns after a change. The tester sequence is
+listed below, with N the length of the longest chain ("Zhytomyr-SCH Scan
+Chains and Test Sequence", section 3, and specification, section 8.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Step
+     - Action at the pins
+   * - Entry
+     - Both resets low for 8 ``clk`` cycles and released for 24 more in the
+       functional mode, with ``scan_clk0_out`` and ``scan_clk3_out`` low.
+       With ``clk`` stopped low, ``test_mode`` and then ``scan_en`` are
+       raised, and ``ring_clk`` is held low.
+   * - Load
+     - N rounds of four ``clk`` edges at 1.25 ns, which shift groups 0, 1, 2
+       and 3 in turn. ``scan_in`` is applied before the first edge of a
+       round. The first edge raises ``scan_clk0_out`` alone.
+   * - Capture
+     - After a complete round, with ``clk`` stopped low, ``scan_en`` is
+       lowered. One ``clk`` pulse lowers every group clock, the next raises
+       all four (the capture edge), ``scan_en`` is raised, and three more
+       pulses return the sequencer to S0.
+   * - Unload
+     - N rounds as for a load, starting with group 0. ``scan_out`` is
+       sampled before each next round, with ``clk`` stopped low in S0, while
+       the next pattern is shifted in.
+   * - Exit
+     - With ``clk`` stopped low, ``test_mode`` and ``scan_en`` are lowered,
+       and ``rst_n`` and ``ring_rst_n`` are pulsed.
+
+The sequence is run by the ``testmode`` test of ``tb/msched_tb.sv``
+(``run_testmode``). The capture steps are also written as ``capture``
+records in the chain file.
+
+8 Open Items
+============
+
+The top is not signed off. The open rows of ``signoff/pending`` are listed
+below with their figures from run 017 (``runs/reports/017_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Pending row
+     - Figure, run 017
+     - State
+   * - ``msched_top:electrical:slew/*``
+     - 21 pins over the slew limit at SS and 2 at TT in every mode, worst
+       0.370 ns against 0.32 ns (``hold2200/A``)
+     - resizing step committed after run 017, tried only in scratch
+       sessions (2 pins left at SS)
+   * - ``msched_top:clocks:slew/*``
+     - 61.871 ps against 60 ps at TT at
+       ``u_mod_match/tie_first[0]$_DFF_P_/CLK``, 1 of 6,027 clock pins
+     - not mended
+   * - ``msched_top:record:*``
+     - run 017 not recorded, ``runs/signoff.csv`` holds the figures of run
+       016
+     - a whole run with ``--record`` is needed
