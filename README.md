@@ -119,7 +119,7 @@ databases by `make handoff`.
 | `flow/` | ORFS configurations and the project's Tcl and Python hooks |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `designs/` | design descriptions read by `signoff` |
-| `doc/` | specification, interface specification, design review, verification plan |
+| `doc/` | specification, interface specification, design review, verification plan, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 | `scripts/` | CI driver and the project's own checks |
 
