@@ -121,11 +121,12 @@ one set of RC rules, so the three SPEF files of a level hold the same
 extraction and differ only in their header.
 
 The SDC files are the committed ``constraints/`` files. They source the
-sign-off helper ``/opt/signoff/sdc.tcl``, which must be present wherever they
-are read (section 6). The chain file records the chains, lockup latches,
-clock groups and capture steps as described in "Zhytomyr-SCH Scan Chains and
-Test Sequence", section 2. Its ``segment`` records refer to the tile chain
-file, which has to be taken from ``build/tile_eco`` of the same tile build.
+sign-off procedures in ``/opt/signoff/sdc.tcl``, which must be present
+wherever they are read (section 6). The chain file records the chains,
+lockup latches, clock groups and capture steps as described in "Zhytomyr-SCH
+Scan Chains and Test Sequence", section 2. Its ``segment`` records refer to
+the tile chain file, which has to be taken from ``build/tile_eco`` of the
+same tile build.
 
 2 Tiles in the Top
 ==================
@@ -488,8 +489,8 @@ end of the spine. Trunks of BUFx16f buffers run along the middle of the
 spine. Group 0 has a binary trunk whose root sits between columns 1 and 2 and
 whose four column taps carry the top's registers. Each group clock has a
 feeder of its own to the ``clk`` pins of its two tiles, delayed until the
-tile pins lead the top's registers by the tile's own mean insertion (239.5 ps
-at SS), and each tile ``ring_clk`` pin is delayed until the tile ring
+tile pins are ahead of the top's registers by the tile's own mean insertion
+(239.5 ps at SS), and each tile ``ring_clk`` pin is delayed until the tile ring
 registers meet the top's (``flow/top/clock_trunk.tcl``, ``flow/top/cts.tcl``,
 ``flow/top/config.mk``).
 
