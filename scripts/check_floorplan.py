@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.py : placed level against its floorplan and scan targets
+# check_floorplan.py : placed level against floorplan, supply and scan targets
 # ============================================================================
 #
 # Run as: openroad -no_init -exit -python scripts/check_floorplan.py -- LEVEL ODB
@@ -7,6 +7,7 @@
 
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import odb
@@ -120,15 +121,116 @@ for bterm in block.getBTerms():
         wrong.append(f"{name} on {side}, wanted {wanted}")
 check(counted > 0 and not wrong, f"{counted} signal pins on their planned edges" + (": " + "; ".join(wrong[:8]) if wrong else ""))
 
-# Supply pins on the top supply layer of the level
-supply_layers = set()
-for bterm in block.getBTerms():
-    if bterm.getSigType() in ("POWER", "GROUND"):
+# Supply nets
+# VDD and VSS come from the platform grid at the tile, with pins on M6, and
+# from flow/top/pdn.tcl at the top, where the bump mesh carries them on M9.
+SUPPLY_NETS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_PIN_LAYER = {"tile": "M6", "top": "M9"}
+GRID_LAYERS = {
+    "tile": ["M1", "M2", "M5", "M6"],
+    "top":  ["M1", "M2", "M7", "M8", "M9"],
+}
+BUMPS = ROOT / "signoff" / "msched_top.bumps.toml"
+
+
+def touches(box, x, y):
+    return box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()
+
+
+def overlaps(first, second):
+    return (first.xMin() <= second.xMax() and second.xMin() <= first.xMax()
+            and first.yMin() <= second.yMax() and second.yMin() <= first.yMax())
+
+
+def grid_shapes(net):
+    shapes = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getWireShapeType() not in ("STRIPE", "FOLLOWPIN"):
+                continue
+            shapes.setdefault(box.getTechLayer().getName(), []).append(box)
+    return shapes
+
+
+pin_layer = SUPPLY_PIN_LAYER[level]
+feed_points = {}
+if level == "top":
+    feed_points = tomllib.loads(BUMPS.read_text())["power"]["sources"]
+
+for net_name, sig_type in SUPPLY_NETS.items():
+    net = block.findNet(net_name)
+    if net is None:
+        check(False, f"supply net {net_name} present")
+        continue
+    check(net.getSigType() == sig_type and net.isSpecial(),
+          f"{net_name} is a special {net.getSigType()} net, wanted special {sig_type}")
+
+    # Grid layers
+    shapes = grid_shapes(net)
+    missing = [layer for layer in GRID_LAYERS[level] if not shapes.get(layer)]
+    check(not missing, f"{net_name} grid on {', '.join(GRID_LAYERS[level])}"
+          + (f", none on {', '.join(missing)}" if missing else ""))
+
+    # Block pin on the grid
+    pin_boxes = []
+    for bterm in net.getBTerms():
+        if bterm.getSigType() != sig_type:
+            check(False, f"{net_name} block pin {bterm.getName()} is {bterm.getSigType()}, wanted {sig_type}")
         for bpin in bterm.getBPins():
-            for box in bpin.getBoxes():
-                supply_layers.add(box.getTechLayer().getName())
-if level == "tile":
-    check(supply_layers == {"M6"}, f"supply pins on {sorted(supply_layers)}, target M6")
+            pin_boxes.extend(bpin.getBoxes())
+    off_layer = [box for box in pin_boxes if box.getTechLayer().getName() != pin_layer]
+    off_grid = [box for box in pin_boxes
+                if not any(overlaps(box, strap) for strap in shapes.get(pin_layer, []))]
+    check(pin_boxes and not off_layer and not off_grid,
+          f"{net_name} block pin: {len(pin_boxes)} shapes on {pin_layer} straps, "
+          f"{len(off_layer)} on other layers, {len(off_grid)} off the straps")
+
+    # Bump feed points on the net's own M9 straps
+    if level == "top":
+        points = feed_points.get(net_name, [])
+        for layer, x, y in points:
+            point = (round(x * dbu), round(y * dbu))
+            if not any(touches(strap, *point) for strap in shapes.get(layer, [])):
+                check(False, f"{net_name} feed point ({x:.3f}, {y:.3f}) on {layer} off its straps")
+        check(len(points) > 0, f"{net_name} {len(points)} bump feed points in {BUMPS.name}")
+
+    # Loads of the net
+    wrong_kind = [f"{term.getInst().getName()}/{term.getMTerm().getName()}"
+                  for term in net.getITerms() if term.getMTerm().getSigType() != sig_type]
+    for name in wrong_kind:
+        check(False, f"{name} on {net_name} is not a {sig_type} pin")
+    check(len(net.getITerms()) > 0, f"{net_name} feeds {len(net.getITerms())} instance pins")
+
+# Supply nets that the grid does not make are left floating
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") and net.getName() not in SUPPLY_NETS:
+        check(False, f"{net.getName()} is a {net.getSigType()} net outside the grid")
+
+# Power and ground pins of every instance
+supply_pins = 0
+connected = 0
+blocks = 0
+insts = block.getInsts()
+for inst in insts:
+    if inst.getMaster().isBlock():
+        blocks += 1
+    for term in inst.getITerms():
+        sig_type = term.getMTerm().getSigType()
+        if sig_type not in ("POWER", "GROUND"):
+            continue
+        supply_pins += 1
+        net = term.getNet()
+        name = f"{inst.getName()}/{term.getMTerm().getName()} ({inst.getMaster().getName()})"
+        if net is None:
+            check(False, f"{name} {sig_type} pin unconnected")
+        elif net.getSigType() != sig_type or not net.isSpecial():
+            check(False, f"{name} {sig_type} pin on {net.getName()}, a {net.getSigType()} net"
+                  + ("" if net.isSpecial() else " not special"))
+        else:
+            connected += 1
+check(supply_pins > 0 and connected == supply_pins,
+      f"{connected} of {supply_pins} power and ground pins of {len(insts)} instances "
+      f"({blocks} blocks) on special supply nets of their kind")
 
 # Hardened tiles: rows, orientation and channels
 if level == "top":
