@@ -15,7 +15,8 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
-        top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
+        top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check \
+        top-floorplan-synth views signoff clean \
         tile-route tile-eco top-route top-eco bumps-check checks handoff \
         signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
 
@@ -239,6 +240,21 @@ chain-check: tile-place
 top-floorplan-check: top-place
 	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py -- top $(TOP_RESULTS)/3_place.odb
 
+# The top's floorplan and pins on the placed tile's views, as CI checks them.
+# It reads the netlist that top-synth left and does not make it again,
+# because writing the tile's views again would synthesize the top again.
+# It has a work folder of its own, so that the placed top's bump feed points,
+# which bumps-check reads, are left alone.
+TOP_FLOORPLAN_DIR     := $(BUILD)/top_floorplan
+TOP_FLOORPLAN_RESULTS := $(TOP_FLOORPLAN_DIR)/results/asap7/msched_top/base
+
+top-floorplan-synth: $(TOP_RESULTS)/1_synth.odb
+	rm -rf $(TOP_FLOORPLAN_DIR) && mkdir -p $(TOP_FLOORPLAN_RESULTS)
+	cp $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOORPLAN_RESULTS)/
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/top/config.mk WORK_HOME=$(TOP_FLOORPLAN_DIR) \
+	  NUM_CORES=4 do-floorplan
+	openroad -no_init -exit -threads 1 -python scripts/check_floorplan.py -- top $(TOP_FLOORPLAN_RESULTS)/2_floorplan.odb
+
 # ----------------------------------------------------------------------------
 # Sign-off of both levels and the project's own checks
 # ----------------------------------------------------------------------------
@@ -345,4 +361,4 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/signoff $(BUILD)/ci $(BUILD)/xcheck
+	rm -rf $(BUILD)/tile $(BUILD)/top $(BUILD)/top_floorplan $(BUILD)/signoff $(BUILD)/ci $(BUILD)/xcheck

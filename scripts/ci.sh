@@ -53,6 +53,9 @@ step tile_chains     make --no-print-directory chain-check
 # Top constraints on its synthesized netlist, with the placed tile's views
 step top_early       make --no-print-directory top-early-synth
 
+# Top floorplan and pins on the same views, from that netlist
+step top_floorplan   make --no-print-directory top-floorplan-synth
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
