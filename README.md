@@ -146,11 +146,19 @@ fetched from outside.
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes (the tile runs beside the top's build, the two top runs side by side; logs and exit codes in `build/signoff/logs`), then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make floorplan-check chain-check` | placed tile against its floorplan and scan targets, and its chains |
+| `make floorplan-check chain-check` | placed tile against its floorplan, supply and scan targets, and its chains |
 | `make top-early-synth top-floorplan-check bumps-check` | the top's constraints on its netlist, the placed top against its floorplan, and the committed bump feed points |
+| `make top-floorplan-synth` | the top's floorplan, pins and supply grid on the placed tile's views, from the netlist of `make top-synth`, against the same targets (in CI) |
 
 Misses that stand open are listed in `signoff/pending`, a row each with its
 figure.
+
+The placed top that run 017 routed fails the supply part of
+`make top-floorplan-check`. The 323 buffers that repair_design inserts in
+the resize step of placement (`3_4_place_resized`) have their VDD and VSS
+pins unconnected (646 pins) until the `global_connect` in
+`flow/top/clock_trunk.tcl` before the clock tree. The routed top of run 017
+has no unconnected supply pin.
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds all
 results and is not committed.
