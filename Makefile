@@ -124,6 +124,7 @@ TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/extract.tcl flow/top/final_abstra
 TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_views.tcl flow/top/write_chains.tcl flow/top/save_picture.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
+                flow/common/scan_swap.tcl \
                 $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/top/*)) \
                 constraints/msched_top.flow.sdc constraints/msched_top.func.sdc)
 TOP_HASH    = $$(cat $(TOP_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef | sha256sum | cut -c1-16)

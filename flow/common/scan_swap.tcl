@@ -5,6 +5,9 @@
 # SDFH keeps the QN output and the D polarity of DFFHQN, so the swap needs no
 # inverter. SE goes to scan_en. SI is tied to the flop's own QN until the chains
 # are stitched, so that no SI pin floats and every QN carries its chain load.
+# In a hierarchical database each scan flop is created in the module of the
+# flop it replaces and joins the module net of every pin, because the timer
+# crashes on a module flop that has flat nets alone.
 proc scan_swap {} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
@@ -22,19 +25,28 @@ proc scan_swap {} {
 
   # Swap
   set swapped        0
+  set sequencer      {}
   set module_enables [dict create]
   foreach flop [$block getInsts] {
     set old_master [[$flop getMaster] getName]
     if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_([A-Z]+)$} $old_master -> drive flavour]} {
       continue
     }
+
+    # The top's group clock sequencer stays outside the chains. With SI on its
+    # own QN it would toggle while scan_en is high instead of counting.
+    set name [$flop getName]
+    if {[regexp {^u_clk_gen[./]} $name]} {
+      lappend sequencer $name
+      continue
+    }
+
     set new_master [$db findMaster SDFH${drive}_ASAP7_75t_$flavour]
     if {$new_master eq "NULL"} {
-      error "scan_swap: no SDFH${drive}_ASAP7_75t_$flavour for [$flop getName]"
+      error "scan_swap: no SDFH${drive}_ASAP7_75t_$flavour for $name"
     }
 
     # Flat nets and, in a hierarchical database, module nets
-    set name   [$flop getName]
     set module [$flop getModule]
     set nets   [dict create]
     foreach pin {D CLK QN} {
@@ -70,11 +82,11 @@ proc scan_swap {} {
     incr swapped
   }
 
-  # Every flop must now be a scan flop
+  # Every other flop must now be a scan flop
   set left {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|SDFL)} $master]} {
+    if {[regexp {^(DFF|SDFL)} $master] && [$inst getName] ni $sequencer} {
       lappend left "[$inst getName] ($master)"
     }
   }
@@ -82,7 +94,7 @@ proc scan_swap {} {
     error "scan_swap: [llength $left] flops have no scan twin: [lrange $left 0 9]"
   }
 
-  puts "scan_swap: $swapped flops swapped to SDFH"
+  puts "scan_swap: $swapped flops swapped to SDFH, [llength $sequencer] sequencer flops kept"
 }
 
 scan_swap

@@ -62,7 +62,7 @@ export CORNER       = WC
 # DFFHQx4 has no scan twin. The platform assigns this list, so override it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-export POST_SYNTH_TCL        = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_SYNTH_TCL        = $(COMMON_DIR)/scan_swap.tcl
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/asap7_rc.tcl
 
 # ----------------------------------------------------------------------------
