@@ -50,32 +50,11 @@ proc scan_stitch {} {
       dict set partner $name $second
     }
   }
-  set seconds [dict values $partner]
 
   # Units on the path: a flop, a synchronizer pair or the ring run
-  set units {}
-  foreach name $flops {
-    if {$name in $seconds} {
-      continue
-    }
-    set members [list $name]
-    if {[dict exists $partner $name]} {
-      lappend members [dict get $partner $name]
-    }
-    lappend units [list {*}[dict get $location $name] $members]
-  }
+  set units [chain_units $flops $location $partner]
   if {[llength $ring]} {
-    set ring_units {}
-    foreach name $ring {
-      if {$name in $seconds} {
-        continue
-      }
-      set members [list $name]
-      if {[dict exists $partner $name]} {
-        lappend members [dict get $partner $name]
-      }
-      lappend ring_units [list {*}[dict get $location $name] $members]
-    }
+    set ring_units [chain_units $ring $location $partner]
     set ring_order [serpentine $ring_units 2]
     set x 0
     set y 0
@@ -218,6 +197,24 @@ proc scan_stitch {} {
 
   # Buffers need supplies
   global_connect
+}
+
+# Units {x y members} of the named flops, each a flop or a synchronizer's
+# first stage followed by its second stage
+proc chain_units {names location partner} {
+  set seconds [dict values $partner]
+  set units   {}
+  foreach name $names {
+    if {$name in $seconds} {
+      continue
+    }
+    set members [list $name]
+    if {[dict exists $partner $name]} {
+      lappend members [dict get $partner $name]
+    }
+    lappend units [list {*}[dict get $location $name] $members]
+  }
+  return $units
 }
 
 # Units {x y members} in strips by x, down the west half of a strip and up its
