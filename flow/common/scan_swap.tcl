@@ -47,11 +47,15 @@ proc scan_swap {} {
     }
 
     # Flat nets and, in a hierarchical database, module nets
-    set module [$flop getModule]
-    set nets   [dict create]
+    set module      [$flop getModule]
+    set nets        [dict create]
+    set module_pins 0
     foreach pin {D CLK QN} {
       set iterm [$flop findITerm $pin]
       dict set nets $pin [list [$iterm getNet] [$iterm getModNet]]
+      if {[$iterm getModNet] ne "NULL"} {
+        incr module_pins
+      }
     }
     odb::dbInst_destroy $flop
 
@@ -69,9 +73,11 @@ proc scan_swap {} {
       }
     }
 
-    # Inside a module, scan_en comes down through one new port per module
+    # Inside a module with module nets, scan_en comes down through one new
+    # port per module. The top's units are modules without module nets, and
+    # a port there splits scan_en into new flat nets, so their SE stays flat.
     set enable_pin [$scan_flop findITerm SE]
-    if {$module eq "NULL" || [$module isTop]} {
+    if {$module eq "NULL" || [$module isTop] || $module_pins == 0} {
       $enable_pin connect $enable_net
     } elseif {[dict exists $module_enables $module]} {
       $enable_pin connect $enable_net [dict get $module_enables $module]
