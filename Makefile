@@ -320,7 +320,8 @@ checks:
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
-# SPEF of each corner and the SDC of each mode
+# SPEF of each corner, the SDC of each mode and the chain files. The top's
+# segments name tile chains, so the tile's chain file goes with it.
 HANDOFF := $(BUILD)/handoff
 
 handoff: top-eco
@@ -329,6 +330,7 @@ handoff: top-eco
 	cp $(TILE_ECO_DIR)/views/msched_tile.lef $(TILE_ECO_DIR)/views/msched_tile.v \
 	   $(TILE_ECO_DIR)/views/msched_tile_*.lib $(TILE_ECO_DIR)/views/msched_tile_*.spef $(HANDOFF)/msched_tile/
 	cp constraints/msched_tile.func.sdc constraints/msched_tile.shift.sdc constraints/msched_tile.capture.sdc $(HANDOFF)/msched_tile/
+	cp $(TILE_ECO_DIR)/msched_tile.chains $(HANDOFF)/msched_tile/
 	for corner in slow typical fast; do \
 	  VIEW_ODB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/msched_top TILE_VIEWS=$(TILE_ECO_DIR)/views \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \

@@ -30,10 +30,13 @@ gate-level netlist as the file describes it.
 2.1 Records
 -----------
 
-The file is plain text with one record a line. Lines that begin with ``#`` are
-comments. The records are listed below. The tile file holds ``design``,
-``flops``, ``flop`` and ``chain`` records, and its ``flop`` records have no
-group field.
+The file is plain text with one record a line, and fields are separated by
+white space. Lines that begin with ``#`` are comments. The records are listed
+below. The tile file holds ``design``, ``flops``, ``flop`` and ``chain``
+records, and its ``flop`` records have no group field. In the top file the
+records of each chain come first and end with its ``chain`` record, followed
+by the ``top_segment``, ``group``, ``capture``, ``shift`` and ``rise``
+records.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +67,19 @@ group field.
      - GROUP CLOCK MEMBER...
      - the members of a clock group, ``msched_top`` for the top's own
        flip-flops
+   * - ``top_segment``
+     - CHAIN POSITION INDEX LENGTH GROUP
+     - one run of the top's own flip-flops inside a top chain
    * - ``capture``
      - STEP ACTION SIGNAL VALUE STATE GROUPS
      - one step of the capture sequence, in protocol order
+   * - ``shift``
+     - STEP ACTION SIGNAL VALUE STATE GROUPS
+     - one step of a shift round, in protocol order
+   * - ``rise``
+     - PHASE STEP CLOCK...
+     - the group clocks that rise in one step of the ``shift`` or
+       ``capture`` sequence
 
 2.2 Positions and parity
 ------------------------
@@ -87,13 +100,88 @@ clock mux to one of the group clock muxes ``u_clk_gen/u_group_mux0`` to
 traced in the same way from the latch's enable. A trace that ends elsewhere
 is written as ``none`` or as the name of the instance where it stopped.
 
-2.3 Capture records
--------------------
+2.3 Segments
+------------
 
-ACTION is ``stop`` (``clk`` held low), ``set`` (SIGNAL takes VALUE while
-``clk`` is low) or ``pulse`` (VALUE rising edges of ``clk``). STATE is the
-sequencer state after the step, and GROUPS gives the levels of
-``scan_clk0`` to ``scan_clk3`` after the step, in that order.
+A top chain is a sequence of segments, each shifted by one group clock. A
+``segment`` record is a tile chain and a ``top_segment`` record is a run of
+the top's own flip-flops. INDEX numbers the top segments over all chains, so
+chain c holds top segments 2c and 2c+1. The GROUP of a top segment is that of
+its flip-flops, or ``mixed`` if they differ. The segment lengths of a chain
+sum to the LENGTH of its ``chain`` record, and a ``latch`` record stands
+between two segments of different groups. The segments of top chain 0 of
+run 017 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Segment
+     - Position
+     - Length
+     - Group clock
+     - Lockup latch after
+   * - top segment 0
+     - 0
+     - 251
+     - ``scan_clk0``
+     -
+   * - ``u_tile0``
+     - 251
+     - 406
+     - ``scan_clk0``
+     -
+   * - top segment 1
+     - 657
+     - 251
+     - ``scan_clk0``
+     -
+   * - ``u_tile4``
+     - 908
+     - 406
+     - ``scan_clk0``
+     - ``u_lockup0``
+   * - ``u_tile1``
+     - 1314
+     - 406
+     - ``scan_clk1``
+     -
+   * - ``u_tile5``
+     - 1720
+     - 406
+     - ``scan_clk1``
+     - ``u_lockup1``
+   * - ``u_tile2``
+     - 2126
+     - 406
+     - ``scan_clk2``
+     -
+   * - ``u_tile6``
+     - 2532
+     - 406
+     - ``scan_clk2``
+     - ``u_lockup2``
+   * - ``u_tile3``
+     - 2938
+     - 406
+     - ``scan_clk3``
+     -
+   * - ``u_tile7``
+     - 3344
+     - 406
+     - ``scan_clk3``
+     -
+
+2.4 Phase records
+-----------------
+
+The ``capture`` and ``shift`` records share their fields. ACTION is ``stop``
+(``clk`` held low), ``set`` (SIGNAL takes VALUE while ``clk`` is low) or
+``pulse`` (VALUE rising edges of ``clk``). STATE is the sequencer state after
+the step, and GROUPS gives the levels of ``scan_clk0`` to ``scan_clk3`` after
+the step, in that order. Step 0 of each phase gives the levels it starts
+from. A ``rise`` record names the group clocks whose level goes from 0 to 1
+in that step, and steps in which no group clock rises have none.
 
 3 Test Sequence
 ===============
@@ -173,6 +261,12 @@ The next round starts with group 0, so the bit that the lockup latch of a
 crossing passes after the capture is the captured bit of the launching
 group's last flip-flop (R6).
 
+The shift round of section 3.3 is written as ``shift`` records. Its four
+pulses raise ``scan_clk0``, ``scan_clk1``, ``scan_clk2`` and ``scan_clk3`` in
+that order, and the round ends in S0 with groups 2 and 3 high. The first round
+after a capture starts from S0 with every group low and raises the group
+clocks in the same order.
+
 4 Checks
 ========
 
@@ -203,7 +297,14 @@ conditions below. A top file needs the tile file as ``--tile-chains``.
        latches other than 36, a chain that ends on a synchronizer first
        stage, group records other than those of section 1, a capture
        sequence that disagrees with the sequencer of the specification,
-       section 8.2
+       section 8.2, a segment whose group is not that of its tile or of the
+       top in section 1, top segments that are missing, out of the order of
+       section 1 or that disagree with the ``flop`` records, segment lengths
+       that do not sum to the chain length, a shift round that does not raise
+       groups 0, 1, 2 and 3 in turn from the steady state and after a
+       capture, ``rise`` records that disagree with the ``shift`` and
+       ``capture`` records, or a capture that does not raise every group
+       clock in one pulse
 
 4.2 Shift and capture simulation
 --------------------------------

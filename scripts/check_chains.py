@@ -23,7 +23,8 @@ def read_chains(path):
 
 def read_definition(path):
     definition = {"design": None, "flops_total": None, "flops": {}, "chains": {}, "segments": {},
-                  "latches": {}, "groups": {}, "capture": [], "problems": []}
+                  "latches": {}, "groups": {}, "capture": [], "top_segments": {}, "shift": [],
+                  "rises": [], "problems": []}
     problems = definition["problems"]
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -52,9 +53,15 @@ def read_definition(path):
                     definition["latches"].setdefault(chain, []).append((position, *words[3:7]))
                 elif words[0] == "group" and len(words) >= 3:
                     definition["groups"][words[1]] = (words[2], words[3:])
-                elif words[0] == "capture" and len(words) == 7:
-                    definition["capture"].append((int(words[1]), words[2], words[3], int(words[4]),
-                                                  words[5], words[6]))
+                elif words[0] in ("capture", "shift") and len(words) == 7:
+                    definition[words[0]].append((int(words[1]), words[2], words[3], int(words[4]),
+                                                 words[5], words[6]))
+                elif words[0] == "top_segment" and len(words) == 6:
+                    chain, position, index, length = map(int, words[1:5])
+                    definition["top_segments"].setdefault(chain, []).append(
+                        (position, index, length, words[5]))
+                elif words[0] == "rise" and len(words) >= 4:
+                    definition["rises"].append((words[1], int(words[2]), tuple(words[3:])))
                 else:
                     raise ValueError
             except ValueError:
@@ -108,6 +115,56 @@ def check_capture(steps, problems):
         problems.append(f"capture sequence has {captures} capture edges, expected 1")
     if (scan_en, state, levels) != (1, 0, [0, 0, 0, 0]):
         problems.append("capture sequence does not end in S0 with every group low and scan_en high")
+
+
+def check_shift(steps, capture, problems):
+    if [step[0] for step in steps] != list(range(len(steps))) or not steps:
+        problems.append(f"shift steps {[step[0] for step in steps]}, expected 0 upwards")
+        return
+    if steps[0][1:] != ("stop", "clk", 0, "S0", "0011"):
+        problems.append("shift round does not start in S0 with clk stopped low and groups 2 and 3 high")
+
+    # From the steady state and from the end of a capture: the same order
+    starts = [("steady", [0, 0, 1, 1], 0)]
+    if capture:
+        starts.append(("after capture", [0, 0, 0, 0], 1))
+    for name, levels, post_capture in starts:
+        state = 0
+        order = []
+        for number, action, signal, value, expected_state, expected_groups in steps:
+            if action == "pulse" and signal == "clk" and value == 1:
+                before = levels
+                state, levels, post_capture = sequencer_edge(state, levels, post_capture, 1)
+                order.append([group for group in range(4) if not before[group] and levels[group]])
+            elif action != "stop":
+                problems.append(f"shift step {number}: {action} {signal} {value} in a shift round")
+            groups = "".join(str(level) for level in levels)
+            if name == "steady" and (f"S{state}", groups) != (expected_state, expected_groups):
+                problems.append(f"shift step {number}: sequencer gives S{state} {groups}, "
+                                f"file gives {expected_state} {expected_groups}")
+        if order != [[0], [1], [2], [3]]:
+            problems.append(f"shift round {name}: groups rise as {order}, expected 0, 1, 2, 3 in turn")
+        if (state, levels) != (0, [0, 0, 1, 1]):
+            problems.append(f"shift round {name} does not end in S0 with groups 2 and 3 high")
+
+
+def check_rises(definition, problems):
+    expected = []
+    for phase in ("shift", "capture"):
+        steps = definition[phase]
+        levels = steps[0][5] if steps else ""
+        for number, _, _, _, _, groups in steps:
+            clocks = tuple(f"scan_clk{group}" for group in range(min(len(levels), len(groups)))
+                           if levels[group] == "0" and groups[group] == "1")
+            if clocks:
+                expected.append((phase, number, clocks))
+            levels = groups
+    if definition["rises"] != expected:
+        problems.append(f"rise records {definition['rises']}, the steps give {expected}")
+
+
+def segments_of(elements):
+    return [element for element in elements if element[2] == "segment"]
 
 
 def check_top(definition, args):
@@ -179,6 +236,45 @@ def check_top(definition, args):
                 problems.append(f"chain {chain}: tile chain {tile_chain} is not in the tile file")
             if parity not in (0, 1):
                 problems.append(f"chain {chain}: {name} parity {parity}")
+
+        # Segment clocks against the group records of the specification
+        tile_group = {name: str(group) for group, names in TOP_GROUPS.items() for name in names}
+        for _, _, kind, name, group, _ in elements:
+            owner = name if kind == "segment" else "msched_top"
+            if kind != "latch" and group != tile_group.get(owner):
+                problems.append(f"chain {chain}: {kind} {name} on group {group}, "
+                                f"{owner} is in group {tile_group.get(owner)}")
+
+        # Top segments: each run of top flops once, and the lengths sum to the chain
+        runs = []
+        previous_kind = None
+        for start, size, kind, _, group, _ in elements:
+            if kind == "flop" and previous_kind == "flop":
+                runs[-1][1] += 1
+                runs[-1][2].add(group)
+            elif kind == "flop":
+                runs.append([start, 1, {group}])
+            previous_kind = kind
+        expected_runs = [(start, size, next(iter(groups)) if len(groups) == 1 else "mixed")
+                         for start, size, groups in runs]
+        top_segments = definition["top_segments"].get(chain, [])
+        listed = [(position, size, group) for position, _, size, group in top_segments]
+        if listed != expected_runs:
+            problems.append(f"chain {chain}: top segments {listed}, the flop records give {expected_runs}")
+        indices = [index for _, index, _, _ in top_segments]
+        if indices != [2 * chain, 2 * chain + 1]:
+            problems.append(f"chain {chain}: top segments {indices}, expected {2 * chain} and {2 * chain + 1}")
+        owners = [kind == "segment" and name or "msched_top"
+                  for position, kind, name in sorted([(start, "top", None) for start, *_ in top_segments]
+                                                     + [(element[0], "segment", element[3])
+                                                        for element in segments_of(elements)])]
+        expected_owners = ["msched_top", TILE_ORDER[0], "msched_top"] + TILE_ORDER[1:]
+        if owners != expected_owners:
+            problems.append(f"chain {chain}: segments in the order {owners}")
+        total = (sum(size for _, _, size, _ in top_segments)
+                 + sum(element[1] for element in segments_of(elements)))
+        if total != length:
+            problems.append(f"chain {chain}: top segments and tile segments sum to {total}, chain length {length}")
 
         # Top flops: runs no longer than a tile chain, synchronizer pairs kept
         run = 0
@@ -257,6 +353,14 @@ def check_top(definition, args):
             problems.append(f"group {group}: {groups.get(group)}, expected {expected.get(group)}")
 
     check_capture(definition["capture"], problems)
+    check_shift(definition["shift"], definition["capture"], problems)
+    check_rises(definition, problems)
+    extra = sorted(set(definition["top_segments"]) - set(chains))
+    if extra:
+        problems.append(f"top segments of chains {extra}, which have no chain record")
+    capture_rises = [clocks for phase, _, clocks in definition["rises"] if phase == "capture"]
+    if capture_rises != [tuple(f"scan_clk{group}" for group in range(4))]:
+        problems.append(f"capture pulses raise {capture_rises}, expected one pulse on every group clock")
 
     # Coverage and balance
     if flops_total is not None and len(seen) != flops_total:
@@ -296,8 +400,8 @@ def main():
     flops = definition["flops"]
     chains = definition["chains"]
     problems = definition["problems"]
-    if definition["groups"] or definition["capture"]:
-        problems.append("group or capture lines in a tile definition")
+    if any(definition[part] for part in ("groups", "capture", "top_segments", "shift", "rises")):
+        problems.append("group, capture, top_segment, shift or rise lines in a tile definition")
     for chain, members in flops.items():
         for entry in members:
             if len(entry) != 4:

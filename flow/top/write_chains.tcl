@@ -155,11 +155,15 @@ puts $out "# latch   CHAIN POSITION INSTANCE FROM_GROUP TO_GROUP ENABLE_CLOCK"
 puts $out "# chain   CHAIN LENGTH IN_PORT OUT_PORT OUT_PARITY"
 puts $out "# group   GROUP CLOCK MEMBER..."
 puts $out "# capture STEP ACTION SIGNAL VALUE STATE GROUPS"
+puts $out "# top_segment CHAIN POSITION INDEX LENGTH GROUP"
+puts $out "# shift   STEP ACTION SIGNAL VALUE STATE GROUPS"
+puts $out "# rise    PHASE STEP CLOCK..."
 puts $out "design [$block getName]"
 puts $out "flops $flops"
 
-set members [dict create]
-set seen    [dict create]
+set members      [dict create]
+set top_segments {}
+set seen         [dict create]
 set broken  0
 set chain   0
 while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
@@ -221,6 +225,27 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     }
   }
 
+  # Runs of top flops between tile segments and latches
+  set run {}
+  foreach element [concat $elements {{end}}] {
+    lassign $element kind start name group
+    if {$kind eq "flop"} {
+      lappend run $group
+      if {[llength $run] == 1} {
+        set run_start $start
+      }
+      continue
+    }
+    if {[llength $run]} {
+      set run_group [lindex $run 0]
+      if {[llength [lsort -unique $run]] > 1} {
+        set run_group mixed
+      }
+      lappend top_segments [list $chain $run_start [llength $run] $run_group]
+      set run {}
+    }
+  }
+
   # A latch joins the group before it to the group after it
   set count [llength $elements]
   for {set index 0} {$index < $count} {incr index} {
@@ -251,7 +276,20 @@ while {[set in_port [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
 }
 
 # ============================================================================
-# Groups and capture sequence
+# Top segments
+# ============================================================================
+
+# INDEX counts the top's own segments over all chains in chain order, so
+# chain c holds segments 2c and 2c+1 when the stitching is as planned.
+set index 0
+foreach entry $top_segments {
+  lassign $entry segment_chain start length group
+  puts $out [format "top_segment %d %d %d %d %s" $segment_chain $start $index $length $group]
+  incr index
+}
+
+# ============================================================================
+# Groups and test phases
 # ============================================================================
 
 foreach group [lsort [dict keys $members]] {
@@ -280,6 +318,40 @@ set step 0
 foreach entry $capture_steps {
   puts $out [format "capture %d %-5s %-7s %s %s %s" $step {*}$entry]
   incr step
+}
+
+# Shift round from S0 with groups 2 and 3 high and scan_en high
+set shift_steps {
+  {stop  clk 0 S0 0011}
+  {pulse clk 1 S1 1001}
+  {pulse clk 1 S2 1100}
+  {pulse clk 1 S3 0110}
+  {pulse clk 1 S0 0011}
+}
+set step 0
+foreach entry $shift_steps {
+  puts $out [format "shift   %d %-5s %-7s %s %s %s" $step {*}$entry]
+  incr step
+}
+
+# Group clocks that rise in each step, from the levels of the step before
+foreach {phase steps} [list shift $shift_steps capture $capture_steps] {
+  set levels [lindex $steps 0 4]
+  set step 0
+  foreach entry $steps {
+    set next   [lindex $entry 4]
+    set clocks {}
+    for {set group 0} {$group < 4} {incr group} {
+      if {[string index $levels $group] eq "0" && [string index $next $group] eq "1"} {
+        lappend clocks scan_clk$group
+      }
+    }
+    if {[llength $clocks]} {
+      puts $out [format "rise    %-7s %d %s" $phase $step [join $clocks]]
+    }
+    set levels $next
+    incr step
+  }
 }
 close $out
 
