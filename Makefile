@@ -16,7 +16,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check views signoff clean \
-        tile-route tile-eco top-route top-eco bumps-check checks handoff \
+        tile-route tile-eco top-route top-eco bumps-check checks handoff load-views \
         signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
 
 all: bench tile-place
@@ -339,6 +339,29 @@ handoff: top-eco
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/msched_top/msched_top.gds
 	cp constraints/msched_top.func.sdc constraints/msched_top.shift.sdc constraints/msched_top.capture.sdc $(HANDOFF)/msched_top/
 	cp $(TOP_CHAINS) $(HANDOFF)/msched_top/
+
+# Each hand-off view loaded once: LEF, Liberty, netlist and SPEF in OpenROAD
+# with a timing report on each corner, and the GDS in KLayout. LOAD_VIEWS can
+# name another hand-off folder. The logs and the status of each load go to
+# LOAD_OUT, and any failed load fails the target.
+LOAD_VIEWS ?= $(HANDOFF)
+LOAD_OUT   ?= $(BUILD)/load_views
+PYTHON_EXE ?= python3
+
+load-views:
+	mkdir -p $(LOAD_OUT)
+	status=0; \
+	for design in msched_tile msched_top; do \
+	  VIEW_DESIGN=$$design VIEWS_DIR=$(LOAD_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -exit -threads 4 scripts/load_views.tcl > $(LOAD_OUT)/$$design.log 2>&1 || status=1; \
+	  grep -E '^(LEF|Liberty|Netlist|LOAD) ' $(LOAD_OUT)/$$design.log || { echo "$$design: no result in its log"; status=1; }; \
+	  macro=$$([ $$design = msched_top ] && echo "--macro msched_tile"); \
+	  $(PYTHON_EXE) scripts/load_gds.py $(LOAD_VIEWS)/$$design/$$design.gds $$design \
+	    --lef $(LOAD_VIEWS)/$$design/$$design.lef $$macro > $(LOAD_OUT)/$$design.gds.log 2>&1 || status=1; \
+	  cat $(LOAD_OUT)/$$design.gds.log; \
+	done; \
+	echo $$status > $(LOAD_OUT)/status; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -145,7 +145,8 @@ fetched from outside.
 | `make top-eco` | slew, setup and hold ECO on the routed top: the functional mode with both corners, then capture and shift one corner a session, then a last functional session that sizes up the drivers of slow inputs and repairs setup without new buffers, each on an extraction of its own database; then the final database on the tile's own abstract and its GDS, in `build/top_eco` |
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes (the tile runs beside the top's build, the two top runs side by side; logs and exit codes in `build/signoff/logs`), then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and chain files of both levels in `build/handoff` |
+| `make load-views` | each hand-off view loaded once: LEF, Liberty, netlist and SPEF in OpenROAD with a timing report on each corner, GDS in KLayout (`LOAD_VIEWS` names another hand-off folder; not part of CI) |
 | `make floorplan-check chain-check` | placed tile against its floorplan and scan targets, and its chains |
 | `make top-early-synth top-floorplan-check bumps-check` | the top's constraints on its netlist, the placed top against its floorplan, and the committed bump feed points |
 
