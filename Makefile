@@ -17,7 +17,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check \
         top-floorplan-synth views signoff clean \
-        tile-route tile-eco top-route top-eco bumps-check scan-checks checks handoff \
+        tile-route tile-eco top-route top-eco bumps-check scan-checks checks handoff load-views \
         signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
 
 all: bench tile-place
@@ -350,7 +350,8 @@ checks:
 	exit $$status
 
 # Hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist,
-# SPEF of each corner and the SDC of each mode
+# SPEF of each corner, the SDC of each mode and the chain files. The top's
+# segments name tile chains, so the tile's chain file goes with it.
 HANDOFF := $(BUILD)/handoff
 
 handoff: top-eco
@@ -359,6 +360,7 @@ handoff: top-eco
 	cp $(TILE_ECO_DIR)/views/msched_tile.lef $(TILE_ECO_DIR)/views/msched_tile.v \
 	   $(TILE_ECO_DIR)/views/msched_tile_*.lib $(TILE_ECO_DIR)/views/msched_tile_*.spef $(HANDOFF)/msched_tile/
 	cp constraints/msched_tile.func.sdc constraints/msched_tile.shift.sdc constraints/msched_tile.capture.sdc $(HANDOFF)/msched_tile/
+	cp $(TILE_ECO_DIR)/msched_tile.chains $(HANDOFF)/msched_tile/
 	for corner in slow typical fast; do \
 	  VIEW_ODB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/msched_top TILE_VIEWS=$(TILE_ECO_DIR)/views \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
@@ -367,6 +369,29 @@ handoff: top-eco
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/msched_top/msched_top.gds
 	cp constraints/msched_top.func.sdc constraints/msched_top.shift.sdc constraints/msched_top.capture.sdc $(HANDOFF)/msched_top/
 	cp $(TOP_CHAINS) $(HANDOFF)/msched_top/
+
+# Each hand-off view loaded once: LEF, Liberty, netlist and SPEF in OpenROAD
+# with a timing report on each corner, and the GDS in KLayout. LOAD_VIEWS can
+# name another hand-off folder. The logs and the status of each load go to
+# LOAD_OUT, and any failed load fails the target.
+LOAD_VIEWS ?= $(HANDOFF)
+LOAD_OUT   ?= $(BUILD)/load_views
+PYTHON_EXE ?= python3
+
+load-views:
+	mkdir -p $(LOAD_OUT)
+	status=0; \
+	for design in msched_tile msched_top; do \
+	  VIEW_DESIGN=$$design VIEWS_DIR=$(LOAD_VIEWS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -exit -threads 4 scripts/load_views.tcl > $(LOAD_OUT)/$$design.log 2>&1 || status=1; \
+	  grep -E '^(LEF|Liberty|Netlist|LOAD) ' $(LOAD_OUT)/$$design.log || { echo "$$design: no result in its log"; status=1; }; \
+	  macro=$$([ $$design = msched_top ] && echo "--macro msched_tile"); \
+	  $(PYTHON_EXE) scripts/load_gds.py $(LOAD_VIEWS)/$$design/$$design.gds $$design \
+	    --lef $(LOAD_VIEWS)/$$design/$$design.lef $$macro > $(LOAD_OUT)/$$design.gds.log 2>&1 || status=1; \
+	  cat $(LOAD_OUT)/$$design.gds.log; \
+	done; \
+	echo $$status > $(LOAD_OUT)/status; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration
