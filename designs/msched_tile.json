@@ -54,7 +54,9 @@
       "rtl/top/top_csr.sv",
       "tb/msched_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

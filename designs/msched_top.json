@@ -54,7 +54,9 @@
     "files": [
       "tb/msched_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -39,19 +39,22 @@ def fail(text):
 # Sources
 design = json.loads((ROOT / "designs" / "msched_top.json").read_text())
 sources = design["files"] + design["bench"]["files"] + ["tb/iteration_probe.sv"]
+include_dirs = ["rtl/common"] + design["bench"]["inc"]
+headers = sorted(str(path.relative_to(ROOT)) for folder in design["bench"]["inc"] for path in (ROOT / folder).glob("*.svh"))
 period_ns = design["clocks"][0]["period_ns"]
 missing = [name for name in sources if not (ROOT / name).is_file()]
+missing += [folder for folder in design["bench"]["inc"] if not (ROOT / folder).is_dir()]
 if missing:
     fail("missing sources: " + " ".join(missing))
 
 # Verilator build, redone when the sources change
 binary = build / "obj" / "Viteration_probe"
 stamp = build / "obj" / "sources.sha256"
-digest = hashlib.sha256(b"".join((ROOT / name).read_bytes() for name in sources)).hexdigest()
+digest = hashlib.sha256(b"".join((ROOT / name).read_bytes() for name in sources + headers)).hexdigest()
 if not binary.is_file() or not stamp.is_file() or stamp.read_text() != digest:
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-j", str(args.jobs), "--top-module", "iteration_probe", "-Irtl/common",
-               "-Mdir", str(build / "obj")] + sources
+               "-j", str(args.jobs), "--top-module", "iteration_probe",
+               "-Mdir", str(build / "obj")] + [f"-I{folder}" for folder in include_dirs] + sources
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=900)
     except (OSError, subprocess.TimeoutExpired) as error:

@@ -76,10 +76,8 @@ module msched_tb;
   // Run state
   // ==========================================================================
 
-  string test_name;
   bit    vector_run;
   real   period_ns;
-  int    error_count;
 
   // Sampling points, half a period before each edge
   event core_sample_event;
@@ -193,40 +191,18 @@ module msched_tb;
   // Time and failure helpers
   // ==========================================================================
 
-  function automatic longint now_ps();
-    return longint'($time);
-  endfunction
-
-  task automatic wait_until_ps(longint target);
-    longint delta;
-    delta = target - now_ps();
-    if (delta > 0) #(delta);
-  endtask
+  `include "bench_util.svh"
 
   function automatic int max_int(int a, int b);
     return (a > b) ? a : b;
   endfunction
-
-  function automatic void report_error(string text);
-    error_count++;
-    if (error_count <= MAX_REPORTS) $display("ERROR %s", text);
-  endfunction
-
-  task automatic finish_fail(string text);
-    $display("BENCH FAIL: test %s, %s", test_name, text);
-    $finish;
-  endtask
-
-  task automatic stop_on_errors(string where);
-    if (error_count > 0) finish_fail($sformatf("%0d error(s), first at %s", error_count, where));
-  endtask
 
   // ==========================================================================
   // Core clock
   // ==========================================================================
 
   function automatic longint core_edge_ps(int index);
-    return core_origin_ps + longint'(real'(index + 1) * core_period_ps);
+    return clock_edge_ps(core_origin_ps, core_period_ps, index);
   endfunction
 
   task automatic start_core_clock(real period_ps);
@@ -636,15 +612,6 @@ module msched_tb;
     while ($fgets(line, fd) != 0) lines++;
     $fclose(fd);
     start_watchdog(real'(lines + 200) * period_ns + 200.0);
-  endtask
-
-  task automatic start_watchdog(real limit_ns);
-    fork
-      begin
-        #(longint'(limit_ns * 1000.0));
-        finish_fail($sformatf("watchdog at %0.1f ns", limit_ns));
-      end
-    join_none
   endtask
 
   // ==========================================================================

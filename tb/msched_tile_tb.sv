@@ -53,7 +53,6 @@ module msched_tile_tb;
   // Run state
   // ==========================================================================
 
-  string  test_name;
   string  vector_path;
   real    period_ns;
   real    period_ps;
@@ -61,7 +60,6 @@ module msched_tile_tb;
   int     vector_fd;
   int     line_no;
   int     line_index;
-  int     error_count;
   int     checked_lines;
   int     result_count;
 
@@ -88,38 +86,11 @@ module msched_tile_tb;
   // Helpers
   // ==========================================================================
 
-  function automatic longint now_ps();
-    return longint'($time);
-  endfunction
-
-  task automatic wait_until_ps(longint target);
-    longint delta;
-    delta = target - now_ps();
-    if (delta > 0) #(delta);
-  endtask
+  `include "bench_util.svh"
 
   function automatic longint edge_ps(int index);
-    return origin_ps + longint'(real'(index + 1) * period_ps);
+    return clock_edge_ps(origin_ps, period_ps, index);
   endfunction
-
-  task automatic finish_fail(string text);
-    $display("BENCH FAIL: test %s, %s", test_name, text);
-    $finish;
-  endtask
-
-  function automatic void report_error(string text);
-    error_count++;
-    if (error_count <= MAX_REPORTS) $display("ERROR %s", text);
-  endfunction
-
-  task automatic start_watchdog(real limit_ns);
-    fork
-      begin
-        #(longint'(limit_ns * 1000.0));
-        finish_fail($sformatf("watchdog at %0.1f ns", limit_ns));
-      end
-    join_none
-  endtask
 
   // ==========================================================================
   // Vector file
@@ -204,7 +175,7 @@ module msched_tile_tb;
                              where, field_ring_out_valid[0], field_ring_out_data, ring_out_valid, ring_out_data));
     if (scan_out !== '0)
       report_error($sformatf("%s: scan_out %h before the chains are stitched", where, scan_out));
-    if (error_count > 0) finish_fail($sformatf("%0d error(s) at %s", error_count, where));
+    stop_on_errors(where);
   endtask
 
   // ==========================================================================

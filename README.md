@@ -112,7 +112,7 @@ databases by `make handoff`.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (package, wrappers, ring stop), `tile/`, `top/` |
-| `tb/` | self-checking testbench `msched_tb` and the Icarus four-state check |
+| `tb/` | self-checking testbenches `msched_tb` and `msched_tile_tb`, their shared helpers and the Icarus four-state check |
 | `model/` | Python reference model and its self-check |
 | `tests/` | vector generator and the generated vectors in `tests/cases/` |
 | `constraints/` | SDC of each level by mode: `func`, `shift`, `capture` |
