@@ -22,6 +22,13 @@ generator also acts as the traffic manager, so the vectors carry the closed
 loop between module grants and port weights. The vector files are generated and committed, and they are never
 edited by hand.
 
+Both testbenches include ``tb/bench_util.svh``, which holds their time,
+error and verdict helpers. A run ends at its first failure with one
+``BENCH FAIL`` line, and the bench prints no further error, figure or verdict
+line after it, even from another process in the same time step. ``BENCH
+PASS`` is printed only at the end of the sequence and only when no error has
+been counted.
+
 The model reads ``MATCHES_IN_FLIGHT`` from ``rtl/common/msched_pkg.sv``, so
 the vectors follow the package. Values 1 and 2 are supported. The generator
 fails if the localparam cannot be parsed or holds another value.

@@ -1213,8 +1213,8 @@ module msched_tb;
     change_test_pins(1'b0, 1'b0);
 
     // Power window, whole group periods after the chains have filled
-    $display("FIGURE power_from_ns %0.3f", real'(window_from_ps) / 1000.0);
-    $display("FIGURE power_to_ns %0.3f", real'(window_to_ps) / 1000.0);
+    print_figure($sformatf("power_from_ns %0.3f", real'(window_from_ps) / 1000.0));
+    print_figure($sformatf("power_to_ns %0.3f", real'(window_to_ps) / 1000.0));
   endtask
 
   // ==========================================================================
@@ -1238,6 +1238,7 @@ module msched_tb;
     scan_in           = '0;
 
     error_count         = 0;
+    bench_failed        = 1'b0;
     core_edge           = 0;
     core_local          = 0;
     core_origin_ps      = 0;
@@ -1299,13 +1300,13 @@ module msched_tb;
     else run_testmode();
 
     // Figures
-    $display("FIGURE cycles %0d", core_edge);
+    print_figure($sformatf("cycles %0d", core_edge));
     if (test_name == "workload") begin
       if (interval_count == 0 || latency_max < 0 || port_grant_messages == 0)
         finish_fail("too few grant messages to measure the workload");
-      $display("FIGURE slot_cycles %0.3f", real'(interval_sum) / real'(interval_count));
-      $display("FIGURE grant_latency_cycles %0d", latency_max);
-      $display("FIGURE match_size %0.2f", real'(port_grant_sum) / real'(port_grant_messages));
+      print_figure($sformatf("slot_cycles %0.3f", real'(interval_sum) / real'(interval_count)));
+      print_figure($sformatf("grant_latency_cycles %0d", latency_max));
+      print_figure($sformatf("match_size %0.2f", real'(port_grant_sum) / real'(port_grant_messages)));
       // Power window: whole slots from the rise that launches the first
       // grant message, so that reset and the pipeline's fill stay out
       slot_ps = real'(SLOT_CYCLES) * first_grant_period_ps;
@@ -1315,12 +1316,11 @@ module msched_tb;
         finish_fail("no whole slot of grant messages for the power window");
       if (core_period_ps != first_grant_period_ps)
         finish_fail("the clock period changed after the first grant message");
-      $display("FIGURE power_window_slots %0d", window_slots);
-      $display("FIGURE power_from_ns %0.3f", real'(first_grant_ps) / 1000.0);
-      $display("FIGURE power_to_ns %0.3f", (real'(first_grant_ps) + real'(window_slots) * slot_ps) / 1000.0);
+      print_figure($sformatf("power_window_slots %0d", window_slots));
+      print_figure($sformatf("power_from_ns %0.3f", real'(first_grant_ps) / 1000.0));
+      print_figure($sformatf("power_to_ns %0.3f", (real'(first_grant_ps) + real'(window_slots) * slot_ps) / 1000.0));
     end
-    $display("BENCH PASS");
-    $finish;
+    finish_pass();
   end
 
 endmodule

@@ -259,6 +259,7 @@ module msched_tile_tb;
     scan_in       = '0;
 
     error_count   = 0;
+    bench_failed  = 1'b0;
     checked_lines = 0;
     result_count  = 0;
     line_no       = 0;
@@ -276,8 +277,7 @@ module msched_tile_tb;
 
     if (checked_lines == 0) finish_fail({vector_path, " has no checked line"});
     if (result_count == 0) finish_fail({vector_path, " produced no port-match result"});
-    $display("BENCH PASS");
-    $finish;
+    finish_pass();
   end
 
 endmodule
