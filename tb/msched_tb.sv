@@ -76,10 +76,8 @@ module msched_tb;
   // Run state
   // ==========================================================================
 
-  string test_name;
   bit    vector_run;
   real   period_ns;
-  int    error_count;
 
   // Sampling points, half a period before each edge
   event core_sample_event;
@@ -193,40 +191,18 @@ module msched_tb;
   // Time and failure helpers
   // ==========================================================================
 
-  function automatic longint now_ps();
-    return longint'($time);
-  endfunction
-
-  task automatic wait_until_ps(longint target);
-    longint delta;
-    delta = target - now_ps();
-    if (delta > 0) #(delta);
-  endtask
+  `include "bench_util.svh"
 
   function automatic int max_int(int a, int b);
     return (a > b) ? a : b;
   endfunction
-
-  function automatic void report_error(string text);
-    error_count++;
-    if (error_count <= MAX_REPORTS) $display("ERROR %s", text);
-  endfunction
-
-  task automatic finish_fail(string text);
-    $display("BENCH FAIL: test %s, %s", test_name, text);
-    $finish;
-  endtask
-
-  task automatic stop_on_errors(string where);
-    if (error_count > 0) finish_fail($sformatf("%0d error(s), first at %s", error_count, where));
-  endtask
 
   // ==========================================================================
   // Core clock
   // ==========================================================================
 
   function automatic longint core_edge_ps(int index);
-    return core_origin_ps + longint'(real'(index + 1) * core_period_ps);
+    return clock_edge_ps(core_origin_ps, core_period_ps, index);
   endfunction
 
   task automatic start_core_clock(real period_ps);
@@ -636,15 +612,6 @@ module msched_tb;
     while ($fgets(line, fd) != 0) lines++;
     $fclose(fd);
     start_watchdog(real'(lines + 200) * period_ns + 200.0);
-  endtask
-
-  task automatic start_watchdog(real limit_ns);
-    fork
-      begin
-        #(longint'(limit_ns * 1000.0));
-        finish_fail($sformatf("watchdog at %0.1f ns", limit_ns));
-      end
-    join_none
   endtask
 
   // ==========================================================================
@@ -1246,8 +1213,8 @@ module msched_tb;
     change_test_pins(1'b0, 1'b0);
 
     // Power window, whole group periods after the chains have filled
-    $display("FIGURE power_from_ns %0.3f", real'(window_from_ps) / 1000.0);
-    $display("FIGURE power_to_ns %0.3f", real'(window_to_ps) / 1000.0);
+    print_figure($sformatf("power_from_ns %0.3f", real'(window_from_ps) / 1000.0));
+    print_figure($sformatf("power_to_ns %0.3f", real'(window_to_ps) / 1000.0));
   endtask
 
   // ==========================================================================
@@ -1271,6 +1238,7 @@ module msched_tb;
     scan_in           = '0;
 
     error_count         = 0;
+    bench_failed        = 1'b0;
     core_edge           = 0;
     core_local          = 0;
     core_origin_ps      = 0;
@@ -1332,13 +1300,13 @@ module msched_tb;
     else run_testmode();
 
     // Figures
-    $display("FIGURE cycles %0d", core_edge);
+    print_figure($sformatf("cycles %0d", core_edge));
     if (test_name == "workload") begin
       if (interval_count == 0 || latency_max < 0 || port_grant_messages == 0)
         finish_fail("too few grant messages to measure the workload");
-      $display("FIGURE slot_cycles %0.3f", real'(interval_sum) / real'(interval_count));
-      $display("FIGURE grant_latency_cycles %0d", latency_max);
-      $display("FIGURE match_size %0.2f", real'(port_grant_sum) / real'(port_grant_messages));
+      print_figure($sformatf("slot_cycles %0.3f", real'(interval_sum) / real'(interval_count)));
+      print_figure($sformatf("grant_latency_cycles %0d", latency_max));
+      print_figure($sformatf("match_size %0.2f", real'(port_grant_sum) / real'(port_grant_messages)));
       // Power window: whole slots from the rise that launches the first
       // grant message, so that reset and the pipeline's fill stay out
       slot_ps = real'(SLOT_CYCLES) * first_grant_period_ps;
@@ -1348,12 +1316,11 @@ module msched_tb;
         finish_fail("no whole slot of grant messages for the power window");
       if (core_period_ps != first_grant_period_ps)
         finish_fail("the clock period changed after the first grant message");
-      $display("FIGURE power_window_slots %0d", window_slots);
-      $display("FIGURE power_from_ns %0.3f", real'(first_grant_ps) / 1000.0);
-      $display("FIGURE power_to_ns %0.3f", (real'(first_grant_ps) + real'(window_slots) * slot_ps) / 1000.0);
+      print_figure($sformatf("power_window_slots %0d", window_slots));
+      print_figure($sformatf("power_from_ns %0.3f", real'(first_grant_ps) / 1000.0));
+      print_figure($sformatf("power_to_ns %0.3f", (real'(first_grant_ps) + real'(window_slots) * slot_ps) / 1000.0));
     end
-    $display("BENCH PASS");
-    $finish;
+    finish_pass();
   end
 
 endmodule
