@@ -431,8 +431,29 @@ registers hang below four column taps of a binary trunk whose root sits
 between columns 1 and 2, so that every tap sees the same wire from the root.
 Each group clock has its own feeder from its clock mux to the clk pins of its
 two tiles. The feeders are delayed until the tiles' pins lead the top's
-registers by the tile's own insertion, and each tile's ``ring_clk`` pin is
-delayed until the tile's ring registers meet the top's.
+registers by the tile's own insertion. Every register of the top is driven by
+a leaf buffer of its tree. A register that the tree builder leaves on an inner
+tree net is moved to the nearest leaf, or gets a leaf buffer of its own when
+no leaf lies within 15 um, and no long-wire repair buffer may stand on a clock
+net.
+
+``ring_clk`` reaches the tiles through one feeder for each column, a chain of
+BUFx16f cells at most 100 um apart along the spine from the ring clock's port
+buffer to the ``ring_clk`` pins of the column's two tiles. The top's ring
+registers sit behind the ring clock mux and their own tree. A tile pin that
+arrives early is delayed until the tile's ring registers meet the top's, and
+when any tile pin arrives late, the top's ring registers are delayed instead
+through delay cells ahead of the mux's ``ring_clk`` input. The ring clock has
+no insertion limit, and its 10 ns period leaves room for that delay.
+
+Each report and grant wire crosses a tile on M7 between its pin and the port
+buffer at the spine's edge, and no row lies under its line. The crossing
+carries no other cell, so a report input sees only the driver that the
+budgets specify (BUFx2), about 136 to 200 um of M7 and the BUFx4 port buffer.
+Hold delay for a report input is placed behind the port buffer, next to the
+register. On run 017's flow, hold cells at the spine end of the crossing took
+up to 165 ps at 328 ps of input slew, and repeaters that the routed ECO placed
+in the channels ran up to 64 um off the wire's line.
 
 10 Budgets
 ==========
