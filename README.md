@@ -154,12 +154,11 @@ fetched from outside.
 Misses that stand open are listed in `signoff/pending`, a row each with its
 figure.
 
-The placed top that run 017 routed fails the supply part of
-`make top-floorplan-check`. The 323 buffers that repair_design inserts in
-the resize step of placement (`3_4_place_resized`) have their VDD and VSS
-pins unconnected (646 pins) until the `global_connect` in
-`flow/top/clock_trunk.tcl` before the clock tree. The routed top of run 017
-has no unconnected supply pin.
+The placed top that run 017 routed failed the supply part of
+`make top-floorplan-check`: the 323 buffers of the placement's resize step
+had their VDD and VSS pins unconnected (646 pins) until the tree step's
+`global_connect`. Every legalization of the top now ends with
+`global_connect` (`flow/top/repair_legalize.tcl`).
 
 A stage is rebuilt when the content of its inputs changes. `build/` holds all
 results and is not committed.
