@@ -224,3 +224,65 @@ and the levels were first placed.
        selection of one cycle, and g(r) is final at E(r,16).
      - Top placement (run 005); every bench run, since the ports see no
        change
+
+5 Review of the Changed Clock Tree and Port Crossings
+=====================================================
+
+The changes to the top's clock tree and port crossings in section 9 of the
+specification (run 018) were reviewed by one reader who had no part in them
+and who received only the requirements and the changed specification. The
+reader assumed cell and wire figures that the documents did not give. Its
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - A report crossing of 200 um on M7, driven by the budgets' BUFx2, was
+       estimated at about 350 ps of slew at the port buffer with an assumed
+       4 kOhm driver and 12.5 Ohm/um, against 320 ps at SS.
+     - High
+     - None in the plan. The driver is the chip's, and no row lies under the
+       crossing, since the tiles sit on the core's edges. The tree step's
+       database read the longest crossings (200.4 um) at 217.9 ps at SS with
+       the project's M7 resistance (run 018).
+     - Sign-off electrical check of the rebuilt top, slew at SS
+   * - D2
+     - The top's ring registers in the test modes could lead group 0's other
+       registers by about 380 ps if the mux's test input were taken near the
+       group clock mux.
+     - Medium
+     - The plan now names the tap point: the west half of group 0's trunk,
+       ahead of the column taps. Run 017's flat clock check read all
+       15,774 scan_clk0 registers, ring registers included, within 81.1 ps
+       at SS.
+     - Flat clock check per group clock (``scripts/clock_tree.tcl``)
+   * - D3
+     - With a minimum input delay equal to the maximum, a report input needs
+       no hold delay; with hold cells of 165 ps behind a slow crossing, setup
+       at SS was estimated about 44 ps short.
+     - Medium
+     - Section 10 now states the minimum input delay (0 ps from the mean
+       register arrival of ``clk``). Hold delay sits behind the port buffer
+       at a fast slew: the tree step's database read ``rpt_data[1005]`` at
+       +223.6 ps setup at SS and +43.3 ps hold at FF (run 018).
+     - Sign-off slack, setup at SS and hold at FF
+   * - D4
+     - Section 10 gave no driving cell, output load, minimum input delay,
+       clock slew limit or test-mode tap for the ring clock mux.
+     - Low
+     - Added to sections 9 and 10.
+     - None needed
+
+The reader also worked cases that did not fail: the short crossings, the
+grant crossings into 5 fF, hold at FF with the stated minimum delay, the
+``ring_clk`` feeders' stage delay and slew, the ring ports' budget, the
+drift of the ring balance from SS to FF, the mirrored tiles on one feeder,
+shift insertion with the added leaf buffer, the asynchronous ring crossings
+with the added ring delay, and the M7 tracks over a tile.

@@ -437,6 +437,10 @@ tree net is moved to the nearest leaf, or gets a leaf buffer of its own when
 no leaf lies within 15 um, and no long-wire repair buffer may stand on a clock
 net.
 
+In the test modes the ring clock mux passes group 0's clock, taken from the
+west half of its trunk ahead of the column taps, and the top's ring
+registers are then balanced with group 0's other registers.
+
 ``ring_clk`` reaches the tiles through one feeder for each column, a chain of
 BUFx16f cells at most 100 um apart along the spine from the ring clock's port
 buffer to the ``ring_clk`` pins of the column's two tiles. The top's ring
@@ -469,9 +473,12 @@ The timing budgets are listed below.
      - 1.111 ns at SS 0.63 V 100 C, setup uncertainty 35 ps, hold 10 ps, hold
        also at FF, 5% OCV
    * - Report inputs
-     - 555 ps input delay
+     - 555 ps input delay at most and 0 ps at least, counted from the mean
+       arrival of ``clk`` at the top's registers (a reference register near
+       that mean), driven by BUFx2
    * - Grant outputs
-     - 445 ps output delay
+     - 445 ps output delay at most and 0 ps at least, from the same
+       reference, into 5 fF
    * - Ring ports
      - 4 ns of 10 ns
    * - Insertion delay
@@ -479,6 +486,8 @@ The timing budgets are listed below.
        on the shift clocks
    * - Skew
      - 100 ps per domain, flat over the top and all tiles
+   * - Clock slew
+     - 60 ps at TT at every register clock pin; 320 ps at SS at any pin
    * - Iteration
      - 4 cycles including the matched-mask update
    * - Latency
