@@ -453,9 +453,13 @@ no insertion limit, and its 10 ns period leaves room for that delay.
 Each report and grant wire crosses a tile on M7 between its pin and the port
 buffer at the spine's edge, and no row lies under its line. The crossing
 carries no other cell, so a report input sees only the driver that the
-budgets specify (BUFx2), about 136 to 200 um of M7 and the BUFx4 port buffer.
-Hold delay for a report input is placed behind the port buffer, next to the
-register. On run 017's flow, hold cells at the spine end of the crossing took
+budgets specify (BUFx2), about 136 um of M7 straight up its track and the
+BUFx4 port buffer. The port buffers are fixed on the spine's six rows
+nearest their tile row, each within about half a micron of its pin's x, and
+drive the wire along the spine to their registers. Hold delay for a report
+input is placed behind the port buffer, next to the register. Port buffers
+that placement pulled along the spine toward their logic (up to 56 um) left a
+jog below M7 that gave up to 646 ps of slew on global-route parasitics. On run 017's flow, hold cells at the spine end of the crossing took
 up to 165 ps at 328 ps of input slew, and repeaters that the routed ECO placed
 in the channels ran up to 64 um off the wire's line.
 

@@ -111,7 +111,8 @@ proc unit_of_neighbours {inst} {
 set by_logic 0
 set by_place 0
 foreach inst [$block getInsts] {
-  if {[$inst getGroup] ne "NULL" || ![string match *u_port_buf_* [$inst getName]]} {
+  if {[$inst getGroup] ne "NULL" || ![string match *u_port_buf_* [$inst getName]]
+      || [$inst getPlacementStatus] eq "FIRM"} {
     continue
   }
   set group [unit_of_neighbours $inst]

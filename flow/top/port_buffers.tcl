@@ -42,6 +42,110 @@ proc port_buffers::sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Fixes buffers {inst pin_x} on the full-width spine rows nearest the tile
+# row of side s or n, each at the free site span nearest its pin
+proc port_buffers::fix_beside_pins {side buffers} {
+  variable block
+  set rows {}
+  foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    set top [expr {$y + [[$row getSite] getHeight]}]
+    if {[$row getSiteCount] * [[$row getSite] getWidth] < $floorplan::die_width / 2
+        || $y < $floorplan::spine_bottom || $top > $floorplan::spine_top} {
+      continue
+    }
+    lappend rows [list $row [expr {$side eq "s" ? $y - $floorplan::spine_bottom : $floorplan::spine_top - $top}]]
+  }
+  set rows [lmap entry [lrange [lsort -integer -index 1 $rows] 0 5] {lindex $entry 0}]
+  if {[llength $rows] < 6} {
+    utl::error FLW 96 "fewer than six full spine rows on side $side"
+  }
+
+  # Free sites of each row, with the fixed cells (taps) taken out
+  set free [dict create]
+  foreach row $rows {
+    set site  [[$row getSite] getWidth]
+    set x0    [lindex [$row getOrigin] 0]
+    set y0    [lindex [$row getOrigin] 1]
+    set count [$row getSiteCount]
+    set sites [lrepeat $count 0]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMax] <= $y0 || [$box yMin] >= $y0 + [[$row getSite] getHeight]} {
+        continue
+      }
+      set first [expr {max(0, ([$box xMin] - $x0) / $site)}]
+      set last  [expr {min($count - 1, ([$box xMax] - $x0 - 1) / $site)}]
+      for {set index $first} {$index <= $last} {incr index} {
+        lset sites $index 1
+      }
+    }
+    dict set free $row $sites
+  }
+
+  set moved 0
+  set worst 0
+  set fixed {}
+  foreach entry [lsort -integer -index 1 $buffers] {
+    lassign $entry inst pin_x
+    set width [[$inst getMaster] getWidth]
+    set best {}
+    foreach row $rows {
+      set site   [[$row getSite] getWidth]
+      set x0     [lindex [$row getOrigin] 0]
+      set count  [$row getSiteCount]
+      set span   [expr {($width + $site - 1) / $site}]
+      set sites  [dict get $free $row]
+      set target [expr {int(round(double($pin_x - $width / 2 - $x0) / $site))}]
+      for {set step 0} {$step < 2000} {incr step} {
+        set found -1
+        foreach start [list [expr {$target - $step}] [expr {$target + $step}]] {
+          if {$start >= 0 && $start + $span <= $count && [lsearch -exact [lrange $sites $start [expr {$start + $span - 1}]] 1] < 0} {
+            set found $start
+            break
+          }
+        }
+        if {$found >= 0} {
+          break
+        }
+      }
+      if {$found < 0} {
+        continue
+      }
+      set cost [expr {abs($found - $target) * $site + [lsearch -exact $rows $row] * [[$row getSite] getHeight]}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $row $found $span]
+      }
+    }
+    if {![llength $best]} {
+      utl::error FLW 97 "no free sites for [$inst getName] on side $side"
+    }
+    lassign $best cost row start span
+    set sites [dict get $free $row]
+    for {set index $start} {$index < $start + $span} {incr index} {
+      lset sites $index 1
+    }
+    dict set free $row $sites
+    set x [expr {[lindex [$row getOrigin] 0] + $start * [[$row getSite] getWidth]}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+    set worst [expr {max($worst, abs($x + $width / 2 - $pin_x))}]
+    incr moved
+  }
+
+  # The supply goes on before dont_touch, which global_connect honours
+  global_connect
+  foreach inst $fixed {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 98 "side $side: $moved crossing buffers fixed beside their pins, at most [floorplan::microns $worst] um off in x"
+}
+
 proc port_buffers::insert {} {
   variable block
   variable dbu
@@ -55,6 +159,7 @@ proc port_buffers::insert {} {
   set inset  [expr {int($inset_um * $dbu)}]
   set counts [dict create w 0 e 0 s 0 n 0]
   set ports  {}
+  set crossing_buffers [dict create]
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -113,9 +218,23 @@ proc port_buffers::insert {} {
     # legalized into channels up to 64 um off the line. Hold is repaired
     # behind the port buffer instead, beside the register.
     if {$side in {s n}} {
-      [$bterm getNet] setDoNotTouch 1
+      set port_net [$bterm getNet]
+      $port_net setDoNotTouch 1
       dict incr counts crossings
+      set buffer [expr {[$bterm getIoType] eq "INPUT" ? [[lindex [$port_net getITerms] 0] getInst] \
+                                                      : [[$port_net getFirstOutput] getInst]}]
+      dict lappend crossing_buffers $side [list $buffer [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
+  }
+
+  # The crossing must run straight up its pin's M7 track. Global placement
+  # pulled run 018's port buffers up to 56 um along the spine toward their
+  # logic, and the jog, routed below M7 in the spine, gave up to 646 ps of
+  # slew at the buffer on global-route parasitics. Each crossing's buffer is
+  # therefore fixed on the spine's first rows, as near its pin's x as the
+  # sites allow, and kept from resizing, and drives the jog to its register.
+  dict for {side buffers} $crossing_buffers {
+    fix_beside_pins $side $buffers
   }
 
   # Each buffered port now meets port buffers only
