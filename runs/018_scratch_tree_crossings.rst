@@ -44,7 +44,7 @@ added ``max_length1949``, ``wire1948`` and ``wire1947`` on it.
 3 Changes
 =========
 
-At ca48241 and ea58040:
+At ca48241, ea58040 and 60c0016:
 
 - ``flow/top/port_buffers.tcl``: the net of every south and north port is
   held dont_touch once its port buffer exists, so that neither repair nor hold
@@ -62,6 +62,8 @@ At ca48241 and ea58040:
   beside the inner net's driver when no leaf lies within 15 um. Any
   ``wire*`` or ``max_length*`` buffer on a clock net stops the flow
   (FLW-76).
+- ``flow/top/port_buffers.tcl`` (60c0016): the crossings' port buffers are
+  fixed beside their pins on the spine's first rows (section 4).
 - ``flow/top/repair_legalize.tcl``: every legalization ends with
   ``global_connect``, so that the placement's resize buffers are on the
   supply in the placed database.
@@ -119,6 +121,34 @@ database reads the crossings as follows.
    pin-to-buffer 135.6..200.4 um
    rpt_data[1005]: setup +223.6 ps (SS), hold +43.3 ps (FF), one HB4xp67
    behind the port buffer
+
+Global routing on the same database told otherwise. Global placement had
+pulled the port buffers along the spine toward their logic (median 5.9 um,
+at most 56 um from their pins' x), and the jog, routed below M7 in the spine,
+made the crossings far slower than the M7 estimate.
+
+.. code-block:: text
+
+   crossing rpt_data[303]    slew 646.2 ps dx 44.4 dy 142.3 um
+   crossing rpt_data[259]    slew 504.5 ps dx 49.9 dy 138.0 um
+   crossing rpt_data[353]    slew 394.6 ps dx 32.8 dy 139.9 um   (10th)
+
+The port buffers of the crossings are now fixed before global placement on
+the six full spine rows nearest their tile row, each at the free site span
+nearest its pin, and held dont_touch (60c0016). The first try overlapped
+three buffers with each other and with a tap, because the orientation was
+set after the location and moved MX cells up a row; the second placed all
+1,568 within 0.509 um of their pins' x and legalized without a miss. Global
+routing on that placement read the crossings as follows.
+
+.. code-block:: text
+
+   crossing rpt_data[291]    slew 269.9 ps dx 0.2 dy 135.8 um
+   crossing rpt_data[596]    slew 268.8 ps dx 0.1 dy 135.8 um
+
+The worst crossing is 50 ps inside the 320 ps limit at SS on global-route
+parasitics. ``check_floorplan.py top`` passed on that placement, with all
+95,692 supply pins of its 47,846 instances on their nets.
 
 The clock pin slew of the moved register, the routed crossing slew and the
 flat ``ring_clk`` skew are left to the rebuild and its sign-off.
