@@ -248,10 +248,13 @@ findings are listed below.
        estimated at about 350 ps of slew at the port buffer with an assumed
        4 kOhm driver and 12.5 Ohm/um, against 320 ps at SS.
      - High
-     - None in the plan. The driver is the chip's, and no row lies under the
-       crossing, since the tiles sit on the core's edges. The tree step's
-       database read the longest crossings (200.4 um) at 217.9 ps at SS with
-       the project's M7 resistance (run 018).
+     - The driver is the chip's, and no row lies under the crossing, since
+       the tiles sit on the core's edges. The case held on global-route
+       parasitics: port buffers that placement had pulled up to 56 um along
+       the spine left a jog below M7, and crossings read up to 646 ps. The
+       port buffers are now fixed beside their pins, so that each crossing
+       runs straight up its M7 track (135.8 um), and the worst then read
+       269.9 ps (run 018).
      - Sign-off electrical check of the rebuilt top, slew at SS
    * - D2
      - The top's ring registers in the test modes could lead group 0's other
