@@ -9,8 +9,8 @@ The hand-off views of both levels were loaded once, as an integrator would
 load them, to find out whether each view can be read by the tools on this
 machine and whether the views agree with each other. Nothing was built. The
 views are those written by ``make handoff`` for run 017 (the top after run
-017's ECO and the tile that it instantiates), read in place from
-``/work/main/build/handoff``. The load is ``make load-views`` at c4e1ce8
+017's ECO and the tile that it instantiates), read in place from the
+working build's ``build/handoff``. The load is ``make load-views`` at c4e1ce8
 with ``LOAD_VIEWS`` set to that folder, and its logs are kept in
 ``build/load_views/run017``.
 

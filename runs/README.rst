@@ -208,3 +208,25 @@ and DRC count are blank where routing was not reached.
      - 0 (router, after 15 iterations; each ECO pass 0)
      - 6,177.4 after the ECO (sign-off)
      - ``017_top_eco_final_session.rst``
+   * - 018
+     - top
+     - ca48241, ea58040, 60c0016
+     - scratch build of the top to global routing with leaf-driven registers, ``ring_clk`` feeders, ring balance in both directions and crossings free of cells; crossing port buffers then fixed beside their pins and placed again
+     - +49.1 (global routing, before its repair)
+     - 0
+     - -47.4 (global routing, left to the ECO)
+     - 0
+     -
+     -
+     - ``018_scratch_tree_crossings.rst``
+   * - 019
+     - both
+     - c4e1ce8
+     - run 017's hand-off views loaded once by ``make load-views`` (nothing built)
+     - +10.2 (top's view load, slow corner)
+     -
+     - +5.3 at SS (view load)
+     -
+     -
+     -
+     - ``019_views_load_trial.rst``
