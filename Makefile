@@ -39,7 +39,7 @@ vectors-check:
 	diff -rq tests/cases $(BUILD)/ci/cases
 
 lint:
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/common \
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Irtl/common scripts/lint.vlt \
 	  $$($(PYTHON) scripts/design_files.py designs/msched_top.json) --top-module msched_top
 
 xcheck:

@@ -39,6 +39,7 @@ step lock            signoff lock
 step model           python3 model/check_model.py
 step vectors         make --no-print-directory vectors-check
 step xcheck          make --no-print-directory xcheck
+step lint            make --no-print-directory lint
 
 # Bench and mutants at both levels
 signoff_step bench_top  signoff/msched_top.toml  --only lock,design,bench,mutants,coverage
