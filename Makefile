@@ -15,7 +15,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
 
 .PHONY: all ci lint model vectors vectors-check bench mutants xcheck \
         tile-synth tile-place tile-views tile-early top-synth top-place \
-        top-early top-early-synth top-picture floorplan-check chain-check top-floorplan-check \
+        top-early top-early-synth top-picture top-routed-picture floorplan-check chain-check top-floorplan-check \
         top-floorplan-synth views signoff clean \
         tile-route tile-eco top-route top-eco bumps-check scan-checks checks handoff load-views \
         signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
@@ -222,6 +222,11 @@ bumps-check: top-place
 top-picture: top-place
 	PICTURE=$(BUILD)/top/msched_top_placed.png QT_QPA_PLATFORM=offscreen PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
 	  openroad -no_init -exit -threads 1 -gui flow/top/save_picture.tcl
+
+# The routed top after its ECO, wires shown, as committed in doc/images
+top-routed-picture: top-eco
+	PICTURE=$(TOP_ECO_DIR)/msched_top_routed.png PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  PLACED_ODB=$(TOP_ECO_RESULTS)/6_final.odb openroad -no_init -exit -threads 1 -gui flow/top/save_picture.tcl
 
 top-early: top-place
 	signoff run signoff/msched_top.toml -D tile=build/tile --early $(TOP_RESULTS)/3_place.odb
