@@ -2,8 +2,9 @@ name,figure,value
 msched_tile-func,bench_cycles,984
 msched_tile-func,bench_grant_latency_cycles,23
 msched_tile-func,bench_match_size,15.66
-msched_tile-func,bench_power_from_ns,0
-msched_tile-func,bench_power_to_ns,1094.78
+msched_tile-func,bench_power_from_ns,58.883
+msched_tile-func,bench_power_to_ns,1078.78
+msched_tile-func,bench_power_window_slots,51
 msched_tile-func,bench_slot_cycles,18
 msched_tile-func,cell_area_um2,4805.28
 msched_tile-func,core_area_um2,8499.86
@@ -13,7 +14,7 @@ msched_tile-func,exceptions,10
 msched_tile-func,hold_slack_ns,0.000976
 msched_tile-func,max_delays_ns,1.111
 msched_tile-func,period_ns,1.111
-msched_tile-func,power_mw,7.51823
+msched_tile-func,power_mw,7.76918
 msched_tile-func,setup_slack_ns,0.041572
 msched_tile-func,synth_cells,31930
 msched_tile-func,timed_endpoints,29604
@@ -23,6 +24,7 @@ msched_tile-shift,bench_grant_latency_cycles,23
 msched_tile-shift,bench_match_size,15.66
 msched_tile-shift,bench_power_from_ns,5183.8
 msched_tile-shift,bench_power_to_ns,7683.8
+msched_tile-shift,bench_power_window_slots,51
 msched_tile-shift,bench_slot_cycles,18
 msched_tile-shift,cell_area_um2,4805.28
 msched_tile-shift,core_area_um2,8499.86
@@ -40,38 +42,40 @@ msched_tile-shift,wire_length_um,192509
 msched_top-func,bench_cycles,984
 msched_top-func,bench_grant_latency_cycles,23
 msched_top-func,bench_match_size,15.66
-msched_top-func,bench_power_from_ns,0
-msched_top-func,bench_power_to_ns,1094.78
+msched_top-func,bench_power_from_ns,58.883
+msched_top-func,bench_power_to_ns,1078.78
+msched_top-func,bench_power_window_slots,51
 msched_top-func,bench_slot_cycles,18
-msched_top-func,cell_area_um2,6039.33
+msched_top-func,cell_area_um2,6152.69
 msched_top-func,core_area_um2,93289.7
 msched_top-func,die_area_um2,94615.3
 msched_top-func,excepted_endpoints,1240
 msched_top-func,exceptions,31
-msched_top-func,hold_slack_ns,0.003962
+msched_top-func,hold_slack_ns,0.004527
 msched_top-func,max_delays_ns,2.361
 msched_top-func,period_ns,1.111
-msched_top-func,power_mw,81.3433
-msched_top-func,setup_slack_ns,-0.038952
+msched_top-func,power_mw,83.8273
+msched_top-func,setup_slack_ns,0.0109
 msched_top-func,synth_cells,38487
 msched_top-func,timed_endpoints,41608
-msched_top-func,wire_length_um,690128
+msched_top-func,wire_length_um,687000
 msched_top-shift,bench_cycles,6116
 msched_top-shift,bench_grant_latency_cycles,23
 msched_top-shift,bench_match_size,15.66
 msched_top-shift,bench_power_from_ns,5183.8
 msched_top-shift,bench_power_to_ns,7683.8
+msched_top-shift,bench_power_window_slots,51
 msched_top-shift,bench_slot_cycles,18
-msched_top-shift,cell_area_um2,6039.33
+msched_top-shift,cell_area_um2,6152.69
 msched_top-shift,core_area_um2,93289.7
 msched_top-shift,die_area_um2,94615.3
 msched_top-shift,excepted_endpoints,1240
 msched_top-shift,exceptions,31
-msched_top-shift,hold_slack_ns,0.003962
+msched_top-shift,hold_slack_ns,0.004527
 msched_top-shift,max_delays_ns,2.361
 msched_top-shift,period_ns,1.111
-msched_top-shift,power_mw,50.5131
-msched_top-shift,setup_slack_ns,-0.038952
+msched_top-shift,power_mw,50.615
+msched_top-shift,setup_slack_ns,0.0109
 msched_top-shift,synth_cells,38487
 msched_top-shift,timed_endpoints,41608
-msched_top-shift,wire_length_um,690128
+msched_top-shift,wire_length_um,687000
