@@ -230,3 +230,14 @@ and DRC count are blank where routing was not reached.
      -
      -
      - ``019_views_load_trial.rst``
+   * - 020
+     - both
+     - bb59258
+     - ``make signoff`` from a clean checkout, every stage rebuilt, runs recorded; tile PASS in both runs; top FAIL on the crossing slew (open) and on two emptied pending rows; ``make checks`` failed on flat hold at FF (-3.8 ps, 10 paths out of the tiles)
+     - +10.9 (sign-off)
+     - 0
+     - +4.5 (sign-off); -3.8 flat at FF
+     - 0
+     - 0 (router, 0 after the ECO)
+     - 6,152.7 (sign-off)
+     - ``020_clean_signoff.rst``
