@@ -11,29 +11,26 @@ OpenROAD-flow-scripts.
 
 ![Routed top](doc/images/msched_top_routed.png)
 
-The routed top after its ECO (run 017): eight tiles in two rows with the
-north row mirrored, on the core's south and north edges, and the 55 um spine
-between them holding the west-end units, the receivers and grant formatters
-of each column, and the module match at the centre. The top after its tree
-is in `doc/images/msched_top_cts.png` (run 011), the placed top of run 005 in
-`doc/images/msched_top_placed.png`, and the routed tile in
+The routed top after its ECO (run 020, written by `make top-routed-picture`):
+eight tiles in two rows with the north row mirrored, on the core's south and
+north edges, and the 55 um spine between them holding the west-end units, the
+receivers and grant formatters of each column, and the module match at the
+centre. The routed tile of the same run is in
 `doc/images/msched_tile_routed.png`.
 
-**The design is not signed off.** The tile is signed off: both of its whole
-`signoff` runs, one for each power mode (functional workload and shift with
-random scan data), gave SIGNOFF PASS, each timing all three modes (run 010,
-repeated unchanged in runs 016 and 017). The top was routed again and given
-a new ECO in run 017, and `make signoff` then ran its four whole `signoff`
-runs and `make checks` (section "Sign-off of the top" below). Setup and
-hold are met in every mode and corner of the top (setup +10.6 ps at SS),
-and every project check passes, flat timing and clocks over both levels and
-the gate-level scan simulation of the routed top included. What fails is
-the slew at 21 hold-cell inputs at the ends of report wires (up to 0.370 ns
-against 0.32 ns), the clock slew at one register at TT (61.9 ps against
-60 ps), and the record check, since the runs were not recorded. The ECO's
-last session has since been given a resizing step for the slew (committed
-after run 017, tried only in a scratch session), so the next `make` runs the
-top's ECO again. Every open item stands in `signoff/pending`.
+**The design is not signed off.** Run 020 rebuilt both levels from a clean
+checkout at bb59258 with `make signoff`. The tile gave SIGNOFF PASS in both
+power-mode runs. The top gave SIGNOFF FAIL in both: its crossing slew stays
+open (183 south crossing port-buffer inputs over 0.32 ns at SS, up to
+0.4535 ns, routed on M3 up the tiles' unobstructed rims), and the clocks and
+record checks failed only because their pending rows had nothing left to
+cover, so those rows are removed. Setup (+10.9 ps at SS) and hold (+4.5 ps)
+are met in every mode and corner of the top's own sign-off. `make checks`
+failed on one item, flat hold at FF across the tile boundary (-3.8 ps on
+10 paths), which the tile's fast model hides from the top's run. Both misses
+stand in `signoff/pending` with their figures and causes. The hand-off views
+of release 1.0 are built from run 020's databases, which are not signed
+off.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
@@ -59,8 +56,8 @@ measurement, with the run that made it (records in `runs/`).
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO (repeated in run 016) | 010, d4e904a; 016 (tile inputs as at d4e904a) |
-| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup +10.6 ps at SS in the functional mode, met in every mode and corner; hold +5.0 ps at SS and +9.1 ps at FF (`make signoff`) | 017, f00582f |
-| Flat timing over both levels, every mode | 0 | routed top after the ECO, sign-off parasitics of both levels: setup +10.6 ps at SS, hold +0.4 ps at FF (inside the tiles); across the tile boundary +41.5 ps at SS and +6.0 ps at FF; every mode and corner passes | 017, f00582f, `scripts/flat_timing.sh` |
+| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup +10.9 ps at SS, met in every mode and corner; hold +4.5 ps at FF | 020, bb59258 |
+| Flat timing over both levels, every mode | 0 | routed top after the ECO, sign-off parasitics of both levels: setup +10.9 ps at SS; hold at FF +0.6 ps inside the tiles and **-3.8 ps** across the tile boundary (10 paths out of the tiles, every mode; open) | 020, bb59258, `scripts/flat_timing.sh` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
@@ -69,43 +66,53 @@ measurement, with the run that made it (records in `runs/`).
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% of instances | tile 9.8%; top 22.0% after the ECO | 008; 017, f00582f, `cell_mix.py` |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 5.88% after the ECO (363.1 um2) | 008; 017, f00582f, `cell_mix.py` |
+| SLVT share | at most 32% of instances | tile 9.8%; top 21.8% after the ECO | 020, bb59258, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 5.72% after the ECO (351.9 um2) | 020, bb59258, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
 | Top instances | about 16,000 | 38,495 after synthesis | 005 |
 | Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 509.8 ps at SS | 008; 017, f00582f, `scripts/flat_timing.sh` |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 547.5 to 662.4 ps at SS | 008; 017, f00582f, `scripts/flat_timing.sh` |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 75.6 ps (the clock sequencer's seven root registers, which exchange no data with the tree's registers, left out), ring_clk 92.2 ps, scan_clk0 to scan_clk3 at most 81.1 ps, lockup latches included | 008; 017, f00582f, `scripts/flat_timing.sh` |
-| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.48% at 7.52 mW; top 1.39% at 81.4 mW, routed after the ECO | 010; 017, f00582f, sign-off |
-| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.6 mW, routed after the ECO | 010; 017, f00582f, sign-off |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 526.1 ps at SS | 020, bb59258, `scripts/flat_timing.sh` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 579.0 to 668.2 ps at SS | 020, bb59258, `scripts/flat_timing.sh` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 91.0 ps (the clock sequencer's seven root registers left out), ring_clk 56.6 ps, scan_clk0 to scan_clk3 at most 91.0 ps, lockup latches included | 020, bb59258, `scripts/flat_timing.sh` |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.49% at 7.77 mW; top 1.57% at 83.8 mW, power window after the first grant message (51 slots) | 020, bb59258, sign-off |
+| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.6 mW | 020, bb59258, sign-off |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
-| Scan chains, top | top segments no longer than a tile chain | 24 segments of 250 to 251 flops, two a chain, against tile chains of 405 to 406; 12 chains of 3,742 to 3,750 bits, 36 latches (routed top after the ECO) | 016, effe512; 017, f00582f, `scripts/check_chains.py` |
-| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 111 s); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 15 min build and 27 min run); run 016's routed top: pass with Verilator and with Icarus (3 h 8 min) | 017, f00582f, `scripts/scan_shift_sim.py` |
+| Scan chains, top | top segments no longer than a tile chain | 12 chains of 3,742 to 3,750 bits, longest top segment 251 against tile chains of 405 to 406, 36 latches (routed top after the ECO) | 020, bb59258, `scripts/check_chains.py` |
+| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 72 s); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 12.5 min build and 22.7 min run) | 020, bb59258, `scripts/scan_shift_sim.py` |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top DRC and LVS | clean | DRC pass (sign-off's deck on 198 of the die's 990 windows, judged rules) and LVS pass, after the ECO in both power-mode runs | 017, f00582f, sign-off |
-| Top routing | clean | 0 violations after 15 detailed iterations (49 min 29 s, 10 threads); global routing without overflow; each of the ECO's four routing passes ended at 0; sign-off routing and LVS pass | 017, b927a44 (route), f00582f (ECO) |
+| Top DRC and LVS | clean | DRC pass (258 rules of sign-off's deck) and LVS pass, after the ECO in both power-mode runs | 020, bb59258, sign-off |
+| Top routing | clean | 0 violations (30 min 47 s, 14 threads); global routing without overflow; sign-off routing and LVS pass | 020, bb59258 |
 
-## Sign-off of the top
+## Sign-off
 
-`make signoff` at f00582f ran the four whole `signoff` runs on the tile and
-on run 017's routed top after its ECO, then `make checks` (at b14262d).
-Console lines are in `runs/reports/017_signoff.txt`.
+`make signoff` at bb59258 (run 020) ran the four whole `signoff` runs with
+`--record` and then `make checks`. Console lines are in
+`runs/reports/020_signoff.txt`.
 
 | Run | Verdict | Failed or open checks |
 |---|---|---|
 | `msched_tile-func` | PASS | none |
 | `msched_tile-shift` | PASS | none |
-| `msched_top-func` | FAIL | electrical, open (21 slew pins at SS, 2 at TT); clocks (one clock pin at 61.9 ps at TT against 60 ps); slack only on run 016's pending row, which had nothing left to cover; record (the runs were not recorded) |
+| `msched_top-func` | FAIL | electrical, open (183 slew pins at SS, 98 at TT, 96 at FF); clocks and record, each only on an emptied pending row |
 | `msched_top-shift` | FAIL | the same |
 
-Every other check passed in both top runs: lock, design, bench, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, size, placement,
-macros, grid, routing, drc, lvs, parasitics, corners, power, ir,
-constrained, exceptions, sdc, levels and goals; antenna is N/A (the kit has
-no antenna rules). The hand-off views of both levels were built from these
-databases by `make handoff`.
+Every other check passed in both top runs, DRC and LVS included; antenna is
+N/A (the kit has no antenna rules). In `make checks`, flat timing failed on
+hold at FF (-3.8 ps), and the flat clock checks, chains, gate-level scan
+simulations of both levels, cell mix and iteration figures passed.
+`scripts/check_record.py` passed on all four reports.
+
+## Release 1.0
+
+Release 1.0 is the hand-off of run 020's databases (commit bb59258 for every
+input of the build). `make handoff` wrote GDS, LEF, Liberty at SS, TT and FF,
+netlists, SPEF, the SDC of each mode and the chain files of both levels, and
+`make load-views` loaded each once (every load passed, 0 unresolved cells).
+Closed: tile sign-off, clock-pin slew, `ring_clk` skew (56.6 ps flat at SS),
+the record, scan. Open: the top's crossing slew and the flat hold at FF,
+listed in `signoff/pending`. `signoff run --release` was not run, since both
+open rows would fail it.
 
 ## Layout of the repository
 
