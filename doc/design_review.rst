@@ -254,8 +254,11 @@ findings are listed below.
        the spine left a jog below M7, and crossings read up to 646 ps. The
        port buffers are now fixed beside their pins, so that each crossing
        runs straight up its M7 track (135.8 um), and the worst then read
-       269.9 ps (run 018).
-     - Sign-off electrical check of the rebuilt top, slew at SS
+       269.9 ps (run 018). Open after routing: the detailed router took the
+       crossings up the tiles' unobstructed rims on M3 instead of M7, and
+       183 pins read up to 0.4535 ns at SS (run 020).
+     - Sign-off electrical check of the rebuilt top, slew at SS (run 020,
+       failing, listed in the pending list)
    * - D2
      - The top's ring registers in the test modes could lead group 0's other
        registers by about 380 ps if the mux's test input were taken near the
