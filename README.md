@@ -144,6 +144,7 @@ fetched from outside.
 | `make ci` | the test command: everything CI runs (`.ci/run` calls it) |
 | `make bench` | `signoff` lock, design and bench checks at both levels |
 | `make mutants` | bench and mutant runs at both levels |
+| `make lint` | Verilator lint with -Wall; `scripts/lint.vlt` waives its false NOLATCH on the scan lockup latch (in CI) |
 | `make model vectors-check xcheck` | model self-check, vectors against the generator, four-state run |
 | `make tile-place tile-views tile-early` | tile flow through placement, abstract and timing views, early sign-off |
 | `make tile-route tile-eco` | tile clock tree, routing and GDS, hold ECO, hand-off views, picture and chain check of the patched tile |
