@@ -13,20 +13,20 @@ placed in the chip as one macro. Its ports and registers are specified in
 below, and its behaviour in "Zhytomyr-SCH Module-First Crossbar Scheduler",
 called the specification below.
 
-The tile is signed off. The top is not, and what remains open is listed in
-section 8. Every figure below that a run measured names its run and stands in
-a table, and will be replaced by the figures of the release run. A run
-record is named by its number (run 017 record for
-``runs/017_top_eco_final_session.rst``). The flow has
-changed since run 017 (slew resizing in the ECO's last session at fe13bfe,
-and the top's clock tree and port wires at ca48241), so the next views will
-differ from those described here.
+The hand-off views of release 1.0 are built from the databases of run 020,
+in which ``make signoff`` rebuilt both levels from a clean checkout at
+commit bb59258. The tile is signed off in that run. The top is not, and what
+remains open is listed in section 8. Every figure below that a run measured
+names its run and stands in a table. A figure that run 020 did not measure
+again keeps the run that made it. A run record is named by its number (run
+020 record for ``runs/020_clean_signoff.rst``).
 
 1.1 Hand-off views
 ------------------
 
-``make handoff`` writes the views of both levels into ``build/handoff``. The
-files are listed below.
+``make handoff`` writes the views of each level into a folder of its own,
+``build/handoff/msched_tile`` and ``build/handoff/msched_top``. The files
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -62,8 +62,7 @@ files are listed below.
        ``msched_top.capture.sdc``, and ``msched_top.views.sdc`` from which
        the Liberty models were written
    * - Chain and phase definition
-     - not copied by ``make handoff``, written by ``make tile-eco`` as
-       ``build/tile_eco/msched_tile.chains``
+     - ``msched_tile.chains``, to which the top's chain file refers
      - ``msched_top.chains``
 
 The database and run behind each level are listed below.
@@ -78,17 +77,41 @@ The database and run behind each level are listed below.
      - Sign-off
    * - ``msched_tile``
      - routed tile after its hold ECO (``build/tile_eco``)
-     - built in run 016 from the inputs as at d4e904a
-     - SIGNOFF PASS in both power modes in run 010, repeated unchanged in
-       runs 016 and 017
+     - run 020, every stage rebuilt at bb59258
+     - SIGNOFF PASS in both power modes, run 020
    * - ``msched_top``
-     - routed top after its ECO (``build/top_eco``, ECO hash
-       9659054e7700bf16)
-     - run 017, route at b927a44, ECO at f00582f
-     - SIGNOFF FAIL in both power modes, run 017 (section 8)
+     - routed top after its ECO (``build/top_eco``)
+     - run 020, every stage rebuilt at bb59258
+     - SIGNOFF FAIL in both power modes, run 020 (section 8)
 
-The Liberty corners are listed below, as the headers of the run 017 hand-off
-models give them.
+In run 020 ``make load-views`` loaded each view once, the LEF, Liberty,
+netlist and SPEF in OpenROAD with a timing report at each corner and the GDS
+in KLayout. The results in its logs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 16 22 26
+
+   * - Level
+     - LEF
+     - Liberty
+     - Netlist
+     - GDS
+   * - ``msched_tile``
+     - 67.367 by 132.574 um, 266 pins
+     - 274 pins at each corner
+     - 75,122 instances, 0 unresolved, LOAD PASS
+     - 67.367 by 132.574 um as in the LEF, GDS PASS
+   * - ``msched_top``
+     - 293.490 by 322.380 um, 1,620 pins
+     - 1,630 pins at each corner
+     - 121,857 instances, 0 unresolved, LOAD PASS
+     - 293.490 by 322.380 um as in the LEF, 8 placements of
+       ``msched_tile``, GDS PASS
+
+The Liberty corners are listed below. The voltage and temperature are those
+in the headers of the run 020 hand-off models. The headers name no process,
+so the process column gives the corner that the suffix stands for.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +148,7 @@ sign-off procedures in ``/opt/signoff/sdc.tcl``, which must be present
 wherever they are read (section 6). The chain file records the chains,
 lockup latches, clock groups and capture steps as described in "Zhytomyr-SCH
 Scan Chains and Test Sequence", section 2. Its ``segment`` records refer to
-the tile chain file, which has to be taken from ``build/tile_eco`` of the
-same tile build.
+the tile chain file, which the hand-off carries from the same tile build.
 
 2 Tiles in the Top
 ==================
@@ -136,7 +158,10 @@ south edge of the core in orientation R0, and the north row sits on the north
 edge mirrored about the x axis (MX). All tile pins lie on the tile's
 own north edge, so in both rows they face the spine between the rows. A
 mirror about the x axis keeps x, so a tile pin has the same offset from the
-tile's west edge in either row. The placement of run 017 is listed below
+tile's west edge in either row. The placement of run 020 is listed below.
+The lower left corners and orientations are those of the eight placements
+of ``msched_tile`` in the run 020 hand-off GDS. The GDS names no instances,
+so the instance at each place is taken from the placement of run 017
 (``6_final.def`` of ``build/top_eco``, where R0 is written N and MX is
 written FS).
 
@@ -198,18 +223,22 @@ written FS).
      - MX
      - 3
 
-In run 017 the spine runs from y = 133.654 um to y = 188.460 um (54.806
+In run 020 the spine runs from y = 133.654 um to y = 188.460 um (54.806
 um). Column k of
 the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and k+4, ``mod_match``
 sits at the centre, and ``clk_gen``, ``rst_sync``, ``ring_node`` and
 ``slot_timer`` sit at the west end (specification, section 9). The channels
-between the columns are 6.025, 6.025 and 5.929 um wide. The tile obstructs M1
-to M6, so only M7 crosses a tile and every horizontal wire of the top runs in
-the spine.
+between the columns are 6.025, 6.025 and 5.929 um wide. The tile abstract
+obstructs M1 to M6 over its outline less a rim, so the top's wires are meant
+to cross a tile on M7 only and to run horizontally in the spine. The rim is
+0.781 um wide on the west side, 1.109 um on the east side and 1.057 um on the
+edge away from the spine (run 020 hand-off tile LEF). The router of run 020
+laid 635 nets in these rims, among them the report crossings that miss the
+slew limit (run 020 record, section 3, and section 8 below).
 
 The tile pins are 0.024 by 0.084 um on M5. Their groups along the tile edge
-are listed below, as centres measured from the tile's west edge in the tile
-LEF.
+are listed below, as centres measured from the tile's west edge in the run
+020 hand-off tile LEF.
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +276,7 @@ stream pins use M7 so that their wires can cross the tiles to the spine, and
 the other pins sit on M6 over the spine. Every pin takes the minimum width of
 its layer, 0.032 um, and is 0.512 um deep, because the DRC deck bars M6 and
 M7 widths that are an even multiple of the minimum. The pins of each edge are
-listed below, counted in the run 017 hand-off LEF.
+listed below, counted in the run 020 hand-off LEF.
 
 .. list-table::
    :header-rows: 1
@@ -419,22 +448,22 @@ mode (``signoff/msched_top.toml``).
      - Run, source
    * - ``msched_tile``
      - 0.7%
-     - 0.48% at 7.52 mW
+     - 0.49% at 7.77 mW
      - 0.12% at 5.56 mW
-     - run 010, repeated in runs 016 and 017
-       (``runs/010_tile_signoff_pass.rst``)
+     - run 020, sign-off reports of ``msched_tile-func`` and
+       ``msched_tile-shift``
    * - ``msched_top``
      - 1.7%
-     - 1.39% at 81.4 mW
+     - 1.57% at 83.8 mW
      - 0.62% at 50.6 mW
-     - run 017 (``runs/017_top_eco_final_session.rst``, section 7, and
-       ``runs/reports/017_signoff.txt``)
+     - run 020, sign-off reports of ``msched_top-func`` and
+       ``msched_top-shift``, and run 020 record, section 2
 
-The functional power of run 017 was taken over the whole bench run, reset
-and pipeline fill included (``bench_power_from_ns`` and
-``bench_power_to_ns`` in ``runs/reports/017_signoff.txt``). The bench now
-takes whole slots of grant messages only ("Zhytomyr-SCH Verification Plan",
-section 4), so the release figure will come from a shorter window.
+The functional power of run 020 is taken over 51 whole slots of grant
+messages, from 58.883 ns to 1,078.781 ns of the bench run, so reset and
+pipeline fill are left out ("Zhytomyr-SCH Verification Plan", section 4).
+The shift power is taken from 5,183.8 ns to 7,683.8 ns of the shift bench
+run. Both windows are as the run 020 sign-off reports give them.
 
 5 Clocks
 ========
@@ -490,18 +519,17 @@ spine. Group 0 has a binary trunk whose root sits between columns 1 and 2 and
 whose four column taps carry the top's registers. Each group clock has a
 feeder of its own to the ``clk`` pins of its two tiles, delayed until the
 tile pins are ahead of the top's registers by the tile's own mean insertion
-(239.5 ps at SS), and each tile ``ring_clk`` pin is delayed until the tile ring
-registers meet the top's (``flow/top/clock_trunk.tcl``, ``flow/top/cts.tcl``,
-``flow/top/config.mk``).
+(239.5 ps at SS in run 020), and each tile ``ring_clk`` pin is delayed until
+the tile ring registers meet the top's (``flow/top/clock_trunk.tcl``,
+``flow/top/cts.tcl``, ``flow/top/config.mk``).
 
 The measured insertion delays at SS are listed below, flat over both levels
 on the sign-off netlists and SPEFs (``scripts/flat_timing.sh`` in ``make
 checks``). The seven registers of the clock sequencer are left out of
 ``clk``, because they exchange no data with the registers of the tree. The
-run 017 record quotes only ``scan_clk0`` and ``scan_clk3``, and
-``README.md`` gives 547.5 to 662.4 ps over all four shift clocks, so
-``scan_clk1`` and ``scan_clk2`` are given from run 016. The last row is the
-arrival that the functional port budgets count from (section 6).
+shift clocks are given in the shift mode, and the capture mode gives the same
+or lower figures. The last row is the arrival that the functional port
+budgets count from (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -519,57 +547,57 @@ arrival that the functional port budgets count from (section 6).
    * - ``clk``
      - func
      - 44,172
-     - 434.2
-     - 460.0
-     - 509.8
-     - 75.6
+     - 435.0
+     - 471.7
+     - 526.1
+     - 91.0
      - 600, 100
-     - run 017 record, section 8
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``ring_clk``
      - func
      - 816
-     - 185.5
-     - 222.4
-     - 277.7
-     - 92.2
+     - 280.0
+     - 306.5
+     - 336.6
+     - 56.6
      - none, 100
-     - run 017 record, section 8
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``scan_clk0``
      - shift
      - 15,774
-     - 570.6
-     - not quoted
-     - 651.7
-     - 81.1
+     - 576.2
+     - 611.0
+     - 667.2
+     - 91.0
      - 700, 100
-     - run 017 record, section 8
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``scan_clk1``
      - shift
      - 9,754
-     - 508.9
-     - 531.1
-     - 600.5
-     - 91.6
+     - 518.2
+     - 536.4
+     - 579.0
+     - 60.8
      - 700, 100
-     - run 016, ``runs/reports/016_top_flat.txt``
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``scan_clk2``
      - shift
      - 9,754
-     - 511.6
-     - 525.5
-     - 569.1
-     - 57.4
+     - 546.5
+     - 560.2
+     - 587.6
+     - 41.2
      - 700, 100
-     - run 016, ``runs/reports/016_top_flat.txt``
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``scan_clk3``
      - shift
      - 9,742
-     - 627.5
-     - not quoted
-     - 662.4
-     - 34.9
+     - 634.2
+     - 648.1
+     - 668.2
+     - 34.0
      - 700, 100
-     - run 017 record, section 8
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``clk``, tile alone
      - func
      - 4,796
@@ -578,21 +606,22 @@ arrival that the functional port budgets count from (section 6).
      - 259.6
      - 33.3
      - 600, 100
-     - run 016, ``runs/reports/016_top_flat.txt``
+     - run 020, ``runs/reports/020_signoff.txt``
    * - ``clk``, port reference
      - func
      - top only
      -
-     - 524
+     - 504.0
      -
      -
      -
-     - run 016 record, section 8, not recorded in run 017
+     - run 020, sign-off report of ``msched_top-func``
 
-The functional port budgets count from the mean arrival at the top's own
-registers (section 6), so a neighbour that exchanges report or grant words
-with the block balances its port registers against that arrival rather than
-against the ``clk`` pin.
+The same port reference is 382.2 ps at TT and 311.5 ps at FF in the run 020
+sign-off report of ``msched_top-func``. The functional port budgets count
+from the mean arrival at the top's own registers (section 6), so a neighbour
+that exchanges report or grant words with the block balances its port
+registers against that arrival rather than against the ``clk`` pin.
 
 ``scan_clk0_out`` and ``scan_clk3_out`` leave straight from the sequencer
 flip-flops C0 and C3 through their port buffers, and both are low in the
@@ -708,20 +737,23 @@ The timing of the views at sign-off is listed below.
      - Result
      - Run, source
    * - Top, setup, func at SS
-     - +10.6 ps
-     - run 017, ``runs/reports/017_signoff.txt``
-   * - Top, hold, worst corner
-     - +5.0 ps at SS, +9.1 ps at FF
-     - run 017 record, section 7
-   * - Flat, hold across the tile boundary
-     - +41.5 ps at SS, +6.0 ps at FF
-     - run 017 record, section 8
+     - +10.9 ps
+     - run 020, sign-off reports of ``msched_top-func`` and
+       ``msched_top-shift``
+   * - Top, hold, worst mode
+     - +32.4 ps at SS, +4.5 ps at FF
+     - run 020, sign-off reports of ``msched_top-func`` and
+       ``msched_top-shift``
+   * - Flat, hold across the tile boundary, worst mode
+     - +42.0 ps at SS, -3.8 ps at FF on 10 paths, open (section 8)
+     - run 020, ``runs/reports/020_signoff.txt``
    * - Flat, hold inside the tiles at FF
-     - +0.4 ps
-     - run 017 record, section 8
-   * - Tile, setup and hold
+     - +0.6 ps
+     - run 020, ``runs/reports/020_signoff.txt``
+   * - Tile, setup at SS and hold at FF
      - +41.6 ps and +1.0 ps
-     - run 010, ``runs/reports/010_tile_signoff.txt``
+     - run 020, sign-off reports of ``msched_tile-func`` and
+       ``msched_tile-shift``
 
 7 Resets, Register Ring and Test Modes
 ======================================
@@ -791,7 +823,8 @@ Each top chain c runs from ``scan_in[c]`` through two segments of the top's
 own flip-flops and the tile chain c of all eight tiles to ``scan_out[c]``.
 Tiles k and k+4 form group k, and the top's own flip-flops belong to group 0.
 A chain crosses to the next group only through a lockup latch. The chains of
-run 017 are listed below (``msched_top.chains`` of the hand-off).
+run 020 are listed below (``msched_top.chains`` and ``msched_tile.chains`` of
+the hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -802,19 +835,21 @@ run 017 are listed below (``msched_top.chains`` of the hand-off).
      - Run, source
    * - Chains
      - 12, of 3,742 to 3,750 bits
-     - run 017, ``msched_top.chains``
+     - run 020, ``msched_top.chains``
    * - Top scan flip-flops
      - 6,020 in 24 segments of 250 to 251
-     - run 017, ``msched_top.chains``, run 016 record
+     - run 020, ``msched_top.chains``
    * - Tile chains
      - 12 a tile, of 405 to 406 flip-flops
-     - run 017 record, section 9
+     - run 020, ``msched_tile.chains``
    * - Lockup latches
      - 36
-     - run 017 record, section 9
+     - run 020, ``msched_top.chains``
    * - Gate-level load, capture and unload
-     - SCAN PASS, 44,988 chain flip-flops, no unknown bit
-     - run 017 record, section 9
+     - SCAN PASS on the 12 chains of each level, 44,988 flip-flops in the
+       top's chains
+     - run 020 record, section 2, ``runs/reports/020_signoff.txt`` and the
+       chain files
 
 ``test_mode`` and ``scan_en`` change only while ``clk`` is stopped low, and
 ``clk`` stays low for at least 2 ns after a change. The tester sequence is
@@ -856,26 +891,53 @@ records in the chain file.
 8 Open Items
 ============
 
-The top is not signed off. The open rows of ``signoff/pending`` are listed
-below with their figures from run 017 (``runs/reports/017_signoff.txt``).
+The top is not signed off. In run 020 the tile gave SIGNOFF PASS in both
+power-mode runs, and the top gave SIGNOFF FAIL in both. The open rows of
+``signoff/pending`` are listed below with their figures from run 020
+(``runs/reports/020_signoff.txt`` and run 020 record, section 2).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
 
    * - Pending row
-     - Figure, run 017
+     - Figure, run 020
      - State
    * - ``msched_top:electrical:slew/*``
-     - 21 pins over the slew limit at SS and 2 at TT in every mode, worst
-       0.370 ns against 0.32 ns (``hold2200/A``)
-     - resizing step committed after run 017, tried only in scratch
-       sessions (2 pins left at SS)
+     - 183 pins over the slew limit at SS, 98 at TT and 96 at FF in every
+       mode, worst 0.4535 ns against 0.32 ns (``u_port_buf_s252_805/A``).
+       Every one is the input of a south crossing port buffer, whose wire
+       runs on M4 along the die edge and up 135.7 um of M3 in the tile's
+       unobstructed rim rather than on M7 over the tile.
+     - not mended, the next fix is an obstruction of the tiles' rims or a
+       routing layer range of M7 and up for the crossing nets, not yet run
+       to a result
+   * - ``flat_timing``
+     - hold at FF misses by 3.8 ps on 10 paths out of the tiles into the
+       grant formatters' result registers, in every mode, the worst from
+       ``pm_match[9]`` of ``u_tile0`` to
+       ``gen_module[0].u_gnt_fmt/result_match[9]``. The top's sign-off
+       run reads the same path at +4.6 ps, because the tile's fast Liberty
+       model gives 201.8 ps from the tile's ``clk`` pin to ``pm_match[9]``
+       where the flat netlist gives 191.2 ps.
+     - not mended, the next fix is a hold repair judged on flat timing,
+       not yet tried
+
+The clock-pin slew and record classes are closed in run 020, and their rows
+are removed from ``signoff/pending``. Their figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Class
+     - Figure, run 020
+     - Run, source
    * - ``msched_top:clocks:slew/*``
-     - 61.871 ps against 60 ps at TT at
-       ``u_mod_match/tie_first[0]$_DFF_P_/CLK``, 1 of 6,027 clock pins
-     - not mended
+     - 52.1 ps against 60 ps at TT at
+       ``u_mod_match/tie_first[0]$_DFF_P_/CLK``, 0 of 6,027 clock pins over
+     - run 020, sign-off report of ``msched_top-func``
    * - ``msched_top:record:*``
-     - run 017 not recorded, ``runs/signoff.csv`` holds the figures of run
-       016
-     - a whole run with ``--record`` is needed
+     - ``runs/signoff.csv`` written by the four runs of run 020, RECORD PASS
+       on the four reports
+     - run 020, ``runs/reports/020_signoff.txt``
