@@ -39,6 +39,22 @@ if {$mode ne "func" && [llength $session_corners] != 1} {
 read_eco_spef
 
 read_mode_constraints $mode
+
+# Hold out of the tiles
+# Run 020's flat timing at FF (both routed netlists on sign-off's parasitics)
+# read u_tile0/u_match_ctl.pm_match[9] into gen_module[0].u_gnt_fmt's
+# result_match[9] at -3.8 ps, where this session read +4.6 ps: the tile's fast
+# model gives 201.8 ps from its clk pin to pm_match[9], the flat netlist
+# 191.2 ps (0.947 of it). The hold repair here takes the early delays of the
+# tiles' arcs at 0.93 of the model's, so that the paths out of the tiles keep
+# the hold margin in flat timing too. Setup and the timing checks at the
+# tiles' inputs are not derated.
+set tile_early_derate 0.93
+set tiles [get_cells -filter "ref_name == msched_tile" *]
+if {[llength $tiles] != 8} {
+  utl::error FLW 112 "[llength $tiles] tile instances, expected 8"
+}
+set_timing_derate -early -cell_delay $tile_early_derate $tiles
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

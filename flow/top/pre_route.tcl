@@ -48,4 +48,90 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 53 "$layer_name blockages over $tiles tiles"
 
+# Tile rim blockages
+# The tile abstract obstructs M1 to M6 over its outline less a rim of 0.78 to
+# 1.11 um on the sides. Run 020's detailed router laid the south report
+# crossings on M4 along the die edge and then up to 135.7 um of M3 in these
+# rims (rpt_data[305] at x 150.273 um, u_tile2 from 149.760 um), and the port
+# buffers at their ends read up to 0.4535 ns of slew at SS (183 pins over
+# 0.32 ns). Each rim without a tile pin is blocked here on M2 to M6, so that a
+# wire over a tile keeps to M7. The rim along the spine, which holds the
+# tile's M5 pins, stays open. The rims are the tile outline less the blockage
+# box read above, both in tile coordinates.
+set rim_layers {}
+foreach name {M2 M3 M4 M5 M6} {
+  set rim_layer [[ord::get_db_tech] findLayer $name]
+  if {$rim_layer eq "NULL"} {
+    utl::error FLW 54 "no layer $name for the tile rim blockages"
+  }
+  lappend rim_layers $rim_layer
+}
+# Pins count within this distance of a rim (0.2 um)
+set pin_clearance [expr {round(0.2 * $dbu)}]
+set rim_strips 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set width  [$master getWidth]
+  set height [$master getHeight]
+  set bx0 [expr {round($x0 * $dbu)}]
+  set by0 [expr {round($y0 * $dbu)}]
+  set bx1 [expr {round($x1 * $dbu)}]
+  set by1 [expr {round($y1 * $dbu)}]
+  set strips [dict create \
+    west  [list 0 0 $bx0 $height] \
+    east  [list $bx1 0 $width $height] \
+    south [list 0 0 $width $by0] \
+    north [list 0 $by1 $width $height]]
+  # Pin shapes of the master, in tile coordinates
+  set pin_boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        lappend pin_boxes [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+      }
+    }
+  }
+  set box [$inst getBBox]
+  set kept {}
+  dict for {side strip} $strips {
+    lassign $strip sx0 sy0 sx1 sy1
+    if {$sx1 <= $sx0 || $sy1 <= $sy0} {
+      continue
+    }
+    set pins 0
+    foreach pin $pin_boxes {
+      lassign $pin px0 py0 px1 py1
+      if {$px1 > $sx0 - $pin_clearance && $px0 < $sx1 + $pin_clearance &&
+          $py1 > $sy0 - $pin_clearance && $py0 < $sy1 + $pin_clearance} {
+        incr pins
+      }
+    }
+    if {$pins} {
+      lappend kept "$side ($pins pin shapes)"
+      continue
+    }
+    set left  [expr {[$box xMin] + $sx0}]
+    set right [expr {[$box xMin] + $sx1}]
+    if {[$inst getOrient] eq "R0"} {
+      set bottom [expr {[$box yMin] + $sy0}]
+      set top    [expr {[$box yMin] + $sy1}]
+    } else {
+      set bottom [expr {[$box yMax] - $sy1}]
+      set top    [expr {[$box yMax] - $sy0}]
+    }
+    foreach rim_layer $rim_layers {
+      odb::dbObstruction_create $block $rim_layer $left $bottom $right $top
+    }
+    incr rim_strips
+  }
+  utl::info FLW 55 "[$inst getName]: rims left open: [expr {[llength $kept] ? [join $kept {, }] : {none}}]"
+}
+if {$rim_strips != 3 * $tiles} {
+  utl::error FLW 56 "$rim_strips tile rims blocked, expected three a tile ($tiles tiles)"
+}
+utl::info FLW 57 "$rim_strips tile rims blocked on M2 to M6"
+
 source $::env(FASTROUTE_TCL)
