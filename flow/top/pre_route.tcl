@@ -85,9 +85,13 @@ foreach inst [$block getInsts] {
     east  [list $bx1 0 $width $height] \
     south [list 0 0 $width $by0] \
     north [list 0 $by1 $width $height]]
-  # Pin shapes of the master, in tile coordinates
+  # Signal pin shapes of the master, in tile coordinates. The supply straps
+  # on M6 end at the blockage box's edge, under the M6 blockage.
   set pin_boxes {}
   foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
     foreach mpin [$mterm getMPins] {
       foreach geometry [$mpin getGeometry] {
         lappend pin_boxes [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
@@ -127,7 +131,7 @@ foreach inst [$block getInsts] {
     }
     incr rim_strips
   }
-  utl::info FLW 55 "[$inst getName]: rims left open: [expr {[llength $kept] ? [join $kept {, }] : {none}}]"
+  utl::info FLW 55 "[$inst getName]: rims with signal pins left open: [expr {[llength $kept] ? [join $kept {, }] : {none}}]"
 }
 if {$rim_strips != 3 * $tiles} {
   utl::error FLW 56 "$rim_strips tile rims blocked, expected three a tile ($tiles tiles)"
