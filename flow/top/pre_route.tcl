@@ -138,4 +138,75 @@ if {$rim_strips != 3 * $tiles} {
 }
 utl::info FLW 57 "$rim_strips tile rims blocked on M2 to M6"
 
+# Vertical keep-outs beside the tiles
+# With the rims blocked, run 021's global route took 371 of the 1,568 report
+# and grant crossings up the channels between the tile columns on M3 instead
+# (rpt_data[310]: 134.5 um of M3 at x 148.8 um, beside u_tile2), since a
+# channel's three vertical layers read less congested than M7 over a tile.
+# Outside the spine no cell has a signal pin, so the channels and the strips
+# at the die's west and east edges, from the die's edge to the spine, lose
+# their vertical layers M3 and M5: every vertical wire there then runs on
+# M7. Their rows hold only tap and end cells, and a cell with signal pins
+# there stops the flow here (the ECO checks its own cells again). The horizontal layers stay, for the
+# jogs along the die's south and north edges below the tiles.
+set vertical_layers [lmap name {M3 M5} {[ord::get_db_tech] findLayer $name}]
+set die [$block getDieArea]
+set rows_of_tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend rows_of_tiles [$inst getOrient] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set keep_outs 0
+set keep_out_boxes {}
+dict for {orient boxes} $rows_of_tiles {
+  set boxes [lsort -integer -index 0 $boxes]
+  if {$orient eq "R0"} {
+    set bottom [$die yMin]
+    set top    [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 3}]]
+  } else {
+    set bottom [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 1}]]
+    set top    [$die yMax]
+  }
+  set left [$die xMin]
+  foreach box [concat $boxes [list [list [$die xMax] 0 [$die xMax] 0]]] {
+    set right [lindex $box 0]
+    if {$right > $left} {
+      foreach vertical_layer $vertical_layers {
+        odb::dbObstruction_create $block $vertical_layer $left $bottom $right $top
+      }
+      lappend keep_out_boxes [list $left $bottom $right $top]
+      incr keep_outs
+    }
+    set left [lindex $box 2]
+  }
+}
+if {$keep_outs != 10} {
+  utl::error FLW 58 "$keep_outs keep-outs beside the tiles, expected five a tile row"
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set signal 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set signal 1
+    }
+  }
+  if {!$signal} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $keep_out_boxes {
+    lassign $area ax0 ay0 ax1 ay1
+    if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+      utl::error FLW 59 "[$inst getName] stands in a keep-out beside the tiles"
+    }
+  }
+}
+utl::info FLW 60 "$keep_outs keep-outs beside the tiles without M3 and M5"
+
 source $::env(FASTROUTE_TCL)

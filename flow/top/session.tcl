@@ -99,5 +99,24 @@ proc legalize_changed {old_masters} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+
+  # No new or resized cell may stand where the global route's keep-outs beside
+  # the tiles (pre_route.tcl) took M3 away, since its pins could not be reached
+  set keep_outs {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M3"} {
+      lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst $changed {
+    set box [$inst getBBox]
+    foreach area $keep_outs {
+      lassign $area ax0 ay0 ax1 ay1
+      if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+        utl::error FLW 122 "[$inst getName] was legalized into a keep-out without M3 beside the tiles"
+      }
+    }
+  }
   return $changed
 }
