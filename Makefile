@@ -305,9 +305,9 @@ signoff: signoff-lock tile-eco
 	rm -f $(SIGNOFF_LOGS)/*.status
 	( $(MAKE) -j1 signoff-tile-func; $(MAKE) -j1 signoff-tile-shift ) & \
 	  $(MAKE) -j1 top-eco bumps-check; built=$$?; wait; exit $$built
-	$(MAKE) -j1 scan-checks > $(SIGNOFF_LOGS)/scan.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/scan.status & \
+	{ $(MAKE) -j1 scan-checks > $(SIGNOFF_LOGS)/scan.log 2>&1; echo $$? > $(SIGNOFF_LOGS)/scan.status; } & scan=$$!; \
 	  $(MAKE) -j1 signoff-top-func & top_func=$$!; $(MAKE) -j1 signoff-top-shift & top_shift=$$!; \
-	  wait $$top_func $$top_shift
+	  wait $$scan $$top_func $$top_shift
 	status=0; \
 	for run in tile-func tile-shift top-func top-shift; do \
 	  grep -E '^(SIGNOFF|OPEN|ERROR)' $(SIGNOFF_LOGS)/$$run.log || echo "$$run: no verdict in its log"; \

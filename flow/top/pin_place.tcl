@@ -53,6 +53,40 @@ proc spread_pins {names layer edge low high} {
   }
 }
 
+# Spread pins over the whole span from low to high, each on the track
+# nearest its even share. spread_pins keeps a whole number of tracks between
+# pins, which packed the 130 pins of a report stream at 3 M7 tracks (0.192 um)
+# into 25 of the 31.7 um of a half column; the global route then moved
+# crossings sideways to the emptier channels (run 021). Here they stand 3 or
+# 4 tracks apart (0.244 um on average).
+proc spread_pins_even {names layer edge low high} {
+  set block [ord::get_db_block]
+  set dbu $floorplan::dbu
+  set layer_object [[$block getTech] findLayer $layer]
+  set grid [$block findTrackGrid $layer_object]
+  if {$edge ni {south north}} {
+    utl::error FLW 11 "spread_pins_even serves the south and north edges, not $edge"
+  }
+  lassign [$grid getGridPatternX 0] origin count_unused pitch
+  set count [llength $names]
+  set share [expr {double($high - $low) / $count}]
+  if {$share < 2 * $pitch} {
+    utl::error FLW 12 "$count pins do not fit on the $edge edge at two tracks apart"
+  }
+  set width [$layer_object getWidth]
+  set depth [expr {[$layer_object getWidth] * 16}]
+  set y [expr {$edge eq "south" ? [$floorplan::die yMin] : [$floorplan::die yMax]}]
+  set index 0
+  foreach name $names {
+    set centre [expr {$low + ($index + 0.5) * $share}]
+    set x [expr {$origin + int(round(($centre - $origin) / $pitch)) * $pitch}]
+    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -pin_size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]]
+    incr index
+  }
+}
+
 # Pins of input module im on a streaming bus: valid, sof, then data by index
 proc module_pins {prefix im data_width} {
   set names [list ${prefix}_valid\[$im\] ${prefix}_sof\[$im\]]
@@ -81,8 +115,8 @@ for {set column 0} {$column < 4} {incr column} {
   set x [floorplan::column_x $column]
   foreach im [list $column [expr {$column + 4}]] low [list [expr {$x + $margin}] [expr {$x + $half + $margin}]] {
     set high [expr {$low + $half - 2 * $margin}]
-    spread_pins [module_pins rpt $im 128] M7 south $low $high
-    spread_pins [module_pins gnt $im 64]  M7 north $low $high
+    spread_pins_even [module_pins rpt $im 128] M7 south $low $high
+    spread_pins_even [module_pins gnt $im 64]  M7 north $low $high
   }
 }
 
