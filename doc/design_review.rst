@@ -254,11 +254,16 @@ findings are listed below.
        the spine left a jog below M7, and crossings read up to 646 ps. The
        port buffers are now fixed beside their pins, so that each crossing
        runs straight up its M7 track (135.8 um), and the worst then read
-       269.9 ps (run 018). Open after routing: the detailed router took the
+       269.9 ps (run 018). After routing, the detailed router took the
        crossings up the tiles' unobstructed rims on M3 instead of M7, and
-       183 pins read up to 0.4535 ns at SS (run 020).
-     - Sign-off electrical check of the rebuilt top, slew at SS (run 020,
-       failing, listed in the pending list)
+       183 pins read up to 0.4535 ns at SS (run 020). With the rims
+       obstructed and no M3 or M5 beside the tiles, every crossing runs on
+       M7, and 4 pins read up to 0.3324 ns, on crossings that jog into a
+       channel (run 022). Open: the pins spread over the whole half column
+       left none over 320 ps on the detailed route's extraction (run 021),
+       not yet through sign-off.
+     - Sign-off electrical check of the rebuilt top, slew at SS (run 022,
+       open, listed in the pending list)
    * - D2
      - The top's ring registers in the test modes could lead group 0's other
        registers by about 380 ps if the mux's test input were taken near the
@@ -292,3 +297,67 @@ grant crossings into 5 fF, hold at FF with the stated minimum delay, the
 drift of the ring balance from SS to FF, the mirrored tiles on one feeder,
 shift insertion with the added leaf buffer, the asynchronous ring crossings
 with the added ring delay, and the M7 tracks over a tile.
+
+6 State of Each Entry After Run 022
+===================================
+
+Each entry's cover as it stood after run 022 (``make signoff`` from a clean
+checkout at 5c16e9c) and the CI run of 2c80e74 (13 steps passed, 0 failed,
+fresh clone with an empty home folder). The bench tests named in the cover
+columns run in CI's bench step and in the ``bench`` check of every sign-off
+run of run 022 (14 of 14 items passed at the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Ref
+     - State
+     - Evidence after run 022
+   * - R1 to R4, R9, C1, C3, S2, S3
+     - closed
+     - bench tests of their cover column in CI at 2c80e74 and in sign-off's
+       ``bench`` check (run 022); the four-state run of R9 in CI's
+       ``xcheck`` step
+   * - R5, R6, S1, C2
+     - closed
+     - ``testmode`` in the bench; shift and capture timing met at every
+       corner in sign-off (run 022, setup +476.3 ps, hold +7.1 ps at FF);
+       gate-level scan load, capture and unload of every chain at both
+       levels passed (run 022), through all 36 latches at the top
+   * - R7
+     - closed
+     - sign-off's clocks check passed at both levels (run 022); the flat
+       port-register offsets of every tile are listed in run 022's flat
+       clock log
+   * - R8
+     - closed at the tile, open at the top
+     - tile skew 33.3 ps at SS with the ring flops (run 022); on the routed
+       top, scan_clk0's flat skew is 100.8 ps at SS in shift and capture,
+       over the 100 ps limit (``signoff/pending``, ``flat_clocks``)
+   * - R10
+     - closed
+     - flat insertion at SS: clk 535.9 ps (600 ps), shift clocks at most
+       680.3 ps (700 ps), run 022
+   * - R11
+     - closed
+     - each top run read its own mode's tile report: functional 83.7 mW,
+       IR drop 1.57%; shift 50.6 mW, 0.62% (run 022)
+   * - S4
+     - closed
+     - top setup +53.1 ps at SS in sign-off (run 022)
+   * - D1
+     - open
+     - 4 slew pins at SS, worst 0.3324 ns (run 022); next fix in the commits
+       after 5c16e9c (run 021), not yet signed off
+   * - D2
+     - open
+     - the flat scan_clk0 skew, ring registers included, reads 100.8 ps at
+       SS (run 022; 81.1 ps in run 017); the latest register is
+       ``u_mod_match/tie_first[0]``, not a ring register
+   * - D3
+     - closed
+     - setup +53.1 ps at SS and hold +6.5 ps at FF in sign-off (run 022)
+   * - D4
+     - closed
+     - specification sections 9 and 10

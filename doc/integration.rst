@@ -13,10 +13,16 @@ placed in the chip as one macro. Its ports and registers are specified in
 below, and its behaviour in "Zhytomyr-SCH Module-First Crossbar Scheduler",
 called the specification below.
 
-The hand-off views of release 1.0 are built from the databases of run 020,
+The hand-off views of release 1.0 are built from the databases of run 022,
 in which ``make signoff`` rebuilt both levels from a clean checkout at
-commit bb59258. The tile is signed off in that run. The top is not, and what
-remains open is listed in section 8. Every figure below that a run measured
+commit 5c16e9c; ``make load-views`` loaded each of them once and every load
+passed (tile LEF 266 pins, Liberty 274 pins at three corners; top LEF 1,620
+pins, Liberty 1,630 pins at three corners; netlists 0 unresolved; the top's
+GDS with 8 tile placements). The tile is signed off in that run. The top is
+not, and what remains open is listed in section 8. Figures in the sections
+below that name run 020 were measured on run 020's build, which had the
+same tile, placement and tree as run 022 but the earlier top routing and
+ECO. Every figure below that a run measured
 names its run and stands in a table. A figure that run 020 did not measure
 again keeps the run that made it. A run record is named by its number (run
 020 record for ``runs/020_clean_signoff.rst``).
@@ -233,8 +239,16 @@ obstructs M1 to M6 over its outline less a rim, so the top's wires are meant
 to cross a tile on M7 only and to run horizontally in the spine. The rim is
 0.781 um wide on the west side, 1.109 um on the east side and 1.057 um on the
 edge away from the spine (run 020 hand-off tile LEF). The router of run 020
-laid 635 nets in these rims, among them the report crossings that miss the
-slew limit (run 020 record, section 3, and section 8 below).
+laid 635 nets in these rims, among them the report crossings that missed the
+slew limit (run 020 record, section 3). Since commit 5c16e9c the top's
+global-route step (``flow/top/pre_route.tcl``) adds routing obstructions of
+its own: each rim without a tile signal pin on M2 to M6 (24 rims; the rim
+along the spine, with the tile's M5 pins, stays open), and M3 and M5 in the
+three channels and the die's west and east strips from the die edge to the
+spine (10 areas), so that every vertical wire outside the spine runs on M7
+(run 021 record). A chip that places the tile elsewhere needs the same rim
+obstructions at its own level, since the tile's abstract does not carry
+them.
 
 The tile pins are 0.024 by 0.084 um on M5. Their groups along the tile edge
 are listed below, as centres measured from the tile's west edge in the run
@@ -891,37 +905,43 @@ records in the chain file.
 8 Open Items
 ============
 
-The top is not signed off. In run 020 the tile gave SIGNOFF PASS in both
-power-mode runs, and the top gave SIGNOFF FAIL in both. The open rows of
-``signoff/pending`` are listed below with their figures from run 020
-(``runs/reports/020_signoff.txt`` and run 020 record, section 2).
+The top is not signed off. In run 022 the tile gave SIGNOFF PASS in both
+power-mode runs, and the top gave SIGNOFF OPEN in both, on the crossing
+slew alone. The open rows of ``signoff/pending`` are listed below with their
+figures (``runs/reports/022_signoff.txt`` and run 022 record, sections 2
+and 3). The rest of this document quotes run 020 where it gives figures;
+run 022 rebuilt the same tile and the same top placement and tree, with the
+top's routing and ECO changed (section 2 above and the run 022 record).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
 
    * - Pending row
-     - Figure, run 020
+     - Figure
      - State
    * - ``msched_top:electrical:slew/*``
-     - 183 pins over the slew limit at SS, 98 at TT and 96 at FF in every
-       mode, worst 0.4535 ns against 0.32 ns (``u_port_buf_s252_805/A``).
-       Every one is the input of a south crossing port buffer, whose wire
-       runs on M4 along the die edge and up 135.7 um of M3 in the tile's
-       unobstructed rim rather than on M7 over the tile.
-     - not mended, the next fix is an obstruction of the tiles' rims or a
-       routing layer range of M7 and up for the crossing nets, not yet run
-       to a result
+     - Run 022: 4 pins over the slew limit at SS in every mode, none at TT
+       or FF, worst 0.3324 ns against 0.32 ns (``u_port_buf_s589_1142/A``);
+       183 pins up to 0.4535 ns in run 020. Every one is the input of a
+       south crossing port buffer whose crossing jogs 11 um into a channel
+       and back (158 to 159 um of wire against a straight 136 um).
+     - open; the next fix (pins spread over the whole half column, M7
+       global-route adjustment 0.05) left none over 320 ps on the detailed
+       route's extraction (run 021), not yet signed off
    * - ``flat_timing``
-     - hold at FF misses by 3.8 ps on 10 paths out of the tiles into the
-       grant formatters' result registers, in every mode, the worst from
-       ``pm_match[9]`` of ``u_tile0`` to
-       ``gen_module[0].u_gnt_fmt/result_match[9]``. The top's sign-off
-       run reads the same path at +4.6 ps, because the tile's fast Liberty
-       model gives 201.8 ps from the tile's ``clk`` pin to ``pm_match[9]``
-       where the flat netlist gives 191.2 ps.
-     - not mended, the next fix is a hold repair judged on flat timing,
-       not yet tried
+     - Run 022: hold at FF misses by 4.6 ps on 5 paths out of ``u_tile0``
+       and ``u_tile4`` into the grant formatters' result registers, in
+       every mode (run 020: -3.8 ps on 10 paths). The tile's fast model
+       gives about 220 ps from ``clk`` to ``pm_port[39]`` where the flat
+       netlist gives 189.7 ps, so the top's own sign-off reads the path as
+       met.
+     - open; the ECO's hold repair now takes the tiles' early arcs at 0.85
+       of the model (0.93 in run 022), not yet run
+   * - ``flat_clocks``
+     - Run 022: flat skew at SS 100.8 ps for clk and scan_clk0 against
+       100 ps, latest register ``u_mod_match/tie_first[0]``.
+     - open, not examined
 
 The clock-pin slew and record classes are closed in run 020, and their rows
 are removed from ``signoff/pending``. Their figures are listed below.

@@ -241,3 +241,25 @@ and DRC count are blank where routing was not reached.
      - 0 (router, 0 after the ECO)
      - 6,152.7 (sign-off)
      - ``020_clean_signoff.rst``
+   * - 021
+     - top
+     - 93cc1c5 to 2c80e74
+     - global-route trials on the working build: tile rims blocked, then M3 and M5 taken out of the channels (every crossing on M7), then pins spread and M7 adjustment 0.05, routed in detail: 0 south port-buffer inputs over 320 ps on OpenROAD's extraction (worst 318.9 ps; 4 at 5c16e9c)
+     - +98.2 (global route)
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - ``021_crossing_layers.rst``
+   * - 022
+     - both
+     - 5c16e9c
+     - ``make signoff`` from a clean checkout, every stage rebuilt, runs recorded; tile PASS in both runs; top OPEN in both on 4 crossing slew pins at SS (0.3324 ns); ``make checks`` failed on flat hold at FF (-4.6 ps, 5 paths out of the tiles) and flat clock skew at SS (100.8 ps)
+     - +53.1 (sign-off)
+     - 0
+     - +6.5 (sign-off); -4.6 flat at FF
+     - 0
+     - 0 (router, 0 after the ECO)
+     - 6,158.8 (sign-off)
+     - ``022_clean_signoff.rst``
