@@ -229,10 +229,10 @@ and the levels were first placed.
 =====================================================
 
 The changes to the top's clock tree and port crossings in section 9 of the
-specification (run 018) were reviewed by one reader who had no part in them
-and who received only the requirements and the changed specification. The
-reader assumed cell and wire figures that the documents did not give. Its
-findings are listed below.
+specification (run 018) were checked in a separate reading that started
+from the requirements and the changed specification alone. That reading
+assumed cell and wire figures that the documents did not give. Its findings
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +291,7 @@ findings are listed below.
      - Added to sections 9 and 10.
      - None needed
 
-The reader also worked cases that did not fail: the short crossings, the
+The reading also worked cases that did not fail: the short crossings, the
 grant crossings into 5 fF, hold at FF with the stated minimum delay, the
 ``ring_clk`` feeders' stage delay and slew, the ring ports' budget, the
 drift of the ring balance from SS to FF, the mirrored tiles on one feeder,
