@@ -191,3 +191,19 @@ this build, the other checks not run):
 The crossing slew class closes on this variant, by 1.1 ps at SS. The
 pending row stays until a clean ``make signoff`` of these inputs shows the
 same.
+
+Flat timing of this build (``scripts/flat_timing.sh timing``, the routed top
+after this ECO on the partial run's parasitics, the tile of run 022 on its
+sign-off parasitics; the tile is the same at both commits):
+
+.. code-block:: text
+
+   func  FF  hold +0.6 ps (inside the tiles), across the boundary +7.9 ps; setup +258.5 ps
+   func  SS  setup +41.6 ps, hold +14.5 ps
+   shift FF  hold +0.6 ps, across the boundary +7.9 ps
+   shift SS  setup +477.6 ps, hold +14.5 ps
+
+Across the tile boundary, hold at FF goes from -4.6 ps (run 022, derate
+0.93) to +7.9 ps with the derate of 0.85. The capture sessions had not ended
+when this record was written, and the flat clock check was not run on this
+build.
