@@ -202,8 +202,9 @@ sign-off parasitics; the tile is the same at both commits):
    func  SS  setup +41.6 ps, hold +14.5 ps
    shift FF  hold +0.6 ps, across the boundary +7.9 ps
    shift SS  setup +477.6 ps, hold +14.5 ps
+   capture FF  hold +0.6 ps, across the boundary +7.9 ps; setup +1,115.4 ps
+   capture SS  setup +1,030.2 ps, hold +14.5 ps
 
 Across the tile boundary, hold at FF goes from -4.6 ps (run 022, derate
-0.93) to +7.9 ps with the derate of 0.85. The capture sessions had not ended
-when this record was written, and the flat clock check was not run on this
-build.
+0.93) to +7.9 ps with the derate of 0.85, in every mode. The flat clock
+check was not run on this build.
