@@ -33,7 +33,7 @@ skew at SS (100.8 ps against 100 ps for clk and scan_clk0; 91.0 ps in run
 (pins spread over the whole half column with an M7 global-route adjustment,
 run 021: no crossing over 320 ps on the detailed route's extraction; and a
 stronger early derate of the tiles' arcs in the ECO's hold repair); they have
-not been through a clean `make signoff`, and the clock skew has no fix yet. The hand-off views of release 1.0
+not been through a clean `make signoff` (on the working build, run 021, a partial sign-off of electrical and slack passed with the worst crossing at 0.3189 ns, and flat hold across the tile boundary read +7.9 ps at FF), and the clock skew has no fix yet. The hand-off views of release 1.0
 are built from run 022's databases, which are not signed off.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
