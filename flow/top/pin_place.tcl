@@ -14,76 +14,69 @@ proc bit_index {name} {
   return 0
 }
 
-# Spread pins evenly between two coordinates, each centred on a routing track
-proc spread_pins {names layer edge low high} {
-  set block [ord::get_db_block]
-  set dbu $floorplan::dbu
-  set layer_object [[$block getTech] findLayer $layer]
-  set grid [$block findTrackGrid $layer_object]
+# Routing track grid of a layer across an edge: {origin pitch}
+proc edge_tracks {layer_object edge} {
+  set grid [[ord::get_db_block] findTrackGrid $layer_object]
   if {$edge in {south north}} {
-    set pitch [lindex [$grid getGridPatternX 0] 2]
-    set origin [lindex [$grid getGridPatternX 0] 0]
+    lassign [$grid getGridPatternX 0] origin count pitch
   } else {
-    set pitch [lindex [$grid getGridPatternY 0] 2]
-    set origin [lindex [$grid getGridPatternY 0] 0]
+    lassign [$grid getGridPatternY 0] origin count pitch
   }
+  list $origin $pitch
+}
+
+# One pin on an edge, centred at offset along it (database units). The deck
+# bars M6 and M7 widths that are an even multiple of the minimum (M6.W.3,
+# M7.W.3), which the earlier 2x pins broke, so pins take the minimum width.
+proc place_edge_pin {name layer_object edge offset} {
+  set dbu   $floorplan::dbu
+  set width [$layer_object getWidth]
+  set depth [expr {$width * 16}]
+  switch $edge {
+    south { set location [list $offset [$floorplan::die yMin]] ; set size [list $width $depth] }
+    north { set location [list $offset [$floorplan::die yMax]] ; set size [list $width $depth] }
+    west  { set location [list [$floorplan::die xMin] $offset] ; set size [list $depth $width] }
+    east  { set location [list [$floorplan::die xMax] $offset] ; set size [list $depth $width] }
+  }
+  place_pin -pin_name $name -layer [$layer_object getName] -force_to_die_boundary \
+    -location [lmap value $location {expr {double($value) / $dbu}}] \
+    -pin_size [lmap value $size {expr {double($value) / $dbu}}]
+}
+
+# Pins between two coordinates, each centred on a routing track.
+# By default they stand a whole number of tracks apart, centred in the span.
+# With -even each takes the track nearest its even share of the whole span:
+# the whole-track step packed the 130 pins of a report stream at 3 M7 tracks
+# (0.192 um) into 25 of the 31.7 um of a half column, and the global route
+# then moved crossings sideways to the emptier channels (run 021); with
+# -even they stand 3 or 4 tracks apart (0.244 um on average).
+proc spread_pins {names layer edge low high {spacing step}} {
+  set layer_object [[[ord::get_db_block] getTech] findLayer $layer]
+  lassign [edge_tracks $layer_object $edge] origin pitch
   set count [llength $names]
+  if {$spacing eq "-even"} {
+    set share [expr {double($high - $low) / $count}]
+    if {$share < 2 * $pitch} {
+      utl::error FLW 12 "$count pins do not fit on the $edge edge at two tracks apart"
+    }
+    set index 0
+    foreach name $names {
+      set centre [expr {$low + ($index + 0.5) * $share}]
+      place_edge_pin $name $layer_object $edge \
+        [expr {$origin + int(round(($centre - $origin) / $pitch)) * $pitch}]
+      incr index
+    }
+    return
+  }
   set step [expr {max(1, int(floor(double($high - $low) / $count / $pitch))) * $pitch}]
   set start [expr {($low + $high - ($count - 1) * $step) / 2}]
   set start [expr {$origin + int(round(double($start - $origin) / $pitch)) * $pitch}]
-  # The deck bars M6 and M7 widths that are an even multiple of the minimum
-  # (M6.W.3, M7.W.3), which the earlier 2x pins broke, so pins take the minimum
-  set width [$layer_object getWidth]
-  set depth [expr {[$layer_object getWidth] * 16}]
-
   foreach name $names {
-    switch $edge {
-      south { set location [list $start [$floorplan::die yMin]] ; set size [list $width $depth] }
-      north { set location [list $start [$floorplan::die yMax]] ; set size [list $width $depth] }
-      west  { set location [list [$floorplan::die xMin] $start] ; set size [list $depth $width] }
-      east  { set location [list [$floorplan::die xMax] $start] ; set size [list $depth $width] }
-    }
-    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
-      -location [lmap value $location {expr {double($value) / $dbu}}] \
-      -pin_size [lmap value $size {expr {double($value) / $dbu}}]
+    place_edge_pin $name $layer_object $edge $start
     set start [expr {$start + $step}]
   }
   if {$start - $step > $high} {
     utl::error FLW 10 "[llength $names] pins do not fit on the $edge edge"
-  }
-}
-
-# Spread pins over the whole span from low to high, each on the track
-# nearest its even share. spread_pins keeps a whole number of tracks between
-# pins, which packed the 130 pins of a report stream at 3 M7 tracks (0.192 um)
-# into 25 of the 31.7 um of a half column; the global route then moved
-# crossings sideways to the emptier channels (run 021). Here they stand 3 or
-# 4 tracks apart (0.244 um on average).
-proc spread_pins_even {names layer edge low high} {
-  set block [ord::get_db_block]
-  set dbu $floorplan::dbu
-  set layer_object [[$block getTech] findLayer $layer]
-  set grid [$block findTrackGrid $layer_object]
-  if {$edge ni {south north}} {
-    utl::error FLW 11 "spread_pins_even serves the south and north edges, not $edge"
-  }
-  lassign [$grid getGridPatternX 0] origin count_unused pitch
-  set count [llength $names]
-  set share [expr {double($high - $low) / $count}]
-  if {$share < 2 * $pitch} {
-    utl::error FLW 12 "$count pins do not fit on the $edge edge at two tracks apart"
-  }
-  set width [$layer_object getWidth]
-  set depth [expr {[$layer_object getWidth] * 16}]
-  set y [expr {$edge eq "south" ? [$floorplan::die yMin] : [$floorplan::die yMax]}]
-  set index 0
-  foreach name $names {
-    set centre [expr {$low + ($index + 0.5) * $share}]
-    set x [expr {$origin + int(round(($centre - $origin) / $pitch)) * $pitch}]
-    place_pin -pin_name $name -layer $layer -force_to_die_boundary \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -pin_size [list [expr {double($width) / $dbu}] [expr {double($depth) / $dbu}]]
-    incr index
   }
 }
 
@@ -115,8 +108,8 @@ for {set column 0} {$column < 4} {incr column} {
   set x [floorplan::column_x $column]
   foreach im [list $column [expr {$column + 4}]] low [list [expr {$x + $margin}] [expr {$x + $half + $margin}]] {
     set high [expr {$low + $half - 2 * $margin}]
-    spread_pins_even [module_pins rpt $im 128] M7 south $low $high
-    spread_pins_even [module_pins gnt $im 64]  M7 north $low $high
+    spread_pins [module_pins rpt $im 128] M7 south $low $high -even
+    spread_pins [module_pins gnt $im 64]  M7 north $low $high -even
   }
 }
 
