@@ -95,21 +95,23 @@ foreach net [lmap net [[ord::get_db_block] getNets] {expr {[string match clknet_
       list $leaf_net [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     }]] 0]
     lassign $best leaf_net distance
-    # A register far from every leaf gets a leaf buffer of its own beside
-    # the inner net's driver, so that the inner net carries no long branch
-    # (run 017's register lay 44 um from the nearest leaf buffer)
+    # A register far from every leaf gets a leaf buffer of its own, placed
+    # on the register (the detailed placement after the tree legalizes it),
+    # so that the long branch is the inner net's, driven by a tree buffer,
+    # and the leaf wire is short. Run 017's register lay 44 um from the
+    # nearest leaf buffer. In run 022 its own BUFx4 stood beside the inner
+    # net's driver, 40 um away: 70 um of leaf wire, 68.5 ps of clock-pin
+    # slew at SS in flat timing, and the latest arrival of clk (skew
+    # 100.8 ps against 100 ps).
     if {$distance > $leaf_reach} {
-      set driver [[$net getFirstOutput] getInst]
       set buffer [odb::dbInst_create $block $leaf_master clk_leaf_$moved]
-      $buffer setLocation {*}[$driver getLocation]
+      $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set leaf_net [odb::dbNet_create $block clk_leaf_${moved}_out]
       $leaf_net setSigType CLOCK
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $leaf_net
-      set x_driver [lindex [$driver getLocation] 0]
-      set y_driver [lindex [$driver getLocation] 1]
-      set distance [expr {abs($x_driver - $x) + abs($y_driver - $y)}]
+      set distance 0
     }
     $pin disconnect
     $pin connect $leaf_net
