@@ -263,3 +263,14 @@ and DRC count are blank where routing was not reached.
      - 0 (router, 0 after the ECO)
      - 6,158.8 (sign-off)
      - ``022_clean_signoff.rst``
+   * - 023
+     - top
+     - 18c0232, ffe57f6
+     - tree step again on the working build's placement with the far register's leaf buffer on the register: its clock-pin slew 13.1 ps (was 38.1) and arrival 483.3 ps (was 489.0) on placement estimates at SS; pin script merged, 0 of 1,618 pins moved
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``023_leaf_buffer_trial.rst``
