@@ -74,3 +74,20 @@ placed, ran the new script over it, and compared every pin's layer and box
 before and after: 0 of 1,618 pins moved. The old script gave 0 as well.
 A copy of the new script without ``-even`` moved 1,543, so the comparison
 can fail.
+
+5 Derates in the tile's timing views
+====================================
+
+The views' SDC (``flow/tile/write_views.tcl``) keeps the specification's
+derates (early 0.95, late 1.05), and the top applies its own to the
+model's arcs, so a double count was a candidate cause of the tile's fast
+model reading about 220 ps from ``clk`` to ``pm_port[39]`` where flat
+timing reads 189.7 ps (run 022). A scratch copy of the script without the
+``set_timing_derate`` lines wrote the fast view again from the working
+build's routed tile: the ``pm_port[39]`` clock-to-output tables were equal
+to the last digit with and without the derates (213.57 to 318.86 ps over
+the seven loads). ``write_timing_model`` does not carry the SDC's derates
+into the model, so they are not the cause, and the script is unchanged.
+The gap stays open as a weakness of the model (one table per arc, no
+input-slew index on the clock pin); the top's ECO still takes the tile's
+early arcs at 0.85 in its hold repair.
