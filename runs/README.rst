@@ -274,3 +274,14 @@ and DRC count are blank where routing was not reached.
      -
      -
      - ``023_leaf_buffer_trial.rst``
+   * - 024
+     - both
+     - ffe57f6
+     - ``make signoff`` from a clean checkout, every stage rebuilt, runs recorded; SIGNOFF PASS at both levels in both power runs; ``make checks`` passed (flat hold across the tile boundary +6.8 ps at FF, flat clk skew 79.3 ps at SS); worst crossing slew 0.3181 ns at SS
+     - +62.4 (sign-off)
+     - 0
+     - +5.9 (sign-off, at SS; +7.0 at FF); +0.6 flat at FF inside the tiles
+     - 0
+     - 0 (router, 0 after the ECO)
+     - 6,175.7 (sign-off)
+     - ``024_clean_signoff.rst``
