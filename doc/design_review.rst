@@ -259,11 +259,11 @@ are listed below.
        183 pins read up to 0.4535 ns at SS (run 020). With the rims
        obstructed and no M3 or M5 beside the tiles, every crossing runs on
        M7, and 4 pins read up to 0.3324 ns, on crossings that jog into a
-       channel (run 022). Open: the pins spread over the whole half column
-       left none over 320 ps on the detailed route's extraction (run 021),
-       not yet through sign-off.
-     - Sign-off electrical check of the rebuilt top, slew at SS (run 022,
-       open, listed in the pending list)
+       channel (run 022). With the pins spread over the whole half column
+       and an M7 global-route adjustment of 0.05, none is over the limit,
+       and the worst reads 0.3181 ns at SS (run 024).
+     - Sign-off electrical check of the rebuilt top, slew at SS (run 024,
+       passed)
    * - D2
      - The top's ring registers in the test modes could lead group 0's other
        registers by about 380 ps if the mux's test input were taken near the
@@ -298,14 +298,15 @@ drift of the ring balance from SS to FF, the mirrored tiles on one feeder,
 shift insertion with the added leaf buffer, the asynchronous ring crossings
 with the added ring delay, and the M7 tracks over a tile.
 
-6 State of Each Entry After Run 022
+6 State of Each Entry After Run 024
 ===================================
 
-Each entry's cover as it stood after run 022 (``make signoff`` from a clean
-checkout at 5c16e9c) and the CI run of 2c80e74 (13 steps passed, 0 failed,
-fresh clone with an empty home folder). The bench tests named in the cover
-columns run in CI's bench step and in the ``bench`` check of every sign-off
-run of run 022 (14 of 14 items passed at the top).
+Each entry's cover as it stood after run 024 (``make signoff`` from a clean
+checkout at ffe57f6, SIGNOFF PASS at both levels in both power runs, and
+``make checks`` passed) and the CI run of ffe57f6 (13 steps passed, 0
+failed, fresh clone with an empty home folder). The bench tests named in
+the cover columns run in CI's bench step and in the ``bench`` check of
+every sign-off run of run 024 (14 of 14 items passed at the top).
 
 .. list-table::
    :header-rows: 1
@@ -313,51 +314,52 @@ run of run 022 (14 of 14 items passed at the top).
 
    * - Ref
      - State
-     - Evidence after run 022
+     - Evidence after run 024
    * - R1 to R4, R9, C1, C3, S2, S3
      - closed
-     - bench tests of their cover column in CI at 2c80e74 and in sign-off's
-       ``bench`` check (run 022); the four-state run of R9 in CI's
+     - bench tests of their cover column in CI at ffe57f6 and in sign-off's
+       ``bench`` check (run 024); the four-state run of R9 in CI's
        ``xcheck`` step
    * - R5, R6, S1, C2
      - closed
      - ``testmode`` in the bench; shift and capture timing met at every
-       corner in sign-off (run 022, setup +476.3 ps, hold +7.1 ps at FF);
-       gate-level scan load, capture and unload of every chain at both
-       levels passed (run 022), through all 36 latches at the top
+       corner in sign-off (run 024, setup +491.6 ps at SS, hold +8.2 ps at
+       FF); gate-level scan load, capture and unload of every chain at both
+       levels passed (run 024), through all 36 latches at the top
    * - R7
      - closed
-     - sign-off's clocks check passed at both levels (run 022); the flat
-       port-register offsets of every tile are listed in run 022's flat
-       clock log
+     - sign-off's clocks check passed at both levels (run 024, port-register
+       skew of clk 17.7 ps at SS against 55.6 ps); the flat port-register
+       offsets of every tile are listed in run 024's flat clock log
    * - R8
-     - closed at the tile, open at the top
-     - tile skew 33.3 ps at SS with the ring flops (run 022); on the routed
-       top, scan_clk0's flat skew is 100.8 ps at SS in shift and capture,
-       over the 100 ps limit (``signoff/pending``, ``flat_clocks``)
+     - closed
+     - tile skew 33.3 ps at SS with the ring flops; flat scan_clk0 skew on
+       the routed top 79.3 ps at SS in shift and capture, scan_clk1 to
+       scan_clk3 at most 60.7 ps (run 024)
    * - R10
      - closed
-     - flat insertion at SS: clk 535.9 ps (600 ps), shift clocks at most
-       680.3 ps (700 ps), run 022
+     - flat insertion at SS: clk 516.1 ps (600 ps), shift clocks at most
+       664.4 ps (700 ps), run 024
    * - R11
      - closed
      - each top run read its own mode's tile report: functional 83.7 mW,
-       IR drop 1.57%; shift 50.6 mW, 0.62% (run 022)
+       IR drop 1.41%; shift 50.5 mW, 0.62% (run 024)
    * - S4
      - closed
-     - top setup +53.1 ps at SS in sign-off (run 022)
+     - top setup +62.4 ps at SS in sign-off (run 024)
    * - D1
-     - open
-     - 4 slew pins at SS, worst 0.3324 ns (run 022); next fix in the commits
-       after 5c16e9c (run 021), not yet signed off
+     - closed
+     - no slew pin over 0.32 ns at any corner; worst crossing input
+       0.3181 ns at SS, a margin of 1.9 ps (run 024)
    * - D2
-     - open
-     - the flat scan_clk0 skew, ring registers included, reads 100.8 ps at
-       SS (run 022; 81.1 ps in run 017); the latest register is
-       ``u_mod_match/tie_first[0]``, not a ring register
+     - closed
+     - flat scan_clk0 skew, ring registers included, 79.3 ps at SS (run 024;
+       100.8 ps in run 022, before the far register's leaf buffer was
+       placed on the register, run 023 record)
    * - D3
      - closed
-     - setup +53.1 ps at SS and hold +6.5 ps at FF in sign-off (run 022)
+     - setup +62.4 ps at SS and hold +5.9 ps (+7.0 ps at FF) in sign-off;
+       flat hold across the tile boundary +6.8 ps at FF (run 024)
    * - D4
      - closed
      - specification sections 9 and 10

@@ -11,30 +11,22 @@ OpenROAD-flow-scripts.
 
 ![Routed top](doc/images/msched_top_routed.png)
 
-The routed top after its ECO (run 022, written by `make top-routed-picture`):
+The routed top after its ECO (run 024, written by `make top-routed-picture`):
 eight tiles in two rows with the north row mirrored, on the core's south and
 north edges, and the 55 um spine between them holding the west-end units, the
 receivers and grant formatters of each column, and the module match at the
 centre. The routed tile of the same run is in
 `doc/images/msched_tile_routed.png`.
 
-**The design is not signed off.** Run 022 rebuilt both levels from a clean
-checkout at 5c16e9c with `make signoff`. The tile gave SIGNOFF PASS in both
-power-mode runs. The top gave SIGNOFF OPEN in both, on one class: 4 south
-crossing port-buffer inputs over the slew limit at SS (worst 0.3324 ns
-against 0.32 ns; 183 pins up to 0.4535 ns in run 020), now that every
-crossing runs on M7 over the tiles. Every other check of the top passed, DRC
-and LVS included; setup is +53.1 ps at SS and hold +6.5 ps at FF in its own
-sign-off. `make checks` failed on two items: flat hold at FF across the tile
-boundary (-4.6 ps on 5 paths out of `u_tile0` and `u_tile4`; -3.8 ps in run
-020), which the tile's fast model hides from the top's run, and flat clock
-skew at SS (100.8 ps against 100 ps for clk and scan_clk0; 91.0 ps in run
-020). The three misses stand in `signoff/pending`. Commit 2c80e74 and later carry the next fixes of both
-(pins spread over the whole half column with an M7 global-route adjustment,
-run 021: no crossing over 320 ps on the detailed route's extraction; and a
-stronger early derate of the tiles' arcs in the ECO's hold repair); they have
-not been through a clean `make signoff` (on the working build, run 021, a partial sign-off of electrical and slack passed with the worst crossing at 0.3189 ns, and flat hold across the tile boundary read +7.9 ps at FF), and the clock skew has no fix yet. The hand-off views of release 1.0
-are built from run 022's databases, which are not signed off.
+**The design is signed off.** Run 024 rebuilt both levels from a clean
+checkout at ffe57f6 with `make signoff` (4 h 05 min): SIGNOFF PASS for
+`msched_tile-func`, `msched_tile-shift`, `msched_top-func` and
+`msched_top-shift`, and every script of `make checks` passed (flat timing
+in every mode at SS and FF, insertion and skew per domain, cell mix, chains,
+gate-level scan load, capture and unload, iteration figures).
+`signoff/pending` is empty. The thinnest margins: the worst crossing slew is
+0.3181 ns against 0.32 ns at SS, and flat hold inside the tiles is +0.6 ps
+at FF. Release 1.0 is described below.
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
@@ -58,56 +50,58 @@ measurement, with the run that made it (records in `runs/`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 010, d4e904a |
-| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO (repeated in run 016) | 010, d4e904a; 016 (tile inputs as at d4e904a) |
-| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup +53.1 ps at SS, met in every mode and corner; hold +6.5 ps at FF | 022, 5c16e9c |
-| Flat timing over both levels, every mode | 0 | routed top after the ECO, sign-off parasitics of both levels: setup +41.6 ps at SS; hold at FF +0.8 ps inside the tiles and **-4.6 ps** across the tile boundary (5 paths out of `u_tile0` and `u_tile4`, every mode; open) | 022, 5c16e9c, `scripts/flat_timing.sh` |
+| Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 024, ffe57f6 (tile inputs as at d4e904a, run 010) |
+| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 024, ffe57f6 (first in run 010) |
+| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup +62.4 ps at SS, met in every mode and corner; hold +5.9 ps (at SS; +7.0 ps at FF) | 024, ffe57f6 |
+| Flat timing over both levels, every mode | 0 | routed top after the ECO, sign-off parasitics of both levels: setup +41.6 ps at SS; hold at FF +0.6 ps inside the tiles and +6.8 ps across the tile boundary, in func, shift and capture | 024, ffe57f6, `scripts/flat_timing.sh` |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 |
 | Mean match size, power virus | none | 15.66 of 16 pairs | 010, bench `workload` |
-| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16; 29 and 19 | CI run at 84e22a9 |
+| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16 (2 and 1 proved equivalent); 29 and 19 | 024, ffe57f6, sign-off (first in CI at 84e22a9) |
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check |
-| SLVT share | at most 32% of instances | tile 9.8%; top 21.8% after the ECO | 022, 5c16e9c, `cell_mix.py` |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 5.82% after the ECO (358.2 um2) | 022, 5c16e9c, `cell_mix.py` |
+| SLVT share | at most 32% of instances | tile 9.8%; top 21.7% after the ECO | 024, ffe57f6, `cell_mix.py` |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 6.07% after the ECO (374.8 um2) | 024, ffe57f6, `cell_mix.py` |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 |
-| Top instances | about 16,000 | 38,495 after synthesis | 005 |
+| Top instances | about 16,000 | 38,487 after synthesis | 024, ffe57f6 |
 | Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 535.9 ps at SS | 022, 5c16e9c, `scripts/flat_timing.sh` |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 580.0 to 680.3 ps at SS | 022, 5c16e9c, `scripts/flat_timing.sh` |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: **clk 100.8 ps** (the clock sequencer's seven root registers left out; latest `u_mod_match/tie_first[0]`; open), ring_clk 53.1 ps, **scan_clk0 100.8 ps** (open), scan_clk1 to scan_clk3 at most 62.4 ps, lockup latches included | 022, 5c16e9c, `scripts/flat_timing.sh` |
-| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.49% at 7.77 mW; top 1.57% at 83.7 mW, power window after the first grant message (51 slots) | 022, 5c16e9c, sign-off |
-| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.6 mW | 022, 5c16e9c, sign-off |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 516.1 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 554.3 to 664.4 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 79.3 ps (the clock sequencer's seven root registers left out), ring_clk 38.8 ps, scan_clk0 79.3 ps, scan_clk1 to scan_clk3 at most 60.7 ps, lockup latches included | 024, ffe57f6, `scripts/flat_timing.sh` |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.49% at 7.77 mW; top 1.41% at 83.7 mW, power window after the first grant message (51 slots) | 024, ffe57f6, sign-off |
+| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.5 mW | 024, ffe57f6, sign-off |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
-| Scan chains, top | top segments no longer than a tile chain | 12 chains of 3,742 to 3,750 bits, longest top segment 251 against tile chains of 405 to 406, 36 latches (routed top after the ECO) | 022, 5c16e9c, `scripts/check_chains.py` |
-| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 97 s); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 15.1 min build and 25.2 min run) | 022, 5c16e9c, `scripts/scan_shift_sim.py` |
-| Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 010 |
-| Top DRC and LVS | clean | DRC pass (0 violations) and LVS pass, after the ECO in both power-mode runs | 022, 5c16e9c, sign-off |
-| Top routing | clean | 0 violations (37 min 31 s, 14 threads); global routing without overflow (774,399 um), every crossing on M7; sign-off routing and LVS pass | 022, 5c16e9c |
-| Crossing slew (port-buffer inputs) | 0.32 ns | **4 pins over at SS**, worst 0.3324 ns (open); TT and FF pass | 022, 5c16e9c, sign-off |
+| Scan chains, top | top segments no longer than a tile chain | 12 chains of 3,742 to 3,750 bits, longest top segment 251 against tile chains of 405 to 406, 36 latches (routed top after the ECO) | 024, ffe57f6, `scripts/check_chains.py` |
+| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 97 s); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 16.4 min build and 27.2 min run) | 024, ffe57f6, `scripts/scan_shift_sim.py` |
+| Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 024, ffe57f6, sign-off |
+| Top DRC and LVS | clean | DRC pass (0 violations) and LVS pass, after the ECO in both power-mode runs | 024, ffe57f6, sign-off |
+| Top routing | clean | 0 violations (35 min 40 s, 14 threads); global routing without overflow (767,099 um), every crossing on M7; sign-off routing and LVS pass | 024, ffe57f6 |
+| Crossing slew (port-buffer inputs) | 0.32 ns | 0 pins over; worst `u_port_buf_s882_1435/A` 0.3181 ns at SS, 0.248 ns at TT | 024, ffe57f6, sign-off |
+| Clock-pin slew at TT | 60 ps | tile 32.2 ps; top 32.0 ps | 024, ffe57f6, sign-off |
 
 ## Sign-off
 
-`make signoff` at 5c16e9c (run 022) ran the four whole `signoff` runs with
+`make signoff` at ffe57f6 (run 024) ran the four whole `signoff` runs with
 `--record` and then `make checks`. Console lines are in
-`runs/reports/022_signoff.txt`.
+`runs/reports/024_signoff.txt`, and `runs/signoff.csv` is the file that the
+run wrote.
 
 | Run | Verdict | Failed or open checks |
 |---|---|---|
-| `msched_tile-func` | PASS | none |
-| `msched_tile-shift` | PASS | none |
-| `msched_top-func` | OPEN | electrical: 4 slew pins at SS (worst 0.3324 ns), listed in `signoff/pending` |
-| `msched_top-shift` | OPEN | the same |
+| `msched_tile-func` | PASS | none (27 passed) |
+| `msched_tile-shift` | PASS | none (27 passed) |
+| `msched_top-func` | PASS | none (29 passed) |
+| `msched_top-shift` | PASS | none (29 passed) |
 
-Every other check passed in both top runs (28), DRC and LVS included;
-antenna is N/A (the kit has no antenna rules). In `make checks`, flat timing
-failed on hold at FF (-4.6 ps) and the flat clock check on skew at SS
-(100.8 ps for clk and scan_clk0); chains, gate-level scan simulations of
-both levels, cell mix and iteration figures passed. `scripts/check_record.py`
-passed on all four reports.
+Not applicable in every run: frozen (the configurations freeze nothing),
+antenna (the kit has no antenna rules), rebuilt (no committed view is
+listed), faults (none is listed), record (written, not compared, in a
+`--record` run); at the tile also macros and levels (it holds no macro).
+`make checks` passed every script. `scripts/check_record.py` passed on all
+four reports.
 
 ## Release 1.0
 
