@@ -434,8 +434,9 @@ two tiles. The feeders are delayed until the tiles' pins lead the top's
 registers by the tile's own insertion. Every register of the top is driven by
 a leaf buffer of its tree. A register that the tree builder leaves on an inner
 tree net is moved to the nearest leaf, or gets a leaf buffer of its own when
-no leaf lies within 15 um, and no long-wire repair buffer may stand on a clock
-net.
+no leaf lies within 15 um. That buffer is placed on the register, so that the
+long branch is driven by the inner net's tree buffer and the leaf wire stays
+short. No long-wire repair buffer may stand on a clock net.
 
 In the test modes the ring clock mux passes group 0's clock, taken from the
 west half of its trunk ahead of the column taps, and the top's ring
