@@ -13,19 +13,17 @@ placed in the chip as one macro. Its ports and registers are specified in
 below, and its behaviour in "Zhytomyr-SCH Module-First Crossbar Scheduler",
 called the specification below.
 
-The hand-off views of release 1.0 are built from the databases of run 022,
+The hand-off views of release 1.0 are built from the databases of run 024,
 in which ``make signoff`` rebuilt both levels from a clean checkout at
-commit 5c16e9c; ``make load-views`` loaded each of them once and every load
-passed (tile LEF 266 pins, Liberty 274 pins at three corners; top LEF 1,620
-pins, Liberty 1,630 pins at three corners; netlists 0 unresolved; the top's
-GDS with 8 tile placements). The tile is signed off in that run. The top is
-not, and what remains open is listed in section 8. Figures in the sections
-below that name run 020 were measured on run 020's build, which had the
-same tile, placement and tree as run 022 but the earlier top routing and
-ECO. Every figure below that a run measured
-names its run and stands in a table. A figure that run 020 did not measure
-again keeps the run that made it. A run record is named by its number (run
-020 record for ``runs/020_clean_signoff.rst``).
+commit ffe57f6. Both levels are signed off in that run. The tile and the top
+each gave SIGNOFF PASS in the functional and the shift power-mode run, and
+every project check of ``make checks`` passed. ``make load-views`` then
+loaded each view once and every load passed (section 1.1). The release run
+of ``signoff run --release`` on these databases is recorded in ``runs/``.
+Every figure below that a run measured names its run and stands in a table.
+A figure that run 024 did not measure again keeps the run that made it, and
+this is said where it occurs. A run record is named by its number (run 024
+record for ``runs/024_clean_signoff.rst``).
 
 1.1 Hand-off views
 ------------------
@@ -83,16 +81,16 @@ The database and run behind each level are listed below.
      - Sign-off
    * - ``msched_tile``
      - routed tile after its hold ECO (``build/tile_eco``)
-     - run 020, every stage rebuilt at bb59258
-     - SIGNOFF PASS in both power modes, run 020
+     - run 024, every stage rebuilt at ffe57f6
+     - SIGNOFF PASS in both power modes, run 024
    * - ``msched_top``
      - routed top after its ECO (``build/top_eco``)
-     - run 020, every stage rebuilt at bb59258
-     - SIGNOFF FAIL in both power modes, run 020 (section 8)
+     - run 024, every stage rebuilt at ffe57f6
+     - SIGNOFF PASS in both power modes, run 024
 
-In run 020 ``make load-views`` loaded each view once, the LEF, Liberty,
+After run 024 ``make load-views`` loaded each view once, the LEF, Liberty,
 netlist and SPEF in OpenROAD with a timing report at each corner and the GDS
-in KLayout. The results in its logs are listed below.
+in KLayout. The results in its logs (``build/load_views``) are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +109,12 @@ in KLayout. The results in its logs are listed below.
    * - ``msched_top``
      - 293.490 by 322.380 um, 1,620 pins
      - 1,630 pins at each corner
-     - 121,857 instances, 0 unresolved, LOAD PASS
+     - 122,394 instances, 0 unresolved, LOAD PASS
      - 293.490 by 322.380 um as in the LEF, 8 placements of
        ``msched_tile``, GDS PASS
 
 The Liberty corners are listed below. The voltage and temperature are those
-in the headers of the run 020 hand-off models. The headers name no process,
+in the headers of the run 024 hand-off models. The headers name no process,
 so the process column gives the corner that the suffix stands for.
 
 .. list-table::
@@ -164,12 +162,9 @@ south edge of the core in orientation R0, and the north row sits on the north
 edge mirrored about the x axis (MX). All tile pins lie on the tile's
 own north edge, so in both rows they face the spine between the rows. A
 mirror about the x axis keeps x, so a tile pin has the same offset from the
-tile's west edge in either row. The placement of run 020 is listed below.
-The lower left corners and orientations are those of the eight placements
-of ``msched_tile`` in the run 020 hand-off GDS. The GDS names no instances,
-so the instance at each place is taken from the placement of run 017
-(``6_final.def`` of ``build/top_eco``, where R0 is written N and MX is
-written FS).
+tile's west edge in either row. The placement of run 024 is listed below,
+as given in its final top DEF (``6_final.def`` of ``build/top_eco``, where
+R0 is written N and MX is written FS).
 
 .. list-table::
    :header-rows: 1
@@ -229,30 +224,27 @@ written FS).
      - MX
      - 3
 
-In run 020 the spine runs from y = 133.654 um to y = 188.460 um (54.806
-um). Column k of
-the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and k+4, ``mod_match``
-sits at the centre, and ``clk_gen``, ``rst_sync``, ``ring_node`` and
-``slot_timer`` sit at the west end (specification, section 9). The channels
-between the columns are 6.025, 6.025 and 5.929 um wide. The tile abstract
-obstructs M1 to M6 over its outline less a rim, so the top's wires are meant
-to cross a tile on M7 only and to run horizontally in the spine. The rim is
-0.781 um wide on the west side, 1.109 um on the east side and 1.057 um on the
-edge away from the spine (run 020 hand-off tile LEF). The router of run 020
-laid 635 nets in these rims, among them the report crossings that missed the
-slew limit (run 020 record, section 3). Since commit 5c16e9c the top's
-global-route step (``flow/top/pre_route.tcl``) adds routing obstructions of
-its own: each rim without a tile signal pin on M2 to M6 (24 rims; the rim
-along the spine, with the tile's M5 pins, stays open), and M3 and M5 in the
-three channels and the die's west and east strips from the die edge to the
-spine (10 areas), so that every vertical wire outside the spine runs on M7
-(run 021 record). A chip that places the tile elsewhere needs the same rim
-obstructions at its own level, since the tile's abstract does not carry
-them.
+In run 024 the spine runs from y = 133.654 um to y = 188.460 um (54.806
+um). Column k of the spine holds ``rpt_rx`` and ``gnt_fmt`` of IMs k and
+k+4, ``mod_match`` sits at the centre, and ``clk_gen``, ``rst_sync``,
+``ring_node`` and ``slot_timer`` sit at the west end (specification, section
+9). The channels between the columns are 6.025, 6.025 and 5.929 um wide. The
+tile abstract obstructs M1 to M6 over its outline less a rim, so the top's
+wires are meant to cross a tile on M7 only and to run horizontally in the
+spine. The rim is 0.781 um wide on the west side, 1.109 um on the east side
+and 1.057 um on the edge away from the spine (run 024 hand-off tile LEF).
+Since commit 5c16e9c the top's global-route step (``flow/top/pre_route.tcl``)
+adds routing obstructions of its own: each rim without a tile signal pin on
+M2 to M6 (24 rims; the rim along the spine, with the tile's M5 pins, stays
+open), and M3 and M5 in the three channels and the die's west and east
+strips from the die edge to the spine (10 areas), so that every vertical
+wire outside the spine runs on M7 (run 021 record). A chip that places the
+tile elsewhere needs the same rim obstructions at its own level, since the
+tile's abstract does not carry them.
 
 The tile pins are 0.024 by 0.084 um on M5. Their groups along the tile edge
 are listed below, as centres measured from the tile's west edge in the run
-020 hand-off tile LEF.
+024 hand-off tile LEF.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +282,7 @@ stream pins use M7 so that their wires can cross the tiles to the spine, and
 the other pins sit on M6 over the spine. Every pin takes the minimum width of
 its layer, 0.032 um, and is 0.512 um deep, because the DRC deck bars M6 and
 M7 widths that are an even multiple of the minimum. The pins of each edge are
-listed below, counted in the run 020 hand-off LEF.
+listed below, counted in the run 024 hand-off LEF.
 
 .. list-table::
    :header-rows: 1
@@ -305,12 +297,12 @@ listed below, counted in the run 020 hand-off LEF.
      - M7
      - ``rpt_valid``, ``rpt_sof``, ``rpt_data``
      - 1,040
-     - x = 7.440 to 285.968
+     - x = 4.112 to 289.296
    * - north
      - M7
      - ``gnt_valid``, ``gnt_sof``, ``gnt_data``
      - 528
-     - x = 5.264 to 288.144
+     - x = 4.240 to 289.168
    * - west
      - M6
      - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
@@ -328,11 +320,12 @@ The west pins follow each other from south to north in the order of the table
 row, bus bits in ascending order, at a pitch of 1.408 um. The east pins run
 ``scan_out[0]`` to ``scan_out[11]`` and then ``scan_clk3_out`` at 4.032 um.
 
-The stream pins of IM k lie in the west half of column k and those of IM k+4
-in the east half. Within an IM the order from west to east is ``valid``,
-``sof`` and then the data bits in ascending order, at 0.192 um on the south
-edge and 0.448 um on the north edge. The pin centres of each IM are listed
-below.
+The stream pins of IM k are spread over the whole west half of column k
+and those of IM k+4 over the east half. Within an IM the order from west to
+east is ``valid``, ``sof`` and then the data bits in ascending order. The
+report pins are 0.192 or 0.256 um apart (3 or 4 M7 tracks) and the grant
+pins 0.448 or 0.512 um apart (7 or 8 tracks). The pin centres of each IM in
+the run 024 hand-off LEF are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -343,36 +336,36 @@ below.
      - Grant pins, north (x, um)
    * - 0
      - 0
-     - 7.440 to 32.208
-     - 5.264 to 34.384
+     - 4.112 to 35.536
+     - 4.240 to 35.408
    * - 4
      - 0
-     - 41.104 to 65.872
-     - 38.928 to 68.048
+     - 37.776 to 69.200
+     - 37.904 to 69.072
    * - 1
      - 1
-     - 80.784 to 105.552
-     - 78.608 to 107.728
+     - 77.456 to 108.944
+     - 77.584 to 108.816
    * - 5
      - 1
-     - 114.512 to 139.280
-     - 112.336 to 141.456
+     - 111.184 to 142.608
+     - 111.248 to 142.480
    * - 2
      - 2
-     - 154.192 to 178.960
-     - 152.016 to 181.136
+     - 150.864 to 182.288
+     - 150.992 to 182.160
    * - 6
      - 2
-     - 187.856 to 212.624
-     - 185.680 to 214.800
+     - 184.528 to 216.016
+     - 184.656 to 215.888
    * - 3
      - 3
-     - 227.536 to 252.304
-     - 225.360 to 254.480
+     - 224.208 to 255.632
+     - 224.336 to 255.504
    * - 7
      - 3
-     - 261.200 to 285.968
-     - 259.024 to 288.144
+     - 257.872 to 289.296
+     - 258.000 to 289.168
 
 Each IM has 130 report pins and 66 grant pins. Every signal port meets one
 buffer of its own (``flow/top/port_buffers.tcl``). The buffer of a south or
@@ -464,20 +457,20 @@ mode (``signoff/msched_top.toml``).
      - 0.7%
      - 0.49% at 7.77 mW
      - 0.12% at 5.56 mW
-     - run 020, sign-off reports of ``msched_tile-func`` and
+     - run 024, sign-off reports of ``msched_tile-func`` and
        ``msched_tile-shift``
    * - ``msched_top``
      - 1.7%
-     - 1.57% at 83.8 mW
-     - 0.62% at 50.6 mW
-     - run 020, sign-off reports of ``msched_top-func`` and
-       ``msched_top-shift``, and run 020 record, section 2
+     - 1.41% at 83.7 mW
+     - 0.62% at 50.5 mW
+     - run 024, sign-off reports of ``msched_top-func`` and
+       ``msched_top-shift``, and run 024 record, section 2
 
-The functional power of run 020 is taken over 51 whole slots of grant
+The functional power of run 024 is taken over 51 whole slots of grant
 messages, from 58.883 ns to 1,078.781 ns of the bench run, so reset and
 pipeline fill are left out ("Zhytomyr-SCH Verification Plan", section 4).
 The shift power is taken from 5,183.8 ns to 7,683.8 ns of the shift bench
-run. Both windows are as the run 020 sign-off reports give them.
+run. Both windows are as the run 024 sign-off reports give them.
 
 5 Clocks
 ========
@@ -533,17 +526,17 @@ spine. Group 0 has a binary trunk whose root sits between columns 1 and 2 and
 whose four column taps carry the top's registers. Each group clock has a
 feeder of its own to the ``clk`` pins of its two tiles, delayed until the
 tile pins are ahead of the top's registers by the tile's own mean insertion
-(239.5 ps at SS in run 020), and each tile ``ring_clk`` pin is delayed until
+(239.5 ps at SS in run 024), and each tile ``ring_clk`` pin is delayed until
 the tile ring registers meet the top's (``flow/top/clock_trunk.tcl``,
 ``flow/top/cts.tcl``, ``flow/top/config.mk``).
 
 The measured insertion delays at SS are listed below, flat over both levels
 on the sign-off netlists and SPEFs (``scripts/flat_timing.sh`` in ``make
-checks``). The seven registers of the clock sequencer are left out of
-``clk``, because they exchange no data with the registers of the tree. The
-shift clocks are given in the shift mode, and the capture mode gives the same
-or lower figures. The last row is the arrival that the functional port
-budgets count from (section 6).
+checks``, summarized in ``build/flat/summary.txt``). The seven registers of
+the clock sequencer are left out of ``clk``, because they exchange no data
+with the registers of the tree. The shift clocks are given in the shift
+mode, and the capture mode gives the same or lower figures. The last row is
+the arrival that the functional port budgets count from (section 6).
 
 .. list-table::
    :header-rows: 1
@@ -561,57 +554,57 @@ budgets count from (section 6).
    * - ``clk``
      - func
      - 44,172
-     - 435.0
-     - 471.7
-     - 526.1
-     - 91.0
+     - 436.8
+     - 470.2
+     - 516.1
+     - 79.3
      - 600, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``ring_clk``
      - func
      - 816
-     - 280.0
-     - 306.5
-     - 336.6
-     - 56.6
+     - 280.2
+     - 300.9
+     - 319.0
+     - 38.8
      - none, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``scan_clk0``
      - shift
      - 15,774
-     - 576.2
-     - 611.0
-     - 667.2
-     - 91.0
+     - 576.1
+     - 608.2
+     - 655.4
+     - 79.3
      - 700, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``scan_clk1``
      - shift
      - 9,754
-     - 518.2
-     - 536.4
-     - 579.0
-     - 60.8
+     - 513.6
+     - 530.9
+     - 574.3
+     - 60.7
      - 700, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``scan_clk2``
      - shift
      - 9,754
-     - 546.5
-     - 560.2
-     - 587.6
-     - 41.2
+     - 540.1
+     - 553.6
+     - 593.7
+     - 53.6
      - 700, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``scan_clk3``
      - shift
      - 9,742
-     - 634.2
-     - 648.1
-     - 668.2
-     - 34.0
+     - 630.5
+     - 644.3
+     - 664.4
+     - 33.9
      - 700, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``clk``, tile alone
      - func
      - 4,796
@@ -620,19 +613,20 @@ budgets count from (section 6).
      - 259.6
      - 33.3
      - 600, 100
-     - run 020, ``runs/reports/020_signoff.txt``
+     - run 024, ``make checks``
    * - ``clk``, port reference
      - func
      - top only
      -
-     - 504.0
+     - 498.4
      -
      -
      -
-     - run 020, sign-off report of ``msched_top-func``
+     - run 024, sign-off report of ``msched_top-func``
 
-The same port reference is 382.2 ps at TT and 311.5 ps at FF in the run 020
-sign-off report of ``msched_top-func``. The functional port budgets count
+The same port reference is 375.4 ps at TT and 303.9 ps at FF in the run 024
+sign-off report of ``msched_top-func``, and the top's port registers lie
+within 17.7 ps of it at SS (limit 55.6 ps). The functional port budgets count
 from the mean arrival at the top's own registers (section 6), so a neighbour
 that exchanges report or grant words with the block balances its port
 registers against that arrival rather than against the ``clk`` pin.
@@ -741,7 +735,8 @@ pin with the clock latency ignored and has no hold check. In the test modes
 the tester drives inputs between a quarter and a half group period after the
 forwarded edge and strobes outputs a quarter period before the next one.
 
-The timing of the views at sign-off is listed below.
+The timing at sign-off of each level and of both levels flat is listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -751,22 +746,25 @@ The timing of the views at sign-off is listed below.
      - Result
      - Run, source
    * - Top, setup, func at SS
-     - +10.9 ps
-     - run 020, sign-off reports of ``msched_top-func`` and
+     - +62.4 ps
+     - run 024, sign-off reports of ``msched_top-func`` and
        ``msched_top-shift``
    * - Top, hold, worst mode
-     - +32.4 ps at SS, +4.5 ps at FF
-     - run 020, sign-off reports of ``msched_top-func`` and
+     - +5.9 ps at SS, +7.0 ps at FF
+     - run 024, sign-off reports of ``msched_top-func`` and
        ``msched_top-shift``
+   * - Flat, setup, worst mode at SS
+     - +41.6 ps, inside the tiles
+     - run 024, ``make checks``
    * - Flat, hold across the tile boundary, worst mode
-     - +42.0 ps at SS, -3.8 ps at FF on 10 paths, open (section 8)
-     - run 020, ``runs/reports/020_signoff.txt``
+     - +51.4 ps at SS, +6.8 ps at FF
+     - run 024, ``make checks``
    * - Flat, hold inside the tiles at FF
-     - +0.6 ps
-     - run 020, ``runs/reports/020_signoff.txt``
+     - +0.6 ps (section 8)
+     - run 024, ``make checks``
    * - Tile, setup at SS and hold at FF
      - +41.6 ps and +1.0 ps
-     - run 020, sign-off reports of ``msched_tile-func`` and
+     - run 024, sign-off reports of ``msched_tile-func`` and
        ``msched_tile-shift``
 
 7 Resets, Register Ring and Test Modes
@@ -837,7 +835,7 @@ Each top chain c runs from ``scan_in[c]`` through two segments of the top's
 own flip-flops and the tile chain c of all eight tiles to ``scan_out[c]``.
 Tiles k and k+4 form group k, and the top's own flip-flops belong to group 0.
 A chain crosses to the next group only through a lockup latch. The chains of
-run 020 are listed below (``msched_top.chains`` and ``msched_tile.chains`` of
+run 024 are listed below (``msched_top.chains`` and ``msched_tile.chains`` of
 the hand-off).
 
 .. list-table::
@@ -849,21 +847,20 @@ the hand-off).
      - Run, source
    * - Chains
      - 12, of 3,742 to 3,750 bits
-     - run 020, ``msched_top.chains``
+     - run 024, ``msched_top.chains``
    * - Top scan flip-flops
      - 6,020 in 24 segments of 250 to 251
-     - run 020, ``msched_top.chains``
+     - run 024, ``msched_top.chains``
    * - Tile chains
      - 12 a tile, of 405 to 406 flip-flops
-     - run 020, ``msched_tile.chains``
+     - run 024, ``msched_tile.chains``
    * - Lockup latches
      - 36
-     - run 020, ``msched_top.chains``
+     - run 024, ``msched_top.chains``
    * - Gate-level load, capture and unload
      - SCAN PASS on the 12 chains of each level, 44,988 flip-flops in the
        top's chains
-     - run 020 record, section 2, ``runs/reports/020_signoff.txt`` and the
-       chain files
+     - run 024 record, section 3, and the chain files
 
 ``test_mode`` and ``scan_en`` change only while ``clk`` is stopped low, and
 ``clk`` stays low for at least 2 ns after a change. The tester sequence is
@@ -905,59 +902,72 @@ records in the chain file.
 8 Open Items
 ============
 
-The top is not signed off. In run 022 the tile gave SIGNOFF PASS in both
-power-mode runs, and the top gave SIGNOFF OPEN in both, on the crossing
-slew alone. The open rows of ``signoff/pending`` are listed below with their
-figures (``runs/reports/022_signoff.txt`` and run 022 record, sections 2
-and 3). The rest of this document quotes run 020 where it gives figures;
-run 022 rebuilt the same tile and the same top placement and tree, with the
-top's routing and ECO changed (section 2 above and the run 022 record).
+Nothing stands in ``signoff/pending``. In run 024 both levels gave SIGNOFF
+PASS in both power-mode runs and ``make checks`` passed, so the rows that
+run 022 left open (the crossing slew, flat hold across the tile boundary
+and flat clock skew) are removed (run 024 record, sections 2 to 4). What
+stays thin or open is listed below.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
 
-   * - Pending row
+   * - Item
      - Figure
-     - State
-   * - ``msched_top:electrical:slew/*``
-     - Run 022: 4 pins over the slew limit at SS in every mode, none at TT
-       or FF, worst 0.3324 ns against 0.32 ns (``u_port_buf_s589_1142/A``);
-       183 pins up to 0.4535 ns in run 020. Every one is the input of a
-       south crossing port buffer whose crossing jogs 11 um into a channel
-       and back (158 to 159 um of wire against a straight 136 um).
-     - open; the next fix (pins spread over the whole half column, M7
-       global-route adjustment 0.05) left none over 320 ps on the detailed
-       route's extraction (run 021), not yet signed off
-   * - ``flat_timing``
-     - Run 022: hold at FF misses by 4.6 ps on 5 paths out of ``u_tile0``
-       and ``u_tile4`` into the grant formatters' result registers, in
-       every mode (run 020: -3.8 ps on 10 paths). The tile's fast model
-       gives about 220 ps from ``clk`` to ``pm_port[39]`` where the flat
-       netlist gives 189.7 ps, so the top's own sign-off reads the path as
-       met.
-     - open; the ECO's hold repair now takes the tiles' early arcs at 0.85
-       of the model (0.93 in run 022), not yet run
-   * - ``flat_clocks``
-     - Run 022: flat skew at SS 100.8 ps for clk and scan_clk0 against
-       100 ps, latest register ``u_mod_match/tie_first[0]``.
-     - open, not examined
+     - Run, source
+   * - Crossing slew at SS
+     - Worst ``u_port_buf_s882_1435/A`` at 0.3181 ns against 0.32 ns, 1.9
+       ps under the limit in every mode (0.248 ns at TT). The pin is the
+       input of the port buffer of ``rpt_data[873]``, a south crossing.
+     - run 024, sign-off reports of ``msched_top-func`` and
+       ``msched_top-shift``
+   * - Flat hold inside the tiles at FF
+     - +0.6 ps in func, shift and capture (``u_tile5``), against +1.0 ps
+       in the tile's own sign-off
+     - run 024, ``make checks``
+   * - Early timing of the tile's fast Liberty model
+     - The model reads early paths out of the tile about 30 ps late, about
+       220 ps from ``clk`` to ``pm_port[39]`` against 189.7 ps flat. Not
+       measured again in run 024.
+     - run 022 record, section 3, and run 023 record, section 5
 
-The clock-pin slew and record classes are closed in run 020, and their rows
-are removed from ``signoff/pending``. Their figures are listed below.
+The gap is a weakness of the model, which has one table per arc and no
+input-slew index on the clock pin (run 023 record, section 5). The top's
+ECO therefore takes the tiles' early arcs at 0.85 of the model in its hold
+repair (``flow/top/eco.tcl``), as a stand-in for a proper early model, and
+flat timing of run 024 reads +6.8 ps of hold at FF across the tile boundary
+after that repair. A chip that times the tile itself from its Liberty view
+will read hold on paths out of the tile about 30 ps more optimistically
+than flat timing on the netlist and SPEF, and must allow for that margin
+itself.
+
+The checks that stood in ``signoff/pending`` in earlier runs are listed
+below with their run 024 figures.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
 
    * - Class
-     - Figure, run 020
+     - Figure, run 024
      - Run, source
+   * - ``msched_top:electrical:slew/*``
+     - 0 pins over 0.32 ns at SS, TT and FF in every mode (run 022: 4 pins
+       at SS, worst 0.3324 ns)
+     - run 024, sign-off reports of ``msched_top-func`` and
+       ``msched_top-shift``
+   * - ``flat_timing``
+     - hold at FF +6.8 ps across the tile boundary (run 022: -4.6 ps on 5
+       paths) and +0.6 ps inside the tiles, setup +41.6 ps at SS
+     - run 024, ``make checks``
+   * - ``flat_clocks``
+     - skew at SS 79.3 ps for ``clk`` and ``scan_clk0`` against 100 ps
+       (run 022: 100.8 ps), worst flat clock-pin slew 42.4 ps at SS
+     - run 024, ``make checks``
    * - ``msched_top:clocks:slew/*``
-     - 52.1 ps against 60 ps at TT at
-       ``u_mod_match/tie_first[0]$_DFF_P_/CLK``, 0 of 6,027 clock pins over
-     - run 020, sign-off report of ``msched_top-func``
+     - 32.0 ps against 60 ps at TT, 0 of 6,027 clock pins over
+     - run 024, sign-off report of ``msched_top-func``
    * - ``msched_top:record:*``
-     - ``runs/signoff.csv`` written by the four runs of run 020, RECORD PASS
-       on the four reports
-     - run 020, ``runs/reports/020_signoff.txt``
+     - ``runs/signoff.csv`` written by the four runs of run 024, RECORD
+       PASS on the four reports
+     - run 024 record, section 2
