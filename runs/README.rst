@@ -285,3 +285,14 @@ and DRC count are blank where routing was not reached.
      - 0 (router, 0 after the ECO)
      - 6,175.7 (sign-off)
      - ``024_clean_signoff.rst``
+   * - 025
+     - both
+     - 61d39af (run 024's build)
+     - ``signoff run --release`` at both levels in both power runs: SIGNOFF PASS in all four, record within 2% of run 024; hand-off views built and loaded
+     - +62.4 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 6,175.7 (sign-off)
+     - ``025_release.rst``
