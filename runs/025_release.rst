@@ -67,8 +67,7 @@ below.
      - 6,175.7 um2
 
 The tile's figures were equal as well (setup +41.6 ps, hold +1.0 ps,
-7.77 and 5.56 mW). The mutant draws are the checks' default seed, so they
-are the same draws as in run 024.
+7.77 and 5.56 mW).
 
 3 Hand-off
 ==========
@@ -92,7 +91,8 @@ and ``make load-views`` loaded each once. Every load passed.
        top cell with 8 placements of ``msched_tile``, size as in the LEF
 
 The sessions that write the top's timing views print a worst hold of
--42.7, -37.0 and -35.1 ps at SS, TT and FF. They read the functional SDC
-without its driving cells, which the views must leave out, so the inputs
-switch with no transition there. This figure is not the block's hold, which
-sign-off reads at +5.9 ps; it was not traced further.
+-42.7, -37.0 and -35.1 ps at SS, TT and FF. Those sessions time the block
+on OpenROAD's own extraction with the functional SDC less its driving
+cells, which the views must leave out, and not with sign-off's set-up,
+which reads hold at +5.9 ps. The path behind the figure was not read, so
+its cause is not established.
