@@ -105,16 +105,21 @@ four reports.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of run 022's databases (commit 5c16e9c for every
-input of the build). `make handoff` wrote GDS, LEF, Liberty at SS, TT and FF,
-netlists, SPEF, the SDC of each mode and the chain files of both levels, and
-`make load-views` loaded each once (every load passed, 0 unresolved cells,
-the top's GDS with 8 tile placements). Closed: tile sign-off, every check of
-the top but the crossing slew, the record, scan. Open: the crossing slew at
-SS (4 pins), the flat hold at FF and the flat clock skew at SS, listed in
-`signoff/pending`. `signoff run --release` was not run, since the open slew
-row would fail it. The commits after 5c16e9c carry the next fixes, which no
-clean `make signoff` has run yet.
+Release 1.0 is the hand-off of run 024's databases. Every input of the build
+is as at commit ffe57f6, and `make signoff` from a clean checkout at that
+commit signed both levels off (run 024). `signoff run --release` then gave
+SIGNOFF PASS for `msched_tile-func`, `msched_tile-shift`, `msched_top-func`
+and `msched_top-shift` on that build, with every record figure within 2% of
+`runs/signoff.csv` (run 025, at 61d39af, which adds that file, the empty
+pending list and records to ffe57f6). `make handoff` wrote GDS, LEF, Liberty
+at SS, TT and FF, netlists, SPEF, the SDC of each mode and the chain files of
+both levels, and `make load-views` loaded each once (every load passed, 0
+unresolved cells, the top's GDS with 8 tile placements). Nothing stands in
+`signoff/pending`. Known limits are listed in `doc/integration.rst`,
+section 8: the worst crossing slew is 1.9 ps under its limit at SS, flat
+hold inside the tiles is +0.6 ps at FF, and the tile's fast Liberty model
+reads early paths out of the tile about 30 ps late, which the top's ECO
+covers with a derate on those arcs.
 
 ## Layout of the repository
 
