@@ -93,7 +93,7 @@ run wrote. Console lines are in ``runs/reports/024_signoff.txt``.
      - 6,175.7 um2
    * - Wire (sign-off)
      - not recorded
-     - 678,350 um
+     - 678,346 um
 
 Tile (both runs, unchanged inputs since run 020): setup +41.6 ps at SS,
 hold +1.0 ps, power 7.77 mW (func) and 5.56 mW (shift), IR 0.49% and 0.12%,
@@ -116,8 +116,9 @@ worst slew 0.2785 ns at SS, clock-pin slew 32.2 ps at TT, cell area
   clocks at most 664.4 ps (limit 700); worst flat clock-pin slew 42.4 ps at
   SS (run 022: 68.5 ps at ``u_mod_match/tie_first[0]``).
 - Scan: tile and top chains, gate-level load, capture and unload of every
-  chain (top: 12 chains of 3,742 to 3,750 bits, 36 latches, no unknown
-  bit; Verilator, 983 s build and 1,632 s run).
+  chain (tile in Icarus, 8 s build and 99 s run; top: 12 chains of 3,742
+  to 3,750 bits, 36 latches, no unknown bit; Verilator, 983 s build and
+  1,632 s run).
 - Cell mix: tile SLVT 9.8%, hold buffers 5.07%; top SLVT 21.7%, hold
   buffers 6.07% (374.8 um2).
 - Iteration figures: pass.

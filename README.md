@@ -75,7 +75,7 @@ measurement, with the run that made it (records in `runs/`).
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.5 mW | 024, ffe57f6, sign-off |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check |
 | Scan chains, top | top segments no longer than a tile chain | 12 chains of 3,742 to 3,750 bits, longest top segment 251 against tile chains of 405 to 406, 36 latches (routed top after the ECO) | 024, ffe57f6, `scripts/check_chains.py` |
-| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 97 s); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 16.4 min build and 27.2 min run) | 024, ffe57f6, `scripts/scan_shift_sim.py` |
+| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 8 s build and 99 s run); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 16.4 min build and 27.2 min run) | 024, ffe57f6, `scripts/scan_shift_sim.py` |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 024, ffe57f6, sign-off |
 | Top DRC and LVS | clean | DRC pass (0 violations) and LVS pass, after the ECO in both power-mode runs | 024, ffe57f6, sign-off |
 | Top routing | clean | 0 violations (35 min 40 s, 14 threads); global routing without overflow (767,099 um), every crossing on M7; sign-off routing and LVS pass | 024, ffe57f6 |
