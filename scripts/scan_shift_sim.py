@@ -759,7 +759,14 @@ def run(args):
         simulate_command = ["vvp", "-n", "scan_shift.vvp"]
         failure = r"^(ERROR|Error|VVP error)|Unable to open"
     else:
-        compile_command = ["verilator", "--binary", "--timing", "-j", str(args.jobs),
+        # Verilation itself runs on one thread. Verilator 5.046 can stop in
+        # V3TSP ("No unmarked edges found in tour") when a model with more
+        # than one thread is verilated by more than one job (Verilator issue
+        # 7194, open); -j sets both the verilation and the build jobs
+        # (Verilator manual, verilator Arguments: -j, --verilate-jobs,
+        # --build-jobs). The C++ build and the simulation keep --jobs.
+        compile_command = ["verilator", "--binary", "--timing", "--verilate-jobs", "1",
+                           "--build-jobs", str(args.jobs),
                            "--threads", str(args.jobs), "--top-module", "scan_shift_tb",
                            "--timescale", "1ps/1ps", "--x-initial", "unique",
                            "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -823,7 +830,7 @@ def main():
                         help="limit of the compile and of the simulation, seconds")
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
     parser.add_argument("--jobs", type=int, choices=range(1, 5), default=4, metavar="{1..4}",
-                        help="Verilator build jobs and simulation threads")
+                        help="Verilator C++ build jobs and simulation threads (verilation runs on one)")
     args = parser.parse_args()
     try:
         return run(args)

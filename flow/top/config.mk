@@ -77,8 +77,20 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export DIE_AREA  = $(shell python3 $(TOP_FLOW_DIR)/die_area.py $(TILE_LEF) die)
-export CORE_AREA = $(shell python3 $(TOP_FLOW_DIR)/die_area.py $(TILE_LEF) core)
+# Die and core come from the tile's abstract. The clean goals need neither,
+# and run before the tile's views may exist, so they do not compute them. In
+# any other goal, a failed script stops make.
+ifeq ($(filter clean%,$(MAKECMDGOALS)),)
+DIE_AREA := $(shell python3 $(TOP_FLOW_DIR)/die_area.py $(TILE_LEF) die)
+ifneq ($(.SHELLSTATUS),0)
+$(error die_area.py failed on $(TILE_LEF))
+endif
+CORE_AREA := $(shell python3 $(TOP_FLOW_DIR)/die_area.py $(TILE_LEF) core)
+ifneq ($(.SHELLSTATUS),0)
+$(error die_area.py failed on $(TILE_LEF))
+endif
+export DIE_AREA CORE_AREA
+endif
 
 # Pins are placed FIRM right after the die, so the flow's pin placer keeps them
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pin_place.tcl
