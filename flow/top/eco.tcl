@@ -41,25 +41,14 @@ read_eco_spef
 read_mode_constraints $mode
 
 # Hold out of the tiles
-# The tile's fast model has one delay a pin for both early and late paths.
-# Run 020's flat timing at FF read
-# u_tile0/u_match_ctl.pm_match[9] into gen_module[0].u_gnt_fmt's
-# result_match[9] at -3.8 ps where this session read +4.6 ps. Run 022 took
-# the tiles' early arcs at 0.93 here; flat timing then read
-# u_tile4/u_match_ctl.pm_port[39] into gen_module[4].u_gnt_fmt's
-# result_port[39] at -4.6 ps (TNS -15.8 ps, 5 paths out of u_tile0 and
-# u_tile4), with 189.7 ps from the tile's clk pin to the pin where the model
-# gives about 220 ps at the pin's 7.7 fF (0.862 of it); the gap of about
-# 30 ps is near that between the model's late and early clock tree paths
-# (143.5 and 116.4 ps), which was not traced further. The hold repair here
-# therefore takes the early delays of the tiles' arcs at 0.85 of the model's.
-# Setup and the timing checks at the tiles' inputs are not derated.
-set tile_early_derate 0.85
+# The tiles' fast view is written from the early analysis
+# (flow/common/view_model.tcl), so the hold repair reads their early arcs as
+# the model gives them. Runs 022 to 025 took them at 0.85 of the writer's
+# late arcs here instead (run 026 record).
 set tiles [get_cells -filter "ref_name == msched_tile" *]
 if {[llength $tiles] != 8} {
   utl::error FLW 112 "[llength $tiles] tile instances, expected 8"
 }
-set_timing_derate -early -cell_delay $tile_early_derate $tiles
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

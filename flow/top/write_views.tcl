@@ -30,11 +30,18 @@ read_spef $views/msched_top_$corner.spef
 
 # Functional constraints without driving cells
 # write_timing_model counts a port's driving cell into every arc of the model.
+# The output loads are left out too: write_timing_model kept the SDC's 5 fF
+# in every clock-to-output arc, whose table then adds the user's load again
+# (run 026 record). In place of the driving cells, the ports get the input
+# transitions of the
+# boundary environment (flow/common/view_model.tcl), which the model check
+# times the netlist in too. Each corner's view has its own constraint file.
+source $::env(COMMON_DIR)/view_model.tcl
 set sdc_in   [open $project/constraints/msched_top.func.sdc]
-set view_sdc $views/msched_top.views.sdc
+set view_sdc $views/msched_top_$corner.views.sdc
 set sdc_out  [open $view_sdc w]
 foreach line [split [read $sdc_in] "\n"] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {![string match "set_driving_cell *" $line] && ![string match "set_load *" $line]} {
     puts $sdc_out $line
   }
 }
@@ -43,13 +50,33 @@ close $sdc_out
 
 set ::clock_tree_built 1
 read_sdc $view_sdc
+set sdc_out [open $view_sdc a]
+foreach line [view_model::environment top $corner] {
+  puts $sdc_out $line
+  if {![string match "#*" $line]} {
+    eval $line
+  }
+}
+close $sdc_out
 
 # Views
-write_timing_model -library_name msched_top_$corner -cell_name msched_top \
-  $views/msched_top_$corner.lib
+# The fast view serves hold and is written from the early analysis; the
+# writer's own fast model and the arrivals stay in WRITER_DIR (views/writer
+# by default) for the record.
+if {$corner eq "fast"} {
+  set writer [expr {[info exists ::env(WRITER_DIR)] ? $::env(WRITER_DIR) : "$views/writer"}]
+  file mkdir $writer
+  set model $writer/msched_top_$corner.lib
+} else {
+  set model $views/msched_top_$corner.lib
+}
+write_timing_model -library_name msched_top_$corner -cell_name msched_top $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/msched_top.lef
   write_verilog $views/msched_top.v
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {$corner eq "fast"} {
+  view_model::write_early_model $model $views/msched_top_$corner.lib
+}

@@ -1,0 +1,175 @@
+# ============================================================================
+# model_check.tcl : boundary timing of a level, on its netlist or its model
+# ============================================================================
+# One session a level, corner and side; scripts/model_check.py runs it twice
+# (netlist and model) and compares. Both sides are timed the same way:
+#   - the Liberty of the corner (and, for the top's netlist, the tile's view
+#     of that corner);
+#   - the netlist with its SPEF of the corner, or a wrapper around one
+#     instance of the level's Liberty model;
+#   - the check constraints that model_check.py writes from the view's own
+#     constraint file: its clocks, case analysis, exceptions and boundary
+#     environment (input transitions), without its port delays and loads;
+#   - no derates and no clock uncertainty, since write_timing_model sets the
+#     derates aside and the model's user applies both to the model as to any
+#     cell; every clock in an asynchronous group of its own; the stated load
+#     on every output.
+# Output: CSV lines kind,port,clock,transition,value_ps,pin
+#   out_late / out_early: arrival at an output from its clock's rising edge
+#     at the block's clock pin, over every register path;
+#   setup / hold: the constraint at an input pin against a clock: with the
+#     input's arrival a at the pin and the check's slack S, setup is
+#     T - S - a and hold is a - S (T the clock's period).
+# Environment: CHECK_SIDE (netlist|model), CHECK_LEVEL (tile|top),
+# CHECK_CORNER (slow|typical|fast), CHECK_VIEWS (hand-off folder),
+# CHECK_SDC, CHECK_WRAPPER (model side), CHECK_LOAD (fF), CHECK_OUT,
+# CHECK_INPUT_PINS (inputs timed pin by pin; the rest by group's worst pin),
+# PLATFORM_DIR.
+
+set side    $::env(CHECK_SIDE)
+set level   $::env(CHECK_LEVEL)
+set corner  $::env(CHECK_CORNER)
+set views   $::env(CHECK_VIEWS)
+set design  msched_$level
+set process [dict get {slow SS typical TT fast FF} $corner]
+
+source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach lib [lsort [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,SLVT}_${process}_nldm_*.lib*]] {
+  read_liberty $lib
+}
+
+proc need {path} {
+  if {![file exists $path]} {
+    puts "MODEL_CHECK ERROR missing file $path"
+    exit 2
+  }
+  return $path
+}
+
+# OpenROAD's database network, as the flow and sign-off read a layout: an
+# output port's load then adds to its net's parasitics, which OpenSTA's own
+# Verilog network left out in a trial (run 026 record)
+set lef_dir $::env(PLATFORM_DIR)/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+if {$side eq "netlist"} {
+  if {$level eq "top"} {
+    read_lef [need $views/msched_tile/msched_tile.lef]
+    read_liberty [need $views/msched_tile/msched_tile_$corner.lib]
+  }
+  read_verilog [need $views/$design/$design.v]
+  link_design $design
+  read_spef [need $views/$design/${design}_$corner.spef]
+} else {
+  read_lef [need $views/$design/$design.lef]
+  read_liberty [need $views/$design/${design}_$corner.lib]
+  read_verilog [need $::env(CHECK_WRAPPER)]
+  link_design ${design}_check
+}
+
+set ::clock_tree_built 1
+read_sdc [need $::env(CHECK_SDC)]
+# The views' constraints propagate every clock once the tree is built (the
+# sign-off helper that they source does so); that helper is left out here
+set_propagated_clock [all_clocks]
+unset_timing_derate
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set_load $::env(CHECK_LOAD) [all_outputs]
+
+set clock_ports {}
+set groups {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+  lappend groups -group [list [get_name $clock]]
+}
+if {[llength [all_clocks]] > 1} {
+  set_clock_groups -asynchronous {*}$groups
+}
+foreach clock [all_clocks] {
+  set_output_delay 0 -clock $clock -add_delay [all_outputs]
+}
+
+set out [open $::env(CHECK_OUT) w]
+puts $out "kind,port,clock,transition,value_ps,pin"
+
+proc last_arrival {path_end} {
+  get_property [lindex [get_property $path_end points] end] arrival
+}
+
+# Outputs, with no input delays: only the block's registers launch
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach rf {rise fall} {
+    foreach {min_max kind} {max out_late min out_early} {
+      foreach path_end [find_timing_paths -path_delay $min_max -${rf}_to $port \
+                          -group_path_count 1 -endpoint_path_count 1] {
+        set clock [get_name [get_property $path_end startpoint_clock]]
+        puts $out [format "%s,%s,%s,%s,%.4f,%s" $kind $name $clock $rf [last_arrival $path_end] $name]
+      }
+    }
+  }
+}
+
+# Inputs: zero input delay from every clock's rising edge
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+foreach clock [all_clocks] {
+  set_input_delay 0 -clock $clock -add_delay $data_inputs
+}
+
+# Input groups: bus name or scalar port
+set group_pins {}
+foreach port $data_inputs {
+  set name [get_full_name $port]
+  regsub {\[\d+\]$} $name {} group
+  dict lappend group_pins $group $port
+}
+set by_pin [expr {$::env(CHECK_INPUT_PINS) eq "all"}]
+
+proc input_checks {out from_ports clock rf} {
+  set period [get_property [get_clocks $clock] period]
+  foreach {min_max kind} {max setup min hold} {
+    foreach path_end [find_timing_paths -path_delay $min_max -${rf}_from $from_ports \
+                        -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
+      set points [get_property $path_end points]
+      set first  [lindex $points 0]
+      set pin    [get_full_name [get_property $first pin]]
+      set a      [get_property $first arrival]
+      set slack  [get_property $path_end slack]
+      if {$kind eq "setup"} {
+        set value [expr {$period - $slack - $a}]
+      } else {
+        set value [expr {$a - $slack}]
+      }
+      regsub {\[\d+\]$} $pin {} group
+      set port [expr {[llength $from_ports] == 1 ? $pin : $group}]
+      puts $out [format "%s,%s,%s,%s,%.4f,%s" $kind $port $clock $rf $value $pin]
+    }
+  }
+}
+
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  foreach rf {rise fall} {
+    dict for {group ports} $group_pins {
+      if {$by_pin} {
+        foreach port $ports {
+          input_checks $out $port $clock_name $rf
+        }
+      } else {
+        input_checks $out $ports $clock_name $rf
+      }
+    }
+  }
+}
+close $out
+puts "MODEL_CHECK DONE $side $level $corner"
