@@ -17,7 +17,7 @@ TOP_RESULTS  := $(BUILD)/top/results/asap7/msched_top/base
         tile-synth tile-place tile-views tile-early top-synth top-place \
         top-early top-early-synth top-picture top-routed-picture floorplan-check chain-check top-floorplan-check \
         top-floorplan-synth views signoff clean \
-        tile-route tile-eco top-route top-eco bumps-check scan-checks checks handoff load-views \
+        tile-route tile-eco top-route top-eco bumps-check scan-checks checks handoff model-check load-views \
         signoff-lock signoff-tile-func signoff-tile-shift signoff-top-func signoff-top-shift
 
 all: bench tile-place
@@ -364,17 +364,28 @@ handoff: top-eco
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/msched_tile $(HANDOFF)/msched_top
 	cp $(TILE_ECO_DIR)/results/asap7/msched_tile/base/6_final.gds $(HANDOFF)/msched_tile/msched_tile.gds
 	cp $(TILE_ECO_DIR)/views/msched_tile.lef $(TILE_ECO_DIR)/views/msched_tile.v \
-	   $(TILE_ECO_DIR)/views/msched_tile_*.lib $(TILE_ECO_DIR)/views/msched_tile_*.spef $(HANDOFF)/msched_tile/
+	   $(TILE_ECO_DIR)/views/msched_tile_*.lib $(TILE_ECO_DIR)/views/msched_tile_*.spef \
+	   $(TILE_ECO_DIR)/views/msched_tile_*.views.sdc $(HANDOFF)/msched_tile/
 	cp constraints/msched_tile.func.sdc constraints/msched_tile.shift.sdc constraints/msched_tile.capture.sdc $(HANDOFF)/msched_tile/
 	cp $(TILE_ECO_DIR)/msched_tile.chains $(HANDOFF)/msched_tile/
 	for corner in slow typical fast; do \
 	  VIEW_ODB=$(TOP_ECO_RESULTS)/6_final.odb VIEW_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/msched_top TILE_VIEWS=$(TILE_ECO_DIR)/views \
+	    WRITER_DIR=$(BUILD)/handoff_writer \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
 	    openroad -no_init -exit -threads 4 flow/top/write_views.tcl || exit 1; \
 	done
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(HANDOFF)/msched_top/msched_top.gds
 	cp constraints/msched_top.func.sdc constraints/msched_top.shift.sdc constraints/msched_top.capture.sdc $(HANDOFF)/msched_top/
 	cp $(TOP_CHAINS) $(HANDOFF)/msched_top/
+	$(MAKE) -j1 model-check
+
+# Each Liberty view of both levels against its netlist and SPEF
+# (scripts/model_check.py); the figures go to MODEL_CHECK_OUT
+MODEL_CHECK_OUT ?= $(BUILD)/model_check
+model-check:
+	mkdir -p $(MODEL_CHECK_OUT)
+	$(PYTHON) scripts/model_check.py $(HANDOFF) --work $(MODEL_CHECK_OUT) | tee $(MODEL_CHECK_OUT)/report.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # Each hand-off view loaded once: LEF, Liberty, netlist and SPEF in OpenROAD
 # with a timing report on each corner, and the GDS in KLayout. LOAD_VIEWS can

@@ -41,6 +41,10 @@ step vectors         make --no-print-directory vectors-check
 step xcheck          make --no-print-directory xcheck
 step lint            make --no-print-directory lint
 
+# The project's own checks, each on a bad input it must catch
+step spread_pins     openroad -no_init -exit tests/checks/spread_pins_option.tcl
+step model_case      python3 tests/checks/model_case/run_case.py --work build/ci/model_case
+
 # Bench and mutants at both levels
 signoff_step bench_top  signoff/msched_top.toml  --only lock,design,bench,mutants,coverage
 signoff_step bench_tile signoff/msched_tile.toml --only lock,design,bench,mutants,coverage
