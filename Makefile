@@ -73,7 +73,7 @@ TILE_HASH    = $$(cat $(TILE_INPUTS) | sha256sum | cut -c1-16)
 TILE_ROUTE_INPUTS := $(TILE_INPUTS) flow/common/clock_report.tcl flow/tile/cts.tcl
 TILE_ROUTE_HASH    = $$(cat $(TILE_ROUTE_INPUTS) | sha256sum | cut -c1-16)
 TILE_ECO_INPUTS   := $(TILE_ROUTE_INPUTS) flow/tile/eco.tcl constraints/msched_tile.capture.sdc flow/tile/write_views.tcl \
-                     flow/common/view_model.tcl scripts/early_model.py scripts/liberty_text.py
+                     flow/common/view_model.tcl scripts/anchor_model.py scripts/liberty_text.py
 TILE_ECO_HASH      = $$(cat $(TILE_ECO_INPUTS) | sha256sum | cut -c1-16)
 
 # Runs a recipe unless the stamp holds the same hash and the result exists

@@ -3,7 +3,7 @@
 # liberty_text.py : the Liberty that OpenSTA's write_timing_model writes
 # ============================================================================
 # A line-based reader of the one-statement-a-line Liberty that
-# write_timing_model writes, shared by scripts/early_model.py and
+# write_timing_model writes, shared by scripts/anchor_model.py and
 # scripts/model_check.py. A line that is none of a group's head, a group's
 # end, a simple or a complex attribute, or blank stops the reader: no line is
 # skipped unread.

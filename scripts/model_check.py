@@ -10,8 +10,9 @@
 #   - clock-to-output: at SS and TT the model's arc is not earlier than the
 #     netlist's latest arrival; at FF it is not later than the netlist's
 #     earliest arrival; every output pin, both transitions;
-#   - setup and hold constraints of every input group at the netlist's worst
-#     pin, at every corner: the model's is not smaller than the netlist's;
+#   - setup constraints (at SS and TT) and hold constraints (at FF) of every
+#     input group at the netlist's worst pin: the model's is not smaller than
+#     the netlist's; the other kind is reported and not judged;
 #   - the model is pessimistic by at most max(BOUND_PS, BOUND_PCT of the
 #     netlist's figure), and optimistic by at most EPSILON_PS, the numerical
 #     tolerance that the integration notes derive.
@@ -121,11 +122,11 @@ def write_wrapper(design, ports, path):
         f"  {design} u_model (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
 
 
-def run_session(side, level, corner, views, work, check_sdc_path, wrapper):
+def run_session(side, level, design, corner, views, work, check_sdc_path, wrapper):
     out = work / f"{level}_{corner}_{side}.csv"
     log = work / f"{level}_{corner}_{side}.log"
     out.unlink(missing_ok=True)
-    env = dict(os.environ, CHECK_SIDE=side, CHECK_LEVEL=level, CHECK_CORNER=corner,
+    env = dict(os.environ, CHECK_SIDE=side, CHECK_LEVEL=level, CHECK_DESIGN=design, CHECK_CORNER=corner,
                CHECK_VIEWS=str(views), CHECK_SDC=str(check_sdc_path), CHECK_WRAPPER=str(wrapper),
                CHECK_LOAD=str(LOAD_FF), CHECK_OUT=str(out),
                CHECK_INPUT_PINS="all" if side == "model" else "group")
@@ -201,7 +202,9 @@ def judge(level, corner, netlist, model):
         summary.append(f"{level} {corner} {kind} {group} from {clock}: worst pin {high[2]} netlist {high[0]:.1f} "
                        f"model {high[1]:.1f} ps; best pin {low[2]} netlist {low[0]:.1f} model {low[1]:.1f} ps; "
                        f"pessimism {entry['min_p'][0]:+.1f} to {entry['max_p'][0]:+.1f} ps")
-    # Setup and hold of every input group at the netlist's worst pin
+    # Setup and hold of every input group at the netlist's worst pin: hold
+    # judged at FF, setup at SS and TT, the other reported
+    judged_check = "hold" if corner == "fast" else "setup"
     for check in ("setup", "hold"):
         net_keys = {key for key in netlist if key[0] == check}
         model_groups = {(check, group_of(key[1]), key[2], key[3]) for key in model if key[0] == check}
@@ -219,7 +222,9 @@ def judge(level, corner, netlist, model):
             pessimism = mod - net
             bound = max(BOUND_PS, BOUND_PCT / 100 * abs(net))
             verdict = "ok"
-            if pessimism < -EPSILON_PS:
+            if check != judged_check:
+                verdict = f"not judged: the {corner} view serves {judged_check}"
+            elif pessimism < -EPSILON_PS:
                 verdict = "optimistic"
                 problems.append(f"{level} {corner}: {check} of {pin} against {key[2]} ({key[3]}) model {mod:.1f} ps, "
                                 f"netlist {net:.1f} ps: optimistic by {-pessimism:.1f} ps")
@@ -238,12 +243,15 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"])
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--design", help="the design's name where it is not msched_LEVEL (one level only)")
     args = parser.parse_args()
+    if args.design and len(args.levels) != 1:
+        parser.error("--design names the design of one level")
     args.work.mkdir(parents=True, exist_ok=True)
 
     problems = []
     for level in args.levels:
-        design = f"msched_{level}"
+        design = args.design or f"msched_{level}"
         for corner in args.corners:
             try:
                 lib = args.views / design / f"{design}_{corner}.lib"
@@ -254,8 +262,8 @@ def main():
                 write_wrapper(design, ports, wrapper)
                 sdc = args.work / f"{level}_{corner}.check.sdc"
                 check_sdc(args.views / design / f"{design}_{corner}.views.sdc", sdc)
-                netlist = run_session("netlist", level, corner, args.views, args.work, sdc, wrapper)
-                model = run_session("model", level, corner, args.views, args.work, sdc, wrapper)
+                netlist = run_session("netlist", level, design, corner, args.views, args.work, sdc, wrapper)
+                model = run_session("model", level, design, corner, args.views, args.work, sdc, wrapper)
                 found, summary = judge(level, corner, netlist, model)
                 for line in summary:
                     print(line)

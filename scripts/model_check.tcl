@@ -21,7 +21,7 @@
 #     input's arrival a at the pin and the check's slack S, setup is
 #     T - S - a and hold is a - S (T the clock's period).
 # Environment: CHECK_SIDE (netlist|model), CHECK_LEVEL (tile|top),
-# CHECK_CORNER (slow|typical|fast), CHECK_VIEWS (hand-off folder),
+# CHECK_DESIGN, CHECK_CORNER (slow|typical|fast), CHECK_VIEWS (hand-off folder),
 # CHECK_SDC, CHECK_WRAPPER (model side), CHECK_LOAD (fF), CHECK_OUT,
 # CHECK_INPUT_PINS (inputs timed pin by pin; the rest by group's worst pin),
 # PLATFORM_DIR.
@@ -30,7 +30,7 @@ set side    $::env(CHECK_SIDE)
 set level   $::env(CHECK_LEVEL)
 set corner  $::env(CHECK_CORNER)
 set views   $::env(CHECK_VIEWS)
-set design  msched_$level
+set design  $::env(CHECK_DESIGN)
 set process [dict get {slow SS typical TT fast FF} $corner]
 
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl

@@ -12,8 +12,9 @@
 # (the late analysis, MinMax::max), and each setup and hold constraint the
 # largest over the paths from the pin. A fast view written so reads early
 # paths out of the block late, which is optimistic for hold where the view is
-# used. The fast view is therefore written from the early analysis
-# (write_early_model below).
+# used. Each view is therefore anchored to its corner's analysis
+# (write_anchored_model below): the fast view to the early one, the slow and
+# typical views to the late one.
 
 namespace eval view_model {
   # Input transitions at the block's pins, ps, by level and corner: a clock
@@ -77,13 +78,18 @@ proc view_model::arrival {clock port rf min_max} {
 }
 
 # Late and early clock-to-output arrivals of every output port, in the
-# conditions that write_timing_model times them in: no derates, no port loads
-# (the view's constraints set none: set_load 0 did not undo an earlier
-# set_load in a trial, run 026 record) and no input delays, so that only
-# paths from the block's registers arrive clocked at the outputs. Writes one
-# line a port, clock port and output transition to path:
-# port clock_port rise|fall late early (ps, "-" where there is no path).
-proc view_model::write_arrivals {path} {
+# conditions that write_timing_model times them in (no derates, no input
+# delays, so that only paths from the block's registers arrive clocked at
+# the outputs), with no load on the outputs and with the stated load. The
+# view's constraints set no load. A load set once the block had been timed
+# left its net without the SPEF's parasitics in trials (and set_load 0 did
+# not undo an earlier set_load; run 026 record), so the parasitics are read
+# again after the load is set: annotate is the command that reads them.
+# Writes one line a port, clock port and output transition to path,
+# arrivals in ps ("-" where there is no path):
+# port clock_port rise|fall late early late_at_load early_at_load
+proc view_model::write_arrivals {path annotate} {
+  variable load
   unset_timing_derate
   # Some input delays stand on a reference pin and can't be unset, so the
   # paths from the data inputs are set false instead
@@ -95,34 +101,49 @@ proc view_model::write_arrivals {path} {
     }
   }
   set_false_path -from $data_inputs
-  set out [open $path w]
-  puts $out "# port clock_port transition late_ps early_ps"
-  dict for {clock_port clock} [clock_ports] {
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      foreach rf {rise fall} {
-        set late  [arrival $clock $name $rf max]
-        set early [arrival $clock $name $rf min]
-        if {$late ne "" || $early ne ""} {
-          puts $out [format "%s %s %s %s %s" $name $clock_port $rf \
-                       [expr {$late eq "" ? "-" : [format %.4f $late]}] \
-                       [expr {$early eq "" ? "-" : [format %.4f $early]}]]
+  set figures {}
+  foreach loaded {0 1} {
+    if {$loaded} {
+      set_load $load [all_outputs]
+      uplevel #0 $annotate
+    }
+    dict for {clock_port clock} [clock_ports] {
+      foreach port [all_outputs] {
+        set name [get_full_name $port]
+        foreach rf {rise fall} {
+          foreach min_max {max min} {
+            set value [arrival $clock $name $rf $min_max]
+            dict lappend figures [list $name $clock_port $rf] \
+              [expr {$value eq "" ? "-" : [format %.4f $value]}]
+          }
         }
       }
+    }
+  }
+  set out [open $path w]
+  puts $out "# port clock_port transition late_ps early_ps late_at_${load}fF_ps early_at_${load}fF_ps"
+  dict for {key values} $figures {
+    if {[lsearch -exact -not $values "-"] >= 0} {
+      puts $out [join [concat $key $values] " "]
     }
   }
   close $out
 }
 
-# The fast view from the early analysis: the writer's model (late_lib) with
-# each clock-to-output arc moved to the early arrival that this session
-# computes, the driver's load term kept (scripts/early_model.py)
-proc view_model::write_early_model {late_lib early_lib} {
-  set arrivals [file rootname $late_lib].arrivals.txt
-  write_arrivals $arrivals
+# A view anchored to one analysis at the stated load: the writer's model
+# (writer_lib) with each clock-to-output table moved so that at the port's
+# own load plus the stated load it reads the arrival that this session times
+# there, late for a slow or typical view and early for the fast one; the
+# driver's load term between the table's points is kept
+# (scripts/anchor_model.py). annotate reads the session's parasitics again.
+proc view_model::write_anchored_model {writer_lib view_lib analysis annotate} {
   variable project
-  if {[catch {exec python3 $project/scripts/early_model.py $late_lib $arrivals $early_lib} message]} {
-    utl::error FLW 120 "early model of $late_lib failed: $message"
+  variable load
+  set arrivals [file rootname $writer_lib].arrivals.txt
+  write_arrivals $arrivals $annotate
+  if {[catch {exec python3 $project/scripts/anchor_model.py $writer_lib $arrivals $view_lib \
+                --analysis $analysis --load $load} message]} {
+    utl::error FLW 120 "anchored model of $writer_lib failed: $message"
   }
   utl::info FLW 121 $message
 }

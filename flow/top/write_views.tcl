@@ -60,16 +60,13 @@ foreach line [view_model::environment top $corner] {
 close $sdc_out
 
 # Views
-# The fast view serves hold and is written from the early analysis; the
-# writer's own fast model and the arrivals stay in WRITER_DIR (views/writer
-# by default) for the record.
-if {$corner eq "fast"} {
-  set writer [expr {[info exists ::env(WRITER_DIR)] ? $::env(WRITER_DIR) : "$views/writer"}]
-  file mkdir $writer
-  set model $writer/msched_top_$corner.lib
-} else {
-  set model $views/msched_top_$corner.lib
-}
+# The writer's models and the arrivals stay in WRITER_DIR (views/writer by
+# default) for the record. Each view is anchored to its corner's analysis at
+# the stated load: the fast view, which serves hold, to the early one, the
+# slow and typical views to the late one.
+set writer [expr {[info exists ::env(WRITER_DIR)] ? $::env(WRITER_DIR) : "$views/writer"}]
+file mkdir $writer
+set model $writer/msched_top_$corner.lib
 write_timing_model -library_name msched_top_$corner -cell_name msched_top $model
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/msched_top.lef
@@ -77,6 +74,5 @@ if {$corner eq "slow"} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-if {$corner eq "fast"} {
-  view_model::write_early_model $model $views/msched_top_$corner.lib
-}
+view_model::write_anchored_model $model $views/msched_top_$corner.lib \
+  [expr {$corner eq "fast" ? "early" : "late"}] [list read_spef $views/msched_top_$corner.spef]

@@ -3,8 +3,8 @@
 # ============================================================================
 # The steps of flow/tile/write_views.tcl on small_block, from its netlist and
 # hand-written SPEF: one corner a session, the view constraints without
-# driving cells and loads, the boundary environment of the tile, and the fast
-# view from the early analysis. Environment: VIEW_CORNER, VIEWS_DIR,
+# driving cells and loads, the boundary environment of the tile, and each
+# view anchored to its corner's analysis. Environment: VIEW_CORNER, VIEWS_DIR,
 # PLATFORM_DIR, COMMON_DIR.
 
 set corner  $::env(VIEW_CORNER)
@@ -40,13 +40,8 @@ foreach line [view_model::environment tile $corner] {
 }
 close $sdc_out
 
-if {$corner eq "fast"} {
-  file mkdir $views/writer
-  set model $views/writer/small_block_$corner.lib
-} else {
-  set model $views/small_block_$corner.lib
-}
+file mkdir $views/writer
+set model $views/writer/small_block_$corner.lib
 write_timing_model -library_name small_block_$corner -cell_name small_block $model
-if {$corner eq "fast"} {
-  view_model::write_early_model $model $views/small_block_$corner.lib
-}
+view_model::write_anchored_model $model $views/small_block_$corner.lib \
+  [expr {$corner eq "fast" ? "early" : "late"}] [list read_spef $here/small_block.spef]
