@@ -10,10 +10,11 @@
 # across the port's own wire, and a fast view so written reads early paths
 # late.
 #
-# This script moves each clock-to-output table so that at C_pin + C_s it
-# reads the arrival that the view session times with C_s on the port: the
-# early arrival for the fast view (--analysis early), the late one for the
-# slow and typical views (--analysis late). The driver's load term between
+# This script moves each clock-to-output table so that at C_pin + C_b it
+# reads the arrival that the view session times with C_b on the port and the
+# clock at its arc bound (flow/common/view_model.tcl), C_b being the port
+# group's load bound: the early arrival for the fast view (--analysis
+# early), the late one for the slow and typical views (--analysis late). The driver's load term between
 # the table's points is kept. The arrivals come from the view session
 # (flow/common/view_model.tcl: write_arrivals), timed as the writer times
 # them: no derates and no input delays.
@@ -25,7 +26,7 @@
 # the reader does not know stops it too. Setup and hold constraints, the
 # clock tree path arcs and the combinational arcs are kept as written.
 #
-# Usage: anchor_model.py WRITER_LIB ARRIVALS VIEW_LIB --analysis early|late --load FF
+# Usage: anchor_model.py WRITER_LIB ARRIVALS VIEW_LIB --analysis early|late
 
 import argparse
 import sys
@@ -37,14 +38,14 @@ CLOCKED = {"rising_edge", "falling_edge"}
 
 
 def read_arrivals(path):
-    """{(port, clock, transition): (late, early, late_at_load, early_at_load)}"""
+    """{(port, clock, transition): (late, early, late_at_bounds, early_at_bounds, load)}"""
     arrivals = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
-            if len(fields) != 7 or fields[2] not in ("rise", "fall"):
+            if len(fields) != 8 or fields[2] not in ("rise", "fall"):
                 raise LibertyError(f"{path}:{number}: unparsed line: {line.strip()}")
             if "-" in fields[3:]:
                 raise LibertyError(f"{path}:{number}: {fields[0]} from {fields[1]} lacks a late or early path")
@@ -63,7 +64,6 @@ def main():
     parser.add_argument("arrivals")
     parser.add_argument("view_lib")
     parser.add_argument("--analysis", choices=("early", "late"), required=True)
-    parser.add_argument("--load", type=float, required=True, help="the stated load, fF")
     args = parser.parse_args()
 
     try:
@@ -87,14 +87,14 @@ def main():
                     if key not in arrivals:
                         raise LibertyError(f"{name} from {clock}, {transition}: an arc without an arrival")
                     used.add(key)
-                    late, early, late_loaded, early_loaded = arrivals[key]
+                    late, early, late_loaded, early_loaded, load = arrivals[key]
                     table = tables[0]
                     written = table_at(table, own, index)
                     if abs(written - late) > MATCH_PS:
                         raise LibertyError(f"{name} from {clock}, {transition}: the writer's arc reads "
                                            f"{written:.2f} ps at {own} fF, the late analysis {late:.2f} ps")
                     target = early_loaded if args.analysis == "early" else late_loaded
-                    shift = target - table_at(table, own + args.load, index)
+                    shift = target - table_at(table, own + load, index)
                     moves.append((shift, f"{name} from {clock}, {transition}"))
                     values_args, line_index = table.complex["values"]
                     values = [float(value) for value in values_args.strip().strip('"').split(",")]
@@ -113,7 +113,7 @@ def main():
         return 1
     low, high = min(moves), max(moves)
     print(f"anchored model: {len(moves)} clock-to-output tables anchored to the {args.analysis} analysis at "
-          f"{args.load} fF, moves {low[0]:+.2f} ps ({low[1]}) to {high[0]:+.2f} ps ({high[1]}); "
+          f"the bounds, moves {low[0]:+.2f} ps ({low[1]}) to {high[0]:+.2f} ps ({high[1]}); "
           f"written to {args.view_lib}")
     return 0
 

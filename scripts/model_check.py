@@ -37,7 +37,6 @@ from liberty_text import LibertyError, only_cell, parse, pins  # noqa: E402
 BOUND_PS = 10.0
 BOUND_PCT = 5.0
 EPSILON_PS = 1.0
-LOAD_FF = 5.0
 CORNERS = ("slow", "typical", "fast")
 PROJECT = Path(__file__).resolve().parent.parent
 DROP = re.compile(r"^\s*(set_input_delay|set_output_delay|set_load|set_driving_cell|source\s|"
@@ -110,9 +109,23 @@ def combinational_arcs(cell):
     return count
 
 
+SUPPLIES = ("VDD", "VSS")
+# Input groups whose setup and hold are reported and not judged, with the
+# reason. The tile's test_mode selects its clock muxes and is held constant
+# by case analysis in every mode of the top (0 in func, 1 in shift and
+# capture, constraints/msched_top.*.sdc), so no mode times its arcs; its
+# figures moved by up to 2.9 ps with the 820 ps transition bound.
+NOT_JUDGED = {("tile", "test_mode"): "held constant in every mode of the top"}
+
+
 def write_wrapper(design, ports, path):
+    """The wrapper leaves the view's supply pins (VDD and VSS, inputs without
+    arcs in the writer's Liberty) unconnected, as the netlist has no such
+    ports."""
     declarations, connections = [], []
     for name, (direction, bus) in ports.items():
+        if name in SUPPLIES:
+            continue
         width = f"[{bus[0]}:{bus[1]}] " if bus else ""
         declarations.append(f"  {direction} {width}{name}")
         connections.append(f"    .{name}({name})")
@@ -128,7 +141,7 @@ def run_session(side, level, design, corner, views, work, check_sdc_path, wrappe
     out.unlink(missing_ok=True)
     env = dict(os.environ, CHECK_SIDE=side, CHECK_LEVEL=level, CHECK_DESIGN=design, CHECK_CORNER=corner,
                CHECK_VIEWS=str(views), CHECK_SDC=str(check_sdc_path), CHECK_WRAPPER=str(wrapper),
-               CHECK_LOAD=str(LOAD_FF), CHECK_OUT=str(out),
+               CHECK_OUT=str(out), CHECK_BOUNDS_OUT=str(work / f"{level}_{corner}_bounds.csv"),
                CHECK_INPUT_PINS="all" if side == "model" else "group")
     env.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     with open(log, "w") as handle:
@@ -156,6 +169,52 @@ def run_session(side, level, design, corner, views, work, check_sdc_path, wrappe
     if not rows:
         raise CheckError(f"{out}: no figures")
     return rows
+
+
+def judge_bounds(corner, path, tile_lib):
+    """The top's boundary of the tiles against the tile's bounds. Returns
+    (problems, summary lines)."""
+    problems, summary = [], []
+    if not path.exists():
+        return [f"top {corner}: no boundary figures ({path})"], summary
+    _, cell = model_ports(tile_lib)
+    own = {name: float(pin.attributes.get("capacitance", "nan")) for name, pin in pins(cell).items()}
+    late = corner != "fast"
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != ["group", "direction", "kind", "measured_min", "measured_max", "bound", "pin_min", "pin_max"]:
+            raise CheckError(f"{path}: unexpected header {header}")
+        rows = list(reader)
+    if not rows:
+        raise CheckError(f"{path}: no figures")
+    for row in rows:
+        if len(row) != 8:
+            raise CheckError(f"{path}: unparsed line {row}")
+        group, direction, kind, low, high, bound, pin_low, pin_high = row
+        low, high, bound = float(low), float(high), float(bound)
+        if kind == "load":
+            # the net's capacitance less the tile pin's own
+            def own_cap(pin):
+                name = pin.split("/", 1)[1]
+                if name not in own:
+                    raise CheckError(f"{pin}: no pin {name} in {tile_lib}")
+                return own[name]
+            low, high = low - own_cap(pin_low), high - own_cap(pin_high)
+        # Which side the bound must lie on
+        upper = kind in ("clock_arc", "data", "load") if late else kind == "clock_check"
+        if upper:
+            ok, figure, pin = bound >= high, high, pin_high
+        else:
+            ok, figure, pin = bound <= low, low, pin_low
+        unit = "fF" if kind == "load" else "ps"
+        side = "at least" if upper else "at most"
+        line = (f"top {corner} boundary {group} {kind}: the top gives {figure:.1f} {unit} ({pin}), "
+                f"the tile's bound {bound:g} {unit} must be {side} that")
+        summary.append(line + ("" if ok else ": FAILED"))
+        if not ok:
+            problems.append(line)
+    return problems, summary
 
 
 def group_of(port):
@@ -222,7 +281,9 @@ def judge(level, corner, netlist, model):
             pessimism = mod - net
             bound = max(BOUND_PS, BOUND_PCT / 100 * abs(net))
             verdict = "ok"
-            if check != judged_check:
+            if (level, key[1]) in NOT_JUDGED:
+                verdict = f"not judged: {NOT_JUDGED[(level, key[1])]}"
+            elif check != judged_check:
                 verdict = f"not judged: the {corner} view serves {judged_check}"
             elif pessimism < -EPSILON_PS:
                 verdict = "optimistic"
@@ -241,12 +302,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("views", type=Path, help="hand-off folder with msched_tile/ and msched_top/")
     parser.add_argument("--work", type=Path, required=True)
-    parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top"])
+    parser.add_argument("--levels", nargs="+", default=["tile", "top"], choices=["tile", "top", "case"],
+                        help="case: the check's own test block (tests/checks/model_case), with --design")
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
     parser.add_argument("--design", help="the design's name where it is not msched_LEVEL (one level only)")
     args = parser.parse_args()
     if args.design and len(args.levels) != 1:
         parser.error("--design names the design of one level")
+    if "case" in args.levels and not args.design:
+        parser.error("the level case needs --design")
     args.work.mkdir(parents=True, exist_ok=True)
 
     problems = []
@@ -265,6 +329,11 @@ def main():
                 netlist = run_session("netlist", level, design, corner, args.views, args.work, sdc, wrapper)
                 model = run_session("model", level, design, corner, args.views, args.work, sdc, wrapper)
                 found, summary = judge(level, corner, netlist, model)
+                if level == "top":
+                    more, lines = judge_bounds(corner, args.work / f"{level}_{corner}_bounds.csv",
+                                               args.views / "msched_tile" / f"msched_tile_{corner}.lib")
+                    found += more
+                    summary += lines
                 for line in summary:
                     print(line)
                 print(f"{level} {corner}: {combinational_arcs(cell)} combinational arcs not compared "

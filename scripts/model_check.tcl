@@ -12,8 +12,10 @@
 #     environment (input transitions), without its port delays and loads;
 #   - no derates and no clock uncertainty, since write_timing_model sets the
 #     derates aside and the model's user applies both to the model as to any
-#     cell; every clock in an asynchronous group of its own; the stated load
-#     on every output.
+#     cell; every clock in an asynchronous group of its own;
+#   - the bounds of flow/common/view_model.tcl: outputs timed at the clock
+#     ports' clock_arc transition and each output group's load, inputs at the
+#     clock_check and data transitions.
 # Output: CSV lines kind,port,clock,transition,value_ps,pin
 #   out_late / out_early: arrival at an output from its clock's rising edge
 #     at the block's clock pin, over every register path;
@@ -22,7 +24,7 @@
 #     T - S - a and hold is a - S (T the clock's period).
 # Environment: CHECK_SIDE (netlist|model), CHECK_LEVEL (tile|top),
 # CHECK_DESIGN, CHECK_CORNER (slow|typical|fast), CHECK_VIEWS (hand-off folder),
-# CHECK_SDC, CHECK_WRAPPER (model side), CHECK_LOAD (fF), CHECK_OUT,
+# CHECK_SDC, CHECK_WRAPPER (model side), CHECK_OUT, CHECK_BOUNDS_OUT (top),
 # CHECK_INPUT_PINS (inputs timed pin by pin; the rest by group's worst pin),
 # PLATFORM_DIR.
 
@@ -69,6 +71,9 @@ if {$side eq "netlist"} {
   link_design ${design}_check
 }
 
+source [file join [file dirname [file normalize [info script]]] .. flow common view_model.tcl]
+set bounds_level [expr {$level eq "case" ? "case" : $level}]
+
 set ::clock_tree_built 1
 read_sdc [need $::env(CHECK_SDC)]
 # The views' constraints propagate every clock once the tree is built (the
@@ -77,7 +82,15 @@ set_propagated_clock [all_clocks]
 unset_timing_derate
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
-set_load $::env(CHECK_LOAD) [all_outputs]
+# Outputs at the bounds of the clock-to-output arcs: the clock ports'
+# clock_arc transition and each output group's load, set before the block is
+# timed (a load set later left its net without parasitics in a trial)
+foreach line [view_model::input_lines $bounds_level $corner arc] {
+  if {![string match "#*" $line]} {
+    eval $line
+  }
+}
+view_model::set_loads $bounds_level $corner
 
 set clock_ports {}
 set groups {}
@@ -112,6 +125,13 @@ foreach port [all_outputs] {
         puts $out [format "%s,%s,%s,%s,%.4f,%s" $kind $name $clock $rf [last_arrival $path_end] $name]
       }
     }
+  }
+}
+
+# Inputs at the bounds of the constraints: clock_check and data transitions
+foreach line [view_model::input_lines $bounds_level $corner check] {
+  if {![string match "#*" $line]} {
+    eval $line
   }
 }
 
@@ -172,4 +192,45 @@ foreach clock [all_clocks] {
   }
 }
 close $out
+
+# The top's boundary of each tile, against the tile's bounds: the extreme
+# transition at the tiles' pins of each input group and the capacitance of
+# each output group's nets (which the check reduces by the tile pin's own)
+if {$side eq "netlist" && $level eq "top"} {
+  set out [open $::env(CHECK_BOUNDS_OUT) w]
+  puts $out "group,direction,kind,measured_min,measured_max,bound,pin_min,pin_max"
+  set found {}
+  foreach inst [get_cells -filter "ref_name == msched_tile" *] {
+    foreach pin [get_pins -of_objects $inst] {
+      set group [view_model::group [get_property $pin lib_pin_name]]
+      set direction [get_property $pin direction]
+      if {$direction eq "input"} {
+        set low  [get_property $pin slew_min]
+        set high [get_property $pin slew_max]
+      } else {
+        set net  [get_nets -of_objects $pin]
+        set low  [expr {[$net capacitance [sta::cmd_scene] min] * 1e15}]
+        set high [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+      }
+      dict lappend found [list $group $direction] [list $low $high [get_full_name $pin]]
+    }
+  }
+  dict for {key entries} $found {
+    lassign $key group direction
+    set low  [lindex [lsort -real -index 0 $entries] 0]
+    set high [lindex [lsort -real -index 1 $entries] end]
+    if {$direction eq "input" && $group in {clk ring_clk}} {
+      set kinds {clock_arc clock_check}
+    } elseif {$direction eq "input"} {
+      set kinds {data}
+    } else {
+      set kinds {load}
+    }
+    foreach kind $kinds {
+      puts $out [format "%s,%s,%s,%.3f,%.3f,%s,%s,%s" $group $direction $kind [lindex $low 0] [lindex $high 1] \
+                   [view_model::bound tile $corner $kind $group] [lindex $low 2] [lindex $high 2]]
+    }
+  }
+  close $out
+}
 puts "MODEL_CHECK DONE $side $level $corner"

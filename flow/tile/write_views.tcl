@@ -95,6 +95,5 @@ if {$corner eq "slow"} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-view_model::write_anchored_model $model $views/msched_tile_$corner.lib \
-  [expr {$corner eq "fast" ? "early" : "late"}] \
+view_model::write_anchored_model $model $views/msched_tile_$corner.lib tile $corner \
   [expr {$routed ? [list read_spef $views/msched_tile_$corner.spef] : "estimate_parasitics -placement"}]

@@ -74,5 +74,5 @@ if {$corner eq "slow"} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-view_model::write_anchored_model $model $views/msched_top_$corner.lib \
-  [expr {$corner eq "fast" ? "early" : "late"}] [list read_spef $views/msched_top_$corner.spef]
+view_model::write_anchored_model $model $views/msched_top_$corner.lib top $corner \
+  [list read_spef $views/msched_top_$corner.spef]

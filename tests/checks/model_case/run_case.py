@@ -29,7 +29,7 @@ def run(command, log, env=None):
 
 def model_check(views, work, log):
     code = run([sys.executable, str(PROJECT / "scripts/model_check.py"), str(views), "--work", str(work),
-                "--levels", "tile", "--design", "small_block"], log)
+                "--levels", "case", "--design", "small_block"], log)
     text = Path(log).read_text()
     verdict = "PASS" if "MODEL_CHECK PASS" in text else "FAIL" if "MODEL_CHECK FAIL" in text else "none"
     return code, verdict, text

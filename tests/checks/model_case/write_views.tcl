@@ -3,7 +3,8 @@
 # ============================================================================
 # The steps of flow/tile/write_views.tcl on small_block, from its netlist and
 # hand-written SPEF: one corner a session, the view constraints without
-# driving cells and loads, the boundary environment of the tile, and each
+# driving cells and loads, the bounds of the level case
+# (flow/common/view_model.tcl), and each
 # view anchored to its corner's analysis. Environment: VIEW_CORNER, VIEWS_DIR,
 # PLATFORM_DIR, COMMON_DIR.
 
@@ -32,7 +33,7 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set sdc_out [open $view_sdc a]
 puts $sdc_out "set_propagated_clock \[all_clocks\]"
-foreach line [view_model::environment tile $corner] {
+foreach line [view_model::environment case $corner] {
   puts $sdc_out $line
   if {![string match "#*" $line]} {
     eval $line
@@ -43,5 +44,5 @@ close $sdc_out
 file mkdir $views/writer
 set model $views/writer/small_block_$corner.lib
 write_timing_model -library_name small_block_$corner -cell_name small_block $model
-view_model::write_anchored_model $model $views/small_block_$corner.lib \
-  [expr {$corner eq "fast" ? "early" : "late"}] [list read_spef $here/small_block.spef]
+view_model::write_anchored_model $model $views/small_block_$corner.lib case $corner \
+  [list read_spef $here/small_block.spef]
