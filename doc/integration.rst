@@ -63,8 +63,13 @@ are listed below.
      - ``msched_tile.func.sdc``, ``msched_tile.shift.sdc``,
        ``msched_tile.capture.sdc``
      - ``msched_top.func.sdc``, ``msched_top.shift.sdc``,
-       ``msched_top.capture.sdc``, and ``msched_top.views.sdc`` from which
-       the Liberty models were written
+       ``msched_top.capture.sdc``
+   * - View constraints
+     - ``msched_tile_slow.views.sdc``, ``msched_tile_typical.views.sdc``,
+       ``msched_tile_fast.views.sdc``: the constraints that each Liberty
+       view was written and checked in
+     - ``msched_top_slow.views.sdc``, ``msched_top_typical.views.sdc``,
+       ``msched_top_fast.views.sdc``
    * - Chain and phase definition
      - ``msched_tile.chains``, to which the top's chain file refers
      - ``msched_top.chains``
@@ -138,8 +143,10 @@ so the process column gives the corner that the suffix stands for.
      - 0 C
 
 Each Liberty model is written one corner a session from the extracted
-database with the functional SDC less its driving cells
-(``flow/tile/write_views.tcl``, ``flow/top/write_views.tcl``). The tile model
+database with the functional SDC less its driving cells and output loads,
+and with the boundary environment of section 1.2
+(``flow/tile/write_views.tcl``, ``flow/top/write_views.tcl``), and is then
+anchored to its corner's analysis (section 1.2). The tile model
 leaves ``test_mode`` and ``scan_en`` free, so it also carries the scan arcs
 and the test-mode arcs of the ring pins. The top model holds functional arcs
 only, on ``clk`` and ``ring_clk``, so the test modes must be timed at the chip
@@ -153,6 +160,114 @@ wherever they are read (section 6). The chain file records the chains,
 lockup latches, clock groups and capture steps as described in "Zhytomyr-SCH
 Scan Chains and Test Sequence", section 2. Its ``segment`` records refer to
 the tile chain file, which the hand-off carries from the same tile build.
+
+1.2 Timing models and their check
+---------------------------------
+
+**How a view is written.** OpenSTA's ``write_timing_model`` writes one
+table an arc. Each clock-to-output arc is the latest arrival at the port
+over every path (the late analysis), at no load on the port, plus the port
+driver's delay against the load; the setup and hold constraints of an input
+are the largest over the paths from it; no arc has an index on the clock
+pin's transition. The writer sets the SDC's derates and port delays aside,
+and in this build keeps port loads and input transitions (run 026 record,
+section 2). Written so, a fast view reads early paths out of the block
+late, which is optimistic for hold wherever the view is used, and every
+view misses the delay that the user's load adds across the port's own wire.
+
+Each view is therefore written at bounds of its boundary that are
+pessimistic for the check its corner serves, and anchored to its corner's
+analysis (``flow/common/view_model.tcl``, ``scripts/anchor_model.py``).
+The slow and typical views serve setup, the fast view hold:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Bound
+     - SS and TT (late views)
+     - FF (fast view)
+   * - clock transition of the clock-to-output arcs
+     - the largest that the top gives
+     - the smallest
+   * - clock transition of the setup and hold constraints
+     - the smallest
+     - the largest
+   * - transition of the other inputs, by port group
+     - the largest
+     - the smallest
+   * - load of each output group, at which its arcs are anchored
+     - the largest
+     - the smallest
+
+The writer runs with the constraints' bounds. The view session then times
+every output's late and early arrival at the arcs' bounds (the SPEF read
+again after the loads, since a load set after timing left its net without
+parasitics in a trial), and each clock-to-output table is moved so that at
+the pin's own load plus its group's load bound it reads the late arrival
+(slow and typical views) or the early one (fast view). The driver's load
+term between the table's points is the writer's. Away from the load bound,
+the table leaves out the port wire's share of the load's delay, which is
+then pessimistic: on the tile's longest port wire at SS, ``pm_port[31]``,
+the netlist adds 14.6 ps from 5 to 10 fF and the table 12.7 ps (run 026
+record, section 2).
+
+The tile's bounds are in ``flow/common/view_model.tcl``. They enclose what
+the routed top of the working build gave the tiles' pins (run 026 record,
+section 4): for instance at SS the ``clk`` pins see 28.6 to 56.4 ps (arc
+bound 60, constraint bound 25), ``wld_data`` up to 48.2 ps (bound 50), and
+``pm_port`` nets carry 0.8 to 12.4 fF (bound 13 at SS and TT, 0.8 at FF).
+The top's own bounds stand for the specification's BUFx2 and 5 fF at its
+ports (20, 15 and 10 ps at SS, TT and FF). The hand-off carries each view's
+constraint file (``*_slow.views.sdc`` and so on), which ends with the bounds
+that its constraints were written at.
+
+**The rule.** ``make model-check`` (run at the end of ``make handoff``)
+times each view of both levels at SS, TT and FF against the level's
+netlist and SPEF of the same corner, in the view's own constraint file less
+its port delays, with no derates and no clock uncertainty, at the same
+bounds (``scripts/model_check.py``, ``scripts/model_check.tcl``). Both
+sides are timed in OpenROAD: the netlist with its SPEF, and a wrapper
+around one instance of the view.
+
+- Clock-to-output, at every output pin and both transitions, from each
+  clock: at SS and TT the view's arc is not earlier than the netlist's
+  latest arrival; at FF it is not later than the netlist's earliest
+  arrival.
+- Setup at SS and TT, and hold at FF, of every input group against each
+  clock, at the group's worst pin on the netlist (zero input delay from
+  the clock's edge): the view's constraint is not smaller than the
+  netlist's. The other kind is reported and not judged, and so is the
+  tile's ``test_mode``, which the top holds constant in every mode.
+- Optimism is allowed up to 1.0 ps, and pessimism up to the larger of
+  10 ps and 5% of the netlist's figure.
+- At the top, the top's boundary of the tiles (transitions at the tiles'
+  input pins and capacitance of their output nets, less the tile pin's
+  own) lies inside the tile's bounds at each corner.
+- A view, netlist, SPEF or constraint file that is missing, an arc found
+  on one side only, a session that fails or ends without its last line,
+  or a line that the check does not read fails it.
+
+**Tolerance.** At the bounds the anchor makes each clock-to-output arc
+equal to the netlist in the view session, and the constraints are the
+writer's own. The check times both again in another session (netlist read
+from Verilog and the cell abstracts), so what separates the two sides is
+the Liberty's five decimals and the sessions' delay calculation on the same
+SPEF: on the working build's tile no clock-to-output, setup or hold figure
+that the rule judges differed by more than 0.1 ps (run 026 record,
+section 4). The optimism allowed, 1.0 ps, is ten times that and a sixth of
+the top's smallest hold margin (+5.9 ps at SS, run 024). The pessimism
+allowed, 10 ps or 5%, is the size of the SDC's own derates (0.95 and 1.05)
+on these arcs: a view pessimistic within it costs its user no more than the
+derates already charge. Not checked: the combinational arcs (``test_mode``
+to ``scan_out`` of the tile), the clock tree path arcs, and transitions and
+loads inside the bounds, where the bounds make the view pessimistic.
+
+**Hold at SS and TT.** The slow and typical views carry late arcs. A top
+or chip that times hold at SS or TT through them reads paths out of the
+block late, by the early-to-late gap of that corner. Flat timing of both
+levels (``make checks``) judges hold at SS and FF on the netlists and SPEF,
+which the top's own sign-off at SS, through the tile's slow view, does not.
 
 2 Tiles in the Top
 ==================
@@ -902,7 +1017,8 @@ records in the chain file.
 8 Open Items
 ============
 
-Nothing stands in ``signoff/pending``. In run 024 both levels gave SIGNOFF
+``signoff/pending`` holds one row, the crossing slew of run 026 (below).
+In run 024 both levels gave SIGNOFF
 PASS in both power-mode runs and ``make checks`` passed, so the rows that
 run 022 left open (the crossing slew, flat hold across the tile boundary
 and flat clock skew) are removed (run 024 record, sections 2 to 4). What
@@ -921,25 +1037,48 @@ stays thin or open is listed below.
        input of the port buffer of ``rpt_data[873]``, a south crossing.
      - run 024, sign-off reports of ``msched_top-func`` and
        ``msched_top-shift``
+   * - Crossing slew at SS, current inputs
+     - Run 026's rebuild at 3f5f969 missed by 0.2 ps: ``u_port_buf_s318_871/A``
+       at 0.3202 ns against 0.32 ns in every mode, in ``signoff/pending``
+     - run 026 record, section 7
+   * - Top parasitics in OpenROAD's database network
+     - The top's SPEF read back into the top's database leaves 40,655
+       drivers unannotated; the top's view sessions and the ECO read their
+       SPEF so. Flat timing and the model check's netlist side read it
+       whole. Not mended; the top's views of the current inputs are not fit
+       to hand off until it is.
+     - run 026 record, section 8
    * - Flat hold inside the tiles at FF
      - +0.6 ps in func, shift and capture (``u_tile5``), against +1.0 ps
        in the tile's own sign-off
      - run 024, ``make checks``
-   * - Early timing of the tile's fast Liberty model
-     - The model reads early paths out of the tile about 30 ps late, about
-       220 ps from ``clk`` to ``pm_port[39]`` against 189.7 ps flat. Not
-       measured again in run 024.
-     - run 022 record, section 3, and run 023 record, section 5
+   * - Early timing of the released tile's fast Liberty model (release
+       1.0)
+     - The release-1.0 fast view reads early paths out of the tile 8.5 to
+       19.6 ps late against the netlist at the bounds of section 1.2. The
+       views of the current inputs are anchored to each corner's analysis
+       (section 1.2), and the top's ECO reads them without a derate; they
+       are not yet in a release.
+     - run 026 record, sections 2 and 4
 
-The gap is a weakness of the model, which has one table per arc and no
-input-slew index on the clock pin (run 023 record, section 5). The top's
-ECO therefore takes the tiles' early arcs at 0.85 of the model in its hold
-repair (``flow/top/eco.tcl``), as a stand-in for a proper early model, and
-flat timing of run 024 reads +6.8 ps of hold at FF across the tile boundary
-after that repair. A chip that times the tile itself from its Liberty view
-will read hold on paths out of the tile about 30 ps more optimistically
-than flat timing on the netlist and SPEF, and must allow for that margin
-itself.
+The release-1.0 views were written by ``write_timing_model`` from the late
+analysis at every corner, with the SDC's 5 fF inside each arc and the clock
+port at 0 ps of transition (run 026 record, section 2). A chip that times
+the release-1.0 tile from its fast view reads hold on paths out of the tile
+optimistically by up to about 20 ps, and must allow for that margin itself.
+
+**View constraints against sign-off.** The views are written from the
+functional SDC less ``set_driving_cell`` and ``set_load``, with the bounds
+of section 1.2 as input transitions; sign-off times the ports with the
+specification's BUFx2 and 5 fF. The writer sets the SDC's port delays
+aside, so the models carry arcs and constraints, not the port budgets'
+slack. The sessions that write the top's views print the worst hold of the
+view constraints themselves: the functional budget of the scan inputs,
+a minimum input delay of 0 at the mean clock arrival, read there without
+the BUFx2 on OpenROAD's extraction, gave -12.3 ps at SS on scan-input paths
+on the working build of run 026 (-42.7 ps in release 1.0's sessions), and
+-9.9 ps with the BUFx2 put back (run 026 record, section 6). That reading
+is not a property of the models.
 
 The checks that stood in ``signoff/pending`` in earlier runs are listed
 below with their run 024 figures.

@@ -296,3 +296,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 6,175.7 (sign-off)
      - ``025_release.rst``
+   * - 026
+     - both
+     - 3f5f969 (trace and trials to 0aed31a)
+     - trace of the tile model's early gap; views anchored to each corner's analysis; model check; ``make signoff`` from a clean checkout: tile SIGNOFF PASS in both power runs, top SIGNOFF FAIL on one crossing slew pin (0.3202 ns against 0.32 at SS); scan simulation with one verilation job passed three times; the top's SPEF read back into the database loses most wires
+     - +58.1 (sign-off)
+     - 0
+     - +4.2 (sign-off, at FF)
+     - 0
+     - 0
+     - 6,182.9 (sign-off)
+     - ``026_model_trace_rebuild.rst``

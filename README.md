@@ -18,7 +18,8 @@ receivers and grant formatters of each column, and the module match at the
 centre. The routed tile of the same run is in
 `doc/images/msched_tile_routed.png`.
 
-**The design is signed off.** Run 024 rebuilt both levels from a clean
+**Release 1.0 is signed off; release 1.1 is in progress** (see "Toward
+release 1.1" below). Run 024 rebuilt both levels from a clean
 checkout at ffe57f6 with `make signoff` (4 h 05 min): SIGNOFF PASS for
 `msched_tile-func`, `msched_tile-shift`, `msched_top-func` and
 `msched_top-shift`, and every script of `make checks` passed (flat timing
@@ -26,7 +27,8 @@ in every mode at SS and FF, insertion and skew per domain, cell mix, chains,
 gate-level scan load, capture and unload, iteration figures).
 `signoff/pending` is empty. The thinnest margins: the worst crossing slew is
 0.3181 ns against 0.32 ns at SS, and flat hold inside the tiles is +0.6 ps
-at FF. Release 1.0 is described below.
+at FF. Release 1.0 is described below; its tile fast Liberty view reads
+early paths late (`doc/integration.rst`, sections 1.2 and 8).
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
 `rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
@@ -103,6 +105,41 @@ listed), faults (none is listed), record (written, not compared, in a
 `make checks` passed every script. `scripts/check_record.py` passed on all
 four reports.
 
+## Toward release 1.1 (not released)
+
+Since release 1.0 the timing models and the hand-off check have changed
+(run 026 record):
+
+- Every Liberty view of both levels is written at bounds of its boundary
+  that are pessimistic for the check its corner serves, and anchored to its
+  corner's analysis: the fast view to the early analysis, the slow and
+  typical views to the late one (`flow/common/view_model.tcl`,
+  `scripts/anchor_model.py`). The release-1.0 fast view of the tile read
+  early paths out of the tile 8.5 to 19.6 ps late, because the writer takes
+  the late analysis for every arc and kept the SDC's 5 fF inside each arc.
+- `make handoff` ends with `make model-check` (`scripts/model_check.py`):
+  each view at SS, TT and FF against its netlist and SPEF, and the top's
+  boundary of the tiles against the tile's bounds; the rule and its
+  tolerance are in `doc/integration.rst`, section 1.2. CI runs the check on
+  a small committed case, where it must catch a scaled arc and a missing
+  view.
+- The top's ECO no longer derates the tiles' early arcs (0.85 in release
+  1.0); its hold repair reads the fast view as written.
+- The top's gate-level scan simulation verilates on one job
+  (`--verilate-jobs 1`), which avoids Verilator's V3TSP internal error that
+  stopped one `make signoff` at 15cfecc; the same settings passed twice on
+  one routed top (run 026 record, section 5).
+- `die_area.py` no longer runs in the clean goals, and a failure stops
+  make; `spread_pins` rejects an unknown option (FLW-0013), seen to fail in
+  `tests/checks/spread_pins_option.tcl`, which CI runs.
+
+Release 1.1 is not declared: the clean `make signoff` of run 026 was made
+at 3f5f969, before the bounds of 0aed31a, so it does not sign off the
+current inputs, and no `signoff run --release` has been run. The next
+clean `make signoff`, the release run, `make handoff` with the model check
+and `make load-views` are still to be done. Release 1.0, below, stays
+buildable from ffe57f6.
+
 ## Release 1.0
 
 Release 1.0 is the hand-off of run 024's databases. Every input of the build
@@ -128,7 +165,7 @@ covers with a derate on those arcs.
 | `rtl/` | SystemVerilog: `common/` (package, wrappers, ring stop), `tile/`, `top/` |
 | `tb/` | self-checking testbenches `msched_tb` and `msched_tile_tb`, their shared helpers and the Icarus four-state check |
 | `model/` | Python reference model and its self-check |
-| `tests/` | vector generator and the generated vectors in `tests/cases/` |
+| `tests/` | vector generator and the generated vectors in `tests/cases/`; `tests/checks/`: the project checks' own bad-input cases, run in CI |
 | `constraints/` | SDC of each level by mode: `func`, `shift`, `capture` |
 | `flow/` | ORFS configurations and the project's Tcl and Python hooks |
 | `signoff/` | sign-off configurations and the specification's locked limits |
@@ -160,7 +197,8 @@ fetched from outside.
 | `make top-eco` | slew, setup and hold ECO on the routed top: the functional mode with both corners, then capture and shift one corner a session, then a last functional session that sizes up the drivers of slow inputs and repairs setup without new buffers, each on an extraction of its own database; then the final database on the tile's own abstract and its GDS, in `build/top_eco` |
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes (the tile runs beside the top's build, the two top runs side by side; logs and exit codes in `build/signoff/logs`), then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC and chain files of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, view constraints and chain files of both levels in `build/handoff`, then `make model-check` |
+| `make model-check` | each hand-off Liberty view against its netlist and SPEF at SS, TT and FF, and the top's boundary of the tiles against the tile's bounds (`scripts/model_check.py`, report in `build/model_check`) |
 | `make load-views` | each hand-off view loaded once: LEF, Liberty, netlist and SPEF in OpenROAD with a timing report on each corner, GDS in KLayout (`LOAD_VIEWS` names another hand-off folder; not part of CI) |
 | `make floorplan-check chain-check` | placed tile against its floorplan, supply and scan targets, and its chains |
 | `make top-early-synth top-floorplan-check bumps-check` | the top's constraints on its netlist, the placed top against its floorplan, and the committed bump feed points |
