@@ -25,9 +25,10 @@ checkout at ffe57f6 with `make signoff` (4 h 05 min): SIGNOFF PASS for
 `msched_top-shift`, and every script of `make checks` passed (flat timing
 in every mode at SS and FF, insertion and skew per domain, cell mix, chains,
 gate-level scan load, capture and unload, iteration figures).
-`signoff/pending` is empty. The thinnest margins: the worst crossing slew is
-0.3181 ns against 0.32 ns at SS, and flat hold inside the tiles is +0.6 ps
-at FF. Release 1.0 is described below; its tile fast Liberty view reads
+Release 1.0's thinnest margins: the worst crossing slew was 0.3181 ns
+against 0.32 ns at SS, and flat hold inside the tiles +0.6 ps at FF. On the
+current inputs that crossing margin is gone: run 026's clean rebuild at
+3f5f969 read one pin at 0.3202 ns, which stands in `signoff/pending`. Release 1.0 is described below; its tile fast Liberty view reads
 early paths late (`doc/integration.rst`, sections 1.2 and 8).
 
 **RTL freeze.** The RTL is frozen at commit 310391d (the last change to
