@@ -290,6 +290,48 @@ time with the settings of section 3 (885 s build, 1,458 s simulation,
 12 chains), three minutes before the top's sign-off runs ended, so it was
 not on the critical path of ``make signoff``.
 
+``make checks`` (read from ``build/flat`` while its last runs were still
+going at the stop of this session's work):
+
+- Flat timing at SS passed in every mode (setup +41.6 ps inside the tiles,
+  hold +14.5 ps). At FF hold fails by 0.5 ps in func, shift and capture
+  across the tile boundary, ``u_tile4/u_match_ctl.pm_port[25]`` to
+  ``gen_module[4].u_gnt_fmt/result_port[25]`` (run 024: +6.8 ps with the
+  0.85 derate); hold inside the tiles +0.6 ps. The ECO's last session read
+  +4.2 ps on the anchored fast view, but it reads the top's SPEF into the
+  database (section 8).
+- Flat clocks: every tile run passed; at the top, skew of ``clk`` in func
+  and of ``scan_clk0`` in shift 107.9 ps at SS against 100 ps (run 024:
+  79.3 ps), latest ``u_mod_match/gen_first[1].gen_second[3].gen_pair.im_first_wins[1]``
+  at 540.9 ps, earliest ``u_tile0`` grant-tree registers at 433.0 ps; not
+  traced. Insertion within its limits (``clk`` 540.9 ps, ``scan_clk0``
+  679.9 ps).
+- The scan checks passed (above).
+
+Both misses stand in ``signoff/pending`` as ``flat_timing`` and
+``flat_clocks``, with the crossing slew row.
+
+9 What stays open
+=================
+
+- Release 1.1 is not declared. A clean ``make signoff`` at the current
+  inputs, ``signoff run --release``, ``make handoff`` with the model check,
+  and ``make load-views`` remain.
+- The top's SPEF read into OpenROAD's database leaves most of its wires
+  unannotated (section 8). The top's view sessions and the ECO must read
+  whole parasitics before the top's views and its hold repair can be
+  trusted; the hold miss of section 7 may come from it. Not traced.
+- The crossing slew (0.3202 ns at SS) and the flat clock skew (107.9 ps)
+  of run 026.
+- The bounds of 0aed31a were taken from the working build's top read
+  through that database, whose parasitics were mostly missing (section 8);
+  the model check's own boundary reading on the Verilog netlist put some
+  tile inputs outside them (``wld_data`` 233.3 ps and ``slot_start``
+  533.4 ps at SS against bounds of 50 and 40 ps). The bounds must be taken
+  again from a whole reading.
+- Run 022's ``tie_first[0]`` difference is explained only as likely
+  (section 8).
+
 8 The top's parasitics in OpenROAD's database network
 =====================================================
 
