@@ -212,11 +212,15 @@ then pessimistic: on the tile's longest port wire at SS, ``pm_port[31]``,
 the netlist adds 14.6 ps from 5 to 10 fF and the table 12.7 ps (run 026
 record, section 2).
 
-The tile's bounds are in ``flow/common/view_model.tcl``. They enclose what
-the routed top of the working build gave the tiles' pins (run 026 record,
-section 4): for instance at SS the ``clk`` pins see 28.6 to 56.4 ps (arc
-bound 60, constraint bound 25), ``wld_data`` up to 48.2 ps (bound 50), and
-``pm_port`` nets carry 0.8 to 12.4 fF (bound 13 at SS and TT, 0.8 at FF).
+The tile's bounds are in ``flow/common/view_model.tcl``. They were taken
+from a reading of the working build's routed top that lacked most of the
+top's wire parasitics (run 026 record, sections 4 and 8). On a whole
+reading (the model check's Verilog netlist and SPEF) the ``clk`` pins see
+28.6 to 57.2 ps at SS, inside the arc bound of 60 ps and the constraint
+bound of 25 ps, and every output group's load lies inside its bound; but
+``wld_data`` reaches 233.3 ps against a bound of 50 ps and ``slot_start``
+533.4 ps against 40 ps, so the data bounds must be taken again before the
+views are released.
 The top's own bounds stand for the specification's BUFx2 and 5 fF at its
 ports (20, 15 and 10 ps at SS, TT and FF). The hand-off carries each view's
 constraint file (``*_slow.views.sdc`` and so on), which ends with the bounds

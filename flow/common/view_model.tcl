@@ -34,9 +34,11 @@ namespace eval view_model {
   #               the largest at SS and TT, the smallest at FF. Away from it
   #               the table leaves out the port wire's share of the load's
   #               delay, which is then pessimistic.
-  # The tile's bounds enclose what the routed top gives the tiles' pins
-  # (run 026 record, section 4); the model check measures the top again
-  # against them. The top's stand for the specification's BUFx2 and 5 fF at
+  # The tile's bounds were taken from a reading of the routed top that
+  # lacked most of the top's wire parasitics (run 026 record, sections 4 and
+  # 8): the clock and load bounds hold on a whole reading, some data bounds
+  # do not. The model check measures the top again against them and fails
+  # where the top leaves them. The top's stand for the specification's BUFx2 and 5 fF at
   # its ports. The level case is the model check's own test block
   # (tests/checks/model_case).
   variable bounds {
