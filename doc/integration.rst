@@ -217,10 +217,12 @@ from a reading of the working build's routed top that lacked most of the
 top's wire parasitics (run 026 record, sections 4 and 8). On a whole
 reading (the model check's Verilog netlist and SPEF) the ``clk`` pins see
 28.6 to 57.2 ps at SS, inside the arc bound of 60 ps and the constraint
-bound of 25 ps, and every output group's load lies inside its bound; but
-``wld_data`` reaches 233.3 ps against a bound of 50 ps and ``slot_start``
-533.4 ps against 40 ps, so the data bounds must be taken again before the
-views are released.
+bound of 25 ps, and the loads lie inside their bounds at SS and TT; at FF
+the ``clk`` pins reach 45.0 ps against a constraint bound of 45 ps and the
+``scan_out`` nets carry as little as 1.3 fF against a load bound of 1.3 fF,
+which the check fails on; and ``wld_data`` reaches 233.3 ps at SS against a
+data bound of 50 ps and ``slot_start`` 533.4 ps against 40 ps. The bounds
+must be taken again, with margin, before the views are released.
 The top's own bounds stand for the specification's BUFx2 and 5 fF at its
 ports (20, 15 and 10 ps at SS, TT and FF). The hand-off carries each view's
 constraint file (``*_slow.views.sdc`` and so on), which ends with the bounds

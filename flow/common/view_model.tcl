@@ -36,8 +36,8 @@ namespace eval view_model {
   #               delay, which is then pessimistic.
   # The tile's bounds were taken from a reading of the routed top that
   # lacked most of the top's wire parasitics (run 026 record, sections 4 and
-  # 8): the clock and load bounds hold on a whole reading, some data bounds
-  # do not. The model check measures the top again against them and fails
+  # 8): on a whole reading most clock and load bounds hold, some data
+  # bounds and two at FF do not. The model check measures the top again against them and fails
   # where the top leaves them. The top's stand for the specification's BUFx2 and 5 fF at
   # its ports. The level case is the model check's own test block
   # (tests/checks/model_case).
