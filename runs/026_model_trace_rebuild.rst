@@ -134,7 +134,9 @@ model check set their loads accordingly.
   and ``--verilate-jobs`` as the parallelism of the verilation stage.
 - ``flow/top/config.mk``: ``die_area.py`` runs only outside the clean
   goals, and a failure stops make (it printed a traceback in ``clean_all``
-  of a clean build, where the tile's placed views do not exist).
+  of a clean build, where the tile's placed views do not exist). Given a
+  missing LEF it now stops make with ``die_area.py failed``; the log of run
+  026's clean build holds no traceback.
 - ``flow/top/pin_procs.tcl`` (the procedures of ``pin_place.tcl``, moved):
   ``spread_pins`` rejects a spacing option other than ``step`` and
   ``-even`` (FLW-0013). ``tests/checks/spread_pins_option.tcl`` calls it
