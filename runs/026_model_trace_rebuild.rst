@@ -292,8 +292,8 @@ time with the settings of section 3 (885 s build, 1,458 s simulation,
 12 chains), three minutes before the top's sign-off runs ended, so it was
 not on the critical path of ``make signoff``.
 
-``make checks`` (read from ``build/flat`` while its last runs were still
-going at the stop of this session's work):
+``make checks`` (``make signoff`` exited with status 2 at 18:00, after
+4 h 00 min):
 
 - Flat timing at SS passed in every mode (setup +41.6 ps inside the tiles,
   hold +14.5 ps). At FF hold fails by 0.5 ps in func, shift and capture
@@ -303,12 +303,15 @@ going at the stop of this session's work):
   +4.2 ps on the anchored fast view, but it reads the top's SPEF into the
   database (section 8).
 - Flat clocks: every tile run passed; at the top, skew of ``clk`` in func
-  and of ``scan_clk0`` in shift 107.9 ps at SS against 100 ps (run 024:
+  and of ``scan_clk0`` in shift and capture 107.9 ps at SS against 100 ps
+  (run 024:
   79.3 ps), latest ``u_mod_match/gen_first[1].gen_second[3].gen_pair.im_first_wins[1]``
   at 540.9 ps, earliest ``u_tile0`` grant-tree registers at 433.0 ps; not
   traced. Insertion within its limits (``clk`` 540.9 ps, ``scan_clk0``
   679.9 ps).
-- The scan checks passed (above).
+- The scan checks passed (above), and so did the cell mix (top hold
+  buffers 381.9 um2, 6.18% of cell area; tile 5.07%) and the iteration
+  figures.
 
 Both misses stand in ``signoff/pending`` as ``flat_timing`` and
 ``flat_clocks``, with the crossing slew row.
