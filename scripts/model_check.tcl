@@ -72,7 +72,6 @@ if {$side eq "netlist"} {
 }
 
 source [file join [file dirname [file normalize [info script]]] .. flow common view_model.tcl]
-set bounds_level [expr {$level eq "case" ? "case" : $level}]
 
 set ::clock_tree_built 1
 read_sdc [need $::env(CHECK_SDC)]
@@ -85,19 +84,11 @@ set_clock_uncertainty -hold 0 [all_clocks]
 # Outputs at the bounds of the clock-to-output arcs: the clock ports'
 # clock_arc transition and each output group's load, set before the block is
 # timed (a load set later left its net without parasitics in a trial)
-foreach line [view_model::input_lines $bounds_level $corner arc] {
-  if {![string match "#*" $line]} {
-    eval $line
-  }
-}
-view_model::set_loads $bounds_level $corner
+view_model::apply [view_model::input_lines $level $corner arc]
+view_model::set_loads $level $corner
 
-set clock_ports {}
 set groups {}
 foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    lappend clock_ports [get_full_name $source]
-  }
   lappend groups -group [list [get_name $clock]]
 }
 if {[llength [all_clocks]] > 1} {
@@ -129,29 +120,14 @@ foreach port [all_outputs] {
 }
 
 # Inputs at the bounds of the constraints: clock_check and data transitions
-foreach line [view_model::input_lines $bounds_level $corner check] {
-  if {![string match "#*" $line]} {
-    eval $line
-  }
-}
+view_model::apply [view_model::input_lines $level $corner check]
 
-# Inputs: zero input delay from every clock's rising edge
-set data_inputs {}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni $clock_ports} {
-    lappend data_inputs $port
-  }
-}
+# Inputs: zero input delay from every clock's rising edge, by group (bus
+# name or scalar port)
+set group_pins [view_model::port_groups data]
+set data_inputs [get_ports [concat {*}[dict values $group_pins]]]
 foreach clock [all_clocks] {
   set_input_delay 0 -clock $clock -add_delay $data_inputs
-}
-
-# Input groups: bus name or scalar port
-set group_pins {}
-foreach port $data_inputs {
-  set name [get_full_name $port]
-  regsub {\[\d+\]$} $name {} group
-  dict lappend group_pins $group $port
 }
 set by_pin [expr {$::env(CHECK_INPUT_PINS) eq "all"}]
 
@@ -170,8 +146,7 @@ proc input_checks {out from_ports clock rf} {
       } else {
         set value [expr {$a - $slack}]
       }
-      regsub {\[\d+\]$} $pin {} group
-      set port [expr {[llength $from_ports] == 1 ? $pin : $group}]
+      set port [expr {[llength $from_ports] == 1 ? $pin : [view_model::group $pin]}]
       puts $out [format "%s,%s,%s,%s,%.4f,%s" $kind $port $clock $rf $value $pin]
     }
   }
@@ -183,10 +158,10 @@ foreach clock [all_clocks] {
     dict for {group ports} $group_pins {
       if {$by_pin} {
         foreach port $ports {
-          input_checks $out $port $clock_name $rf
+          input_checks $out [get_ports $port] $clock_name $rf
         }
       } else {
-        input_checks $out $ports $clock_name $rf
+        input_checks $out [get_ports $ports] $clock_name $rf
       }
     }
   }

@@ -139,6 +139,15 @@ proc view_model::input_lines {level corner use} {
   return $lines
 }
 
+# Runs SDC lines such as input_lines gives, comment lines left out
+proc view_model::apply {lines} {
+  foreach line $lines {
+    if {![string match "#*" $line]} {
+      uplevel #0 $line
+    }
+  }
+}
+
 # Sets each output group's load bound; returns {port load ...}
 proc view_model::set_loads {level corner} {
   set loads {}
@@ -202,11 +211,7 @@ proc view_model::write_arrivals {path level corner annotate} {
   set loads {}
   foreach bounded {0 1} {
     if {$bounded} {
-      foreach line [input_lines $level $corner arc] {
-        if {![string match "#*" $line]} {
-          eval $line
-        }
-      }
+      apply [input_lines $level $corner arc]
       set loads [set_loads $level $corner]
       uplevel #0 $annotate
     }

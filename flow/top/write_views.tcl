@@ -51,12 +51,9 @@ close $sdc_out
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set sdc_out [open $view_sdc a]
-foreach line [view_model::environment top $corner] {
-  puts $sdc_out $line
-  if {![string match "#*" $line]} {
-    eval $line
-  }
-}
+set lines [view_model::environment top $corner]
+puts $sdc_out [join $lines "\n"]
+view_model::apply $lines
 close $sdc_out
 
 # Views

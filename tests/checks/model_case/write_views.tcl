@@ -33,12 +33,9 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set sdc_out [open $view_sdc a]
 puts $sdc_out "set_propagated_clock \[all_clocks\]"
-foreach line [view_model::environment case $corner] {
-  puts $sdc_out $line
-  if {![string match "#*" $line]} {
-    eval $line
-  }
-}
+set lines [view_model::environment case $corner]
+puts $sdc_out [join $lines "\n"]
+view_model::apply $lines
 close $sdc_out
 
 file mkdir $views/writer
