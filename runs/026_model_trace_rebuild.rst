@@ -316,6 +316,10 @@ not on the critical path of ``make signoff``.
 Both misses stand in ``signoff/pending`` as ``flat_timing`` and
 ``flat_clocks``, with the crossing slew row.
 
+The routed top after its ECO is in ``doc/images/msched_top_routed_run026.png``
+(``make top-routed-picture`` on this rebuild's database; the README's
+picture stays release 1.0's, run 024).
+
 9 What stays open
 =================
 
