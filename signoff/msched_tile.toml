@@ -41,20 +41,20 @@ reason = "scan flops are swapped in and chains stitched after synthesis"
 # Crossings between the core and the ring domain
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tile_csr.ctrl_update", "u_tile_csr.snap_ack", "u_tile_csr.snap_request"]
-reason = "configuration update, snapshot request and acknowledge toggles, each through a two-flop synchronizer"
+from   = ["u_tile_csr.ctrl_update", "u_tile_csr.ring_running", "u_tile_csr.snap_ack", "u_tile_csr.snap_request"]
+reason = "configuration update, ring reset state, snapshot request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tile_csr.ring_ctrl"]
-to     = ["u_tile_csr.core_ctrl"]
-reason = "CTRL is held since the write that toggled ctrl_update and is loaded at a slot boundary after the synchronized toggle"
+to     = ["u_tile_csr.held_ctrl"]
+reason = "CTRL is held since the write that toggled ctrl_update, and the core's copy loads it only on the synchronized toggle, at least two clk edges after the write and 40 ns before the next. Slot boundaries load the core's copy"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tile_csr.snap_pair_count", "u_tile_csr.snap_last_pairs"]
 to     = ["u_tile_csr.ring_pair_count", "u_tile_csr.ring_last_pairs"]
-reason = "snapshot registers hold still from the core's copy until the next request, and the ring copies them on the synchronized acknowledge"
+reason = "the core copies the counters only on a request, toggling the acknowledge at the same edge, and neither reset touches the copy or the acknowledge. The ring copies on the synchronized acknowledge while busy, and a new request needs busy low, so the copy holds still until the ring has taken it"
 
 [power]
 mode     = "$power"

@@ -98,20 +98,20 @@ reason = "reset pins are asynchronous and pass a two-flop synchronizer, on the c
 # Crossings between the core and the ring domain in the top's registers
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_top_csr.update_toggle", "u_top_csr.snap_request", "u_top_csr.snap_ack"]
-reason = "configuration update, snapshot request and acknowledge toggles, each through a two-flop synchronizer"
+from   = ["u_top_csr.update_toggle", "u_top_csr.ring_running", "u_top_csr.snap_request", "u_top_csr.snap_ack"]
+reason = "configuration update, ring reset state, snapshot request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_top_csr.ring_match_enable", "u_top_csr.ring_im_enable"]
-to     = ["u_top_csr.match_enable", "u_top_csr.im_enable"]
-reason = "the enables are held since the write that toggled update_toggle and are loaded at a slot boundary after the synchronized toggle"
+to     = ["u_top_csr.held_match_enable", "u_top_csr.held_im_enable"]
+reason = "the enables are held since the write that toggled update_toggle, and the core's copies load them only on the synchronized toggle, at least two clk edges after the write and 40 ns before the next. Slot boundaries load the core's copies"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_top_csr.core_slot_count", "u_top_csr.core_error_count"]
 to     = ["u_top_csr.ring_slot_count", "u_top_csr.ring_error_count"]
-reason = "the core's snapshot holds still until the next request, and the ring copies it on the synchronized acknowledge"
+reason = "the core copies the counters only on a request, toggling the acknowledge at the same edge, and neither reset touches the copy or the acknowledge. The ring copies on the synchronized acknowledge while busy, and a new request needs busy low, so the copy holds still until the ring has taken it"
 
 # The register ring between the top's ring node and the tiles
 [[crossing]]

@@ -43,18 +43,17 @@ module tile_csr
   logic                 ctrl_update;
   logic                 snap_request;
   logic                 snap_ack_sync;
-  logic                 snap_ack_seen;
   logic                 snap_busy;
-  logic                 snap_arrived;
+  logic                 snap_done;
   logic [15:0]          ring_pair_count;
   logic [PAIR_BITS-1:0] ring_last_pairs;
 
   // Core domain
+  logic                 ring_running_sync;
   logic                 ctrl_update_sync;
   logic                 ctrl_update_seen;
   logic                 ctrl_update_edge;
-  logic                 ctrl_load_pending;
-  logic                 ctrl_load;
+  logic [1:0]           held_ctrl;
   logic [1:0]           core_ctrl;
   logic [PAIR_BITS-1:0] match_pairs;
   logic [15:0]          pair_count;
@@ -105,20 +104,20 @@ module tile_csr
     .q   (snap_ack_sync)
   );
 
-  always_ff @(posedge ring_clock) begin
-    snap_ack_seen <= snap_ack_sync;
-  end
+  assign snap_done = snap_busy && (snap_ack_sync == snap_request);
 
-  assign snap_arrived = snap_ack_sync != snap_ack_seen;
-  assign snap_busy    = snap_request != snap_ack_seen;
-
-  // A ring reset takes the request to the acknowledged state, so no snapshot
-  // is pending or copied afterwards. A write while busy joins the pending one.
+  // A ring reset takes the request to the acknowledged state and clears busy,
+  // so a snapshot that was pending is never copied, whatever the core did
+  // with it. A write while busy joins the pending snapshot.
   always_ff @(posedge ring_clock) begin
     if (!ring_reset_n) begin
-      snap_request <= snap_ack_seen;
+      snap_request <= snap_ack_sync;
+      snap_busy    <= 1'b0;
     end else if (snap_write && !snap_busy) begin
       snap_request <= !snap_request;
+      snap_busy    <= 1'b1;
+    end else if (snap_done) begin
+      snap_busy <= 1'b0;
     end
   end
 
@@ -126,7 +125,7 @@ module tile_csr
     if (!ring_reset_n) begin
       ring_pair_count <= '0;
       ring_last_pairs <= '0;
-    end else if (snap_arrived) begin
+    end else if (snap_done) begin
       ring_pair_count <= snap_pair_count;
       ring_last_pairs <= snap_last_pairs;
     end
@@ -152,6 +151,15 @@ module tile_csr
   // Core domain: configuration
   // ==========================================================================
 
+  // The synchronizers, the held copy and the slot-boundary load are outside
+  // the core reset, so a core reset neither loses a write in flight nor loads
+  // a ring register that may be changing.
+  sync_2ff u_ring_running_sync (
+    .clk (clk),
+    .d   (ring_running),
+    .q   (ring_running_sync)
+  );
+
   sync_2ff u_ctrl_update_sync (
     .clk (clk),
     .d   (ctrl_update),
@@ -164,23 +172,20 @@ module tile_csr
 
   assign ctrl_update_edge = ctrl_update_sync != ctrl_update_seen;
 
-  // A core reset leaves a load pending, so the first slot after it runs with
-  // the ring's values.
+  // ring_ctrl is stable from its toggle until the next write, 40 ns later.
+  // While both domains are in reset, as at power-up, the copy takes the reset
+  // value, because the ring's toggle only comes after its reset is released.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      ctrl_load_pending <= 1'b1;
-    end else if (slot_boundary) begin
-      ctrl_load_pending <= 1'b0;
+    if (!reset_n && !ring_running_sync) begin
+      held_ctrl <= CTRL_RESET;
     end else if (ctrl_update_edge) begin
-      ctrl_load_pending <= 1'b1;
+      held_ctrl <= ring_ctrl;
     end
   end
 
-  assign ctrl_load = slot_boundary && (ctrl_load_pending || ctrl_update_edge);
-
   always_ff @(posedge clk) begin
-    if (ctrl_load) begin
-      core_ctrl <= ring_ctrl;
+    if (slot_boundary) begin
+      core_ctrl <= held_ctrl;
     end
   end
 
@@ -220,16 +225,11 @@ module tile_csr
 
   assign snap_take = slot_boundary && (snap_request_sync != snap_ack);
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      snap_ack <= 1'b0;
-    end else if (snap_take) begin
-      snap_ack <= !snap_ack;
-    end
-  end
-
+  // The acknowledge and the copy are outside the core reset, so a snapshot
+  // copied before a core reset still completes with its copy.
   always_ff @(posedge clk) begin
     if (snap_take) begin
+      snap_ack        <= snap_request_sync;
       snap_pair_count <= pair_count;
       snap_last_pairs <= last_pairs;
     end

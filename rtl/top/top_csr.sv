@@ -38,8 +38,8 @@ module top_csr
   logic                         ring_match_enable;
   logic [NUM_MODULES-1:0]       ring_im_enable;
   logic [15:0]                  scratch;
+  logic                         ring_running;
   logic                         update_toggle;
-  logic                         update_announce;
   logic                         snap_request;
   logic                         snap_busy;
   logic                         snap_ack_sync;
@@ -73,16 +73,17 @@ module top_csr
     end
   end
 
-  // Configuration update flag, also toggled once on leaving reset
+  // The update flag toggles on every configuration write and once after a
+  // ring reset, so the core also takes the reset values.
   always_ff @(posedge ring_clk) begin
     if (!ring_srst_n) begin
-      update_toggle   <= 1'b0;
-      update_announce <= 1'b1;
+      ring_running  <= 1'b0;
+      update_toggle <= 1'b0;
     end else begin
-      if (write_ctrl || write_im_enable || update_announce) begin
+      ring_running <= 1'b1;
+      if (write_ctrl || write_im_enable || !ring_running) begin
         update_toggle <= !update_toggle;
       end
-      update_announce <= 1'b0;
     end
   end
 
@@ -109,13 +110,25 @@ module top_csr
   // ==========================================================================
 
   logic                         slot_boundary;
-  logic                         first_slot;
+  logic                         ring_running_sync;
   logic                         update_sync;
   logic                         update_seen;
+  logic                         update_edge;
+  logic                         held_match_enable;
+  logic [NUM_MODULES-1:0]       held_im_enable;
   logic                         snap_request_sync;
   logic                         snap_ack;
   logic [15:0]                  core_slot_count;
   logic [NUM_MODULES-1:0][15:0] core_error_count;
+
+  // The synchronizers, the held copies, the loads and the snapshot copy are
+  // outside the core reset, so a core reset neither loses a write or request
+  // in flight nor disturbs a snapshot that the ring may be copying.
+  sync_2ff u_ring_running_sync (
+    .clk (clk),
+    .d   (ring_running),
+    .q   (ring_running_sync)
+  );
 
   sync_2ff u_update_sync (
     .clk (clk),
@@ -129,28 +142,38 @@ module top_csr
     .q   (snap_request_sync)
   );
 
-  assign slot_boundary = srst_n && (phase == '0);
-
   always_ff @(posedge clk) begin
-    if (!srst_n) begin
-      first_slot <= 1'b1;
-    end else if (slot_boundary) begin
-      first_slot <= 1'b0;
+    update_seen <= update_sync;
+  end
+
+  assign update_edge = update_sync != update_seen;
+
+  // The enables are stable from their toggle until the next write, 40 ns
+  // later. While both domains are in reset, as at power-up, the copies take
+  // the reset values, because the ring's toggle only comes after its reset
+  // is released.
+  always_ff @(posedge clk) begin
+    if (!srst_n && !ring_running_sync) begin
+      held_match_enable <= 1'b1;
+      held_im_enable    <= '1;
+    end else if (update_edge) begin
+      held_match_enable <= ring_match_enable;
+      held_im_enable    <= ring_im_enable;
     end
   end
 
-  // Slot 0 always loads, which also sets update_seen after a core reset
+  assign slot_boundary = srst_n && (phase == '0);
+
   always_ff @(posedge clk) begin
-    if (slot_boundary && (first_slot || update_sync != update_seen)) begin
-      match_enable <= ring_match_enable;
-      im_enable    <= ring_im_enable;
-      update_seen  <= update_sync;
+    if (slot_boundary) begin
+      match_enable <= held_match_enable;
+      im_enable    <= held_im_enable;
     end
   end
 
   // A request raised during a core reset is served at the start of slot 0
   always_ff @(posedge clk) begin
-    if (slot_boundary && (first_slot || snap_request_sync != snap_ack)) begin
+    if (slot_boundary && (snap_request_sync != snap_ack)) begin
       core_slot_count  <= slot_count;
       core_error_count <= error_count;
       snap_ack         <= snap_request_sync;
