@@ -63,7 +63,8 @@ The faults found by the first review are listed below.
      - Scan ports were timed on internal divided clocks with no clock or
        phase at the boundary, and the divider had no defined start state.
      - High
-     - The sequencer is held in S0 outside the test modes, and
+     - Outside the test modes every ``clk`` edge returns the sequencer to
+       S0, and
        ``scan_clk0_out`` and ``scan_clk3_out`` forward the group clocks.
      - ``testmode`` (first edge raises ``scan_clk0_out``); shift and capture
        timing in ``signoff`` at the tile (run 010) and on the routed top

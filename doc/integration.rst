@@ -995,10 +995,12 @@ Chains and Test Sequence", section 3, and specification, section 8.3).
    * - Step
      - Action at the pins
    * - Entry
-     - Both resets low for 8 ``clk`` cycles and released for 24 more in the
-       functional mode, with ``scan_clk0_out`` and ``scan_clk3_out`` low.
-       With ``clk`` stopped low, ``test_mode`` and then ``scan_en`` are
-       raised, and ``ring_clk`` is held low.
+     - ``rst_n`` low for 8 ``clk`` cycles and ``ring_rst_n`` low for at least
+       four ``ring_clk`` cycles with ``ring_clk`` running, then both released
+       for 24 more ``clk`` cycles in the functional mode, with
+       ``scan_clk0_out`` and ``scan_clk3_out`` low. With ``clk`` stopped low,
+       ``test_mode`` and then ``scan_en`` are raised, and ``ring_clk`` is held
+       low.
    * - Load
      - N rounds of four ``clk`` edges at 1.25 ns, which shift groups 0, 1, 2
        and 3 in turn. ``scan_in`` is applied before the first edge of a
@@ -1023,12 +1025,42 @@ records in the chain file.
 8 Open Items
 ============
 
-``signoff/pending`` holds one row, the crossing slew of run 026 (below).
-In run 024 both levels gave SIGNOFF
-PASS in both power-mode runs and ``make checks`` passed, so the rows that
-run 022 left open (the crossing slew, flat hold across the tile boundary
-and flat clock skew) are removed (run 024 record, sections 2 to 4). What
-stays thin or open is listed below.
+``signoff/pending`` holds the three rows listed below, the misses of run
+026's clean rebuild at 3f5f969 (run 026 record, section 7). Release 1.0
+(run 024 at ffe57f6) passed each of these checks, and its figures are given
+beside them (run 024 record, sections 2 and 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 42 38
+
+   * - Row
+     - Run 026, 3f5f969
+     - Release 1.0, run 024
+   * - ``msched_top:electrical:slew/*``
+     - 1 pin over 0.32 ns at SS in func, shift and capture,
+       ``u_port_buf_s318_871/A`` at 0.3202 ns, the input of a south
+       crossing's port buffer
+     - 0 pins over at SS, TT and FF, worst ``u_port_buf_s882_1435/A`` at
+       0.3181 ns at SS (0.248 ns at TT), the input of the port buffer of
+       ``rpt_data[873]``
+   * - ``flat_timing``
+     - Hold at FF -0.5 ps across the tile boundary in func, shift and
+       capture (``u_tile4/u_match_ctl.pm_port[25]`` to
+       ``gen_module[4].u_gnt_fmt/result_port[25]``) and +0.6 ps inside the
+       tiles. Setup +41.6 ps at SS.
+     - Hold at FF +6.8 ps across the tile boundary, with the ECO's 0.85
+       derate of the tiles' early arcs, and +0.6 ps inside the tiles. Setup
+       +41.6 ps at SS.
+   * - ``flat_clocks``
+     - Skew at SS 107.9 ps against 100 ps for ``clk`` in func and
+       ``scan_clk0`` in shift and capture. Insertion ``clk`` 540.9 ps and
+       ``scan_clk0`` 679.9 ps.
+     - Skew at SS 79.3 ps for ``clk`` and ``scan_clk0``. Insertion ``clk``
+       516.1 ps and shift clocks at most 664.4 ps. Worst flat clock-pin slew
+       42.4 ps at SS.
+
+What else stays thin or open is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1037,16 +1069,6 @@ stays thin or open is listed below.
    * - Item
      - Figure
      - Run, source
-   * - Crossing slew at SS
-     - Worst ``u_port_buf_s882_1435/A`` at 0.3181 ns against 0.32 ns, 1.9
-       ps under the limit in every mode (0.248 ns at TT). The pin is the
-       input of the port buffer of ``rpt_data[873]``, a south crossing.
-     - run 024, sign-off reports of ``msched_top-func`` and
-       ``msched_top-shift``
-   * - Crossing slew at SS, current inputs
-     - Run 026's rebuild at 3f5f969 missed by 0.2 ps: ``u_port_buf_s318_871/A``
-       at 0.3202 ns against 0.32 ns in every mode, in ``signoff/pending``
-     - run 026 record, section 7
    * - Top parasitics in OpenROAD's database network
      - The top's SPEF read back into the top's database leaves 40,655
        drivers unannotated; the top's view sessions and the ECO read their
@@ -1086,7 +1108,7 @@ on the working build of run 026 (-42.7 ps in release 1.0's sessions), and
 -9.9 ps with the BUFx2 put back (run 026 record, section 6). That reading
 is not a property of the models.
 
-The checks that stood in ``signoff/pending`` in earlier runs are listed
+The other checks that stood in ``signoff/pending`` in earlier runs are listed
 below with their run 024 figures.
 
 .. list-table::
@@ -1096,19 +1118,6 @@ below with their run 024 figures.
    * - Class
      - Figure, run 024
      - Run, source
-   * - ``msched_top:electrical:slew/*``
-     - 0 pins over 0.32 ns at SS, TT and FF in every mode (run 022: 4 pins
-       at SS, worst 0.3324 ns)
-     - run 024, sign-off reports of ``msched_top-func`` and
-       ``msched_top-shift``
-   * - ``flat_timing``
-     - hold at FF +6.8 ps across the tile boundary (run 022: -4.6 ps on 5
-       paths) and +0.6 ps inside the tiles, setup +41.6 ps at SS
-     - run 024, ``make checks``
-   * - ``flat_clocks``
-     - skew at SS 79.3 ps for ``clk`` and ``scan_clk0`` against 100 ps
-       (run 022: 100.8 ps), worst flat clock-pin slew 42.4 ps at SS
-     - run 024, ``make checks``
    * - ``msched_top:clocks:slew/*``
      - 32.0 ps against 60 ps at TT, 0 of 6,027 clock pins over
      - run 024, sign-off report of ``msched_top-func``

@@ -125,7 +125,7 @@ clock of the functional mode.
      - 8
      - ``ring_clk``
      - west
-     - ring input byte
+     - ring input byte, ignored while ``ring_in_valid`` is low
    * - ``ring_out_valid``
      - out
      - 1
@@ -161,7 +161,8 @@ clock of the functional mode.
      - 1
      -
      - west
-     - forwarded ``scan_clk0``, low in the functional mode
+     - forwarded ``scan_clk0``, low in the functional mode from the first
+       ``clk`` edge
    * - ``scan_out``
      - out
      - 12
@@ -173,7 +174,8 @@ clock of the functional mode.
      - 1
      -
      - east
-     - forwarded ``scan_clk3``, low in the functional mode
+     - forwarded ``scan_clk3``, low in the functional mode from the first
+       ``clk`` edge
 
 In the shift and capture modes every port except ``scan_out`` is timed against
 ``scan_clk0_out``, and ``scan_out`` is timed against ``scan_clk3_out``.
@@ -464,7 +466,7 @@ of the tile is timed on its ``clk``, which is then the group clock of the tile
      - in
      - 8
      - ``ring_clk``
-     - ring input byte
+     - ring input byte, ignored while ``ring_in_valid`` is low
    * - ``ring_out_valid``
      - out
      - 1
@@ -576,8 +578,8 @@ consecutive cycles with ``ring_in_valid`` high, laid out as listed below.
 A node counts the bytes of a frame from the first valid byte after an idle
 cycle or after the fourth byte of the previous frame. Frames can therefore
 follow each other without a gap. A frame cut short by ``ring_in_valid``
-falling is not applied, its bytes pass the ring as sent, and the next valid
-byte starts a new frame.
+falling is not applied. Its bytes pass each node as those of a complete frame
+would, and the next valid byte starts a new frame.
 
 6.2 Nodes and addressing
 ------------------------
@@ -620,8 +622,11 @@ hop count of the target node.
      - ``u_tile7``
 
 A byte sampled at ``ring_in`` of the top at edge T is driven on ``ring_out``
-from edge T+9, so the next device samples it at T+10. Every frame returns,
-whatever its target, with its bytes on consecutive cycles.
+from edge T+9, so the next device samples it at T+10. Node n handles a byte at
+the ``ring_clk`` edge at which it samples it, T+n for a byte that the top
+samples at ``ring_in`` at T. The ninth cycle is a register between node 8 and
+``ring_out``. Every frame returns, whatever its target, with its bytes on
+consecutive cycles.
 
 6.3 Frame handling
 ------------------
@@ -708,9 +713,9 @@ read-write. ``SNAP`` (W, R) acts on a write and returns its status on a read.
      - 15:8
      - snapshot of the port-part errors of IM i, saturating at 255
 
-The bits of ``CTRL`` and ``IM_ENABLE`` without a function are stored and read
-back as written. The other bits of ``SNAP`` read zero. The error counts include
-parts rejected while the IM or the scheduler is disabled.
+The bits of ``CTRL`` and ``IM_ENABLE`` without a function read zero, and
+writes to them are ignored. The other bits of ``SNAP`` read zero. The error
+counts include parts rejected while the IM or the scheduler is disabled.
 
 6.5 Tile registers
 ------------------
@@ -771,10 +776,10 @@ addresses not listed are unused.
      - 4:0
      - snapshot of the pairs of the last completed match
 
-The bits of ``CTRL`` without a function are stored and read back as written,
-and the other bits of ``SNAP`` and ``LAST_MATCH`` read zero. ``PAIR_COUNT`` and
-``LAST_MATCH`` count every pair of the port match, also when the module grant
-of that report was not valid.
+The bits of ``CTRL`` without a function read zero, and writes to them are
+ignored. The other bits of ``SNAP`` and ``LAST_MATCH`` read zero.
+``PAIR_COUNT`` and ``LAST_MATCH`` count every pair of the port match, also
+when the module grant of that report was not valid.
 
 6.6 Configuration crossing
 --------------------------
@@ -788,7 +793,8 @@ byte 3 reaches the node. Which of the two is not specified.
 The configuration loaded at the start of slot s governs the module match of
 report s in the top and the port match of report s-1 in a tile (specification,
 sections 3 and 4.2). A write whose byte 3 reaches its node more than 25 ns
-before the start of slot 0 is taken by slot 0.
+before the start of slot 0 is taken by slot 0. At a tile, whose first
+``slot_start`` is that of slot 1, such a write governs the match of report 0.
 
 At a tile, byte 3 reaches the node at the ``ring_clk`` edge that samples it at
 the tile's ``ring_in``, and a slot starts at the ``clk`` edge that launches
@@ -805,11 +811,14 @@ The status registers ``SLOT_COUNT``, ``ERR_COUNT``, ``PAIR_COUNT`` and
 the next slot boundary after it has seen the request, which is the start of
 the first or second slot after byte 3 reaches the node, as for a configuration
 write. A request whose byte 3 reaches the node more than 25 ns before the start
-of slot 0 is served by slot 0.
+of slot 0 is served by slot 0. At a tile, whose first ``slot_start`` is that
+of slot 1, such a request is served at slot 1.
 
 ``SNAP`` reads 1 from the write until the snapshot registers hold the new
 values, which is at most 40 ns after the core's copy. The snapshot registers
-keep their values until the next snapshot of the node completes.
+keep their values until the next snapshot of the node completes. A snapshot
+that the core copied before a core reset completes with that copy. A request
+that it had not copied is served as in section 8.
 
 The contents of a snapshot taken at the start of slot s are listed below.
 
@@ -911,7 +920,10 @@ boundary after T0+3. Both streams continue without a break.
 ---------------
 
 The two resets are independent. When both are applied, each has the effect
-that it has alone, and they can be released in either order. After a return
+that it has alone, and they can be released in either order. While the two
+overlap, the core takes the reset configuration, which the ring then holds,
+so slot 0 runs with it unless a later write reaches its node more than 25 ns
+before the start of slot 0. After a return
 from a test mode to the functional mode, ``rst_n`` and ``ring_rst_n`` must both
 be pulsed before traffic resumes.
 
@@ -952,7 +964,9 @@ order.
      - The write joins the pending snapshot, and no second snapshot is taken.
    * - Snapshot requested during a core reset
      - The snapshot completes after the core leaves reset, and ``SNAP`` reads 1
-       until then. It reads 0 in ``SLOT_COUNT`` and in every counter.
+       until then. A request that reached the node more than 25 ns before the
+       start of slot 0 reads 0 in ``SLOT_COUNT`` and in every counter. A later
+       one is served by the first or second slot after it (section 6.7).
    * - Configuration write during a core reset
      - The register keeps the written value, and slot 0 runs with it if the
        write reached its node more than 25 ns before the start of slot 0

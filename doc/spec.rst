@@ -353,14 +353,15 @@ group clock in the test modes, through a clock mux at each level.
 -------------------------
 
 ``clk_gen`` holds a phase state S0 to S3, four group-clock flip-flops C0 to C3
-and a post-capture flag P. While ``test_mode`` is low it is held in S0 with C0
-to C3 and P low. Each edge of ``clk`` in a test mode advances the state S0, S1,
-S2, S3, S0 and sets C0 to C3 as follows.
+and a post-capture flag P. While ``test_mode`` is low, every ``clk`` edge
+returns it to S0 with C0 to C3 and P low. Each edge of ``clk`` in a test mode
+advances the state S0, S1, S2, S3, S0 and sets C0 to C3 as follows.
 
 * Shift (``scan_en`` high): Ck rises on entering state S(k+1) and falls on
   leaving state S(k+2). While P is set, C1, C2 and C3 do not rise, and a clock
-  that did not rise stays low for both states. P is cleared on the edge from S0
-  to S1.
+  that did not rise stays low for both states. A group clock that a capture
+  raised stays high at the next shift edge only if that edge enters S(k+2),
+  and falls otherwise. P is cleared on the edge from S0 to S1.
 * Capture (``scan_en`` low), first edge after shifting: the state returns to
   S0, C0 to C3 fall and P is set. Groups 2 and 3 fall and nothing rises.
 * Capture, further edges: C0 to C3 all follow the shift waveform of C0, so
@@ -381,8 +382,8 @@ turn. A capture follows a completed round: lower ``scan_en``, give one edge that
 lowers the group clocks, then four edges for each capture pulse, of which the
 first raises every group. ``scan_en`` is then raised, and shifting resumes with
 group 0, so every round after a capture runs in the order 0, 1, 2, 3. If
-``scan_en`` is raised in a state other than S0, groups 1 to 3 stay low until
-group 0 has shifted.
+``scan_en`` is raised in a state other than S0, groups 1 to 3 do not rise
+until group 0 has shifted.
 
 A chain crosses to the next group only through a lockup latch. The latch is
 transparent while the launching group's clock is low or ``scan_en`` is low, so

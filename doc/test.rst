@@ -198,10 +198,12 @@ one ``clk`` edge with ``scan_en`` high. A capture lowers ``scan_en`` with
 -----------------------------
 
 At the top, ``clk`` runs at 1.25 ns. The sequence starts in the functional
-mode with both resets low for 8 cycles and released for 24 more, during which
-``scan_clk0_out`` and ``scan_clk3_out`` must stay low. With ``clk`` stopped
-low, ``test_mode`` and then ``scan_en`` are raised. The first ``clk`` edge
-must raise ``scan_clk0_out`` and leave ``scan_clk3_out`` low (R5).
+mode with ``rst_n`` low for 8 ``clk`` cycles and ``ring_rst_n`` low for at
+least four ``ring_clk`` cycles with ``ring_clk`` running. Both are then
+released for 24 more ``clk`` cycles, during which ``scan_clk0_out`` and
+``scan_clk3_out`` must stay low. With ``clk`` stopped low, ``test_mode`` and
+then ``scan_en`` are raised. The first ``clk`` edge must raise
+``scan_clk0_out`` and leave ``scan_clk3_out`` low (R5).
 
 3.3 Shift
 ---------
@@ -255,7 +257,7 @@ in the top's chain file.
      - three ``clk`` pulses
      - S0
      - 0000
-     - group 0 falls at S3, groups 1 to 3 stay low
+     - groups 1 to 3 fall at the first pulse, group 0 at S3
 
 The next round starts with group 0, so the bit that the lockup latch of a
 crossing passes after the capture is the captured bit of the launching

@@ -65,10 +65,13 @@ section 2.4.
 
 The ring model holds one input register in the top and one pipeline register
 in every node, so a byte sampled at ``ring_in`` at edge T is launched on
-``ring_out`` at T+9. Node k handles a byte sampled at T at edge T+1+k. The top
-is in ring reset at edge m when ``ring_rst_n`` was low at m-3, and the tiles
-one edge later, so the first byte accepted after a ring reset is the one
-sampled at T0+3.
+``ring_out`` at T+9, as in the design. In the design, node k handles that byte
+at edge T+k, and the ninth cycle is a register between node 8 and
+``ring_out`` (interface specification, section 6.2). The model handles it one
+edge later, at T+1+k, so its crossing windows (section 2.3) open at the
+design's edge. The top is in ring reset at edge m when ``ring_rst_n`` was low
+at m-3, and the tiles one edge later, so the first byte accepted after a ring
+reset is the one sampled at T0+3.
 
 2.3 Crossings
 -------------
@@ -624,9 +627,9 @@ the vectors are built so that either choice passes.
        and byte 3 carries the upper half of the same sample.
      - not visible, registers are static while read
    * - D10
-     - Bits of ``CTRL`` and ``IM_ENABLE`` without a function are stored and
-       read back as written.
-     - the vectors write these bits as zero, so either choice passes
+     - Bits of ``CTRL`` and ``IM_ENABLE`` without a function read zero,
+       and writes to them are ignored.
+     - not judged: the vectors write these bits as zero
    * - D11
      - After a ring reset the core takes the reset configuration at the first
        or second slot boundary after T0+3.

@@ -48,10 +48,11 @@ a 50 um spine for its horizontal wiring, and run 014 a 55 um spine, at
 
 ## Targets and results
 
-The table gives each target of the specification against the latest
-measurement, with the run that made it (records in `runs/`).
+The first table gives each target of the specification against its figure
+for release 1.0 (run 024's build at ffe57f6), with the run that measured it
+(records in `runs/`).
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.0 | Run, commit |
 |---|---|---|---|
 | Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 024, ffe57f6 (tile inputs as at d4e904a, run 010) |
 | Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 024, ffe57f6 (first in run 010) |
@@ -84,6 +85,16 @@ measurement, with the run that made it (records in `runs/`).
 | Top routing | clean | 0 violations (35 min 40 s, 14 threads); global routing without overflow (767,099 um), every crossing on M7; sign-off routing and LVS pass | 024, ffe57f6 |
 | Crossing slew (port-buffer inputs) | 0.32 ns | 0 pins over; worst `u_port_buf_s882_1435/A` 0.3181 ns at SS, 0.248 ns at TT | 024, ffe57f6, sign-off |
 | Clock-pin slew at TT | 60 ps | tile 32.2 ps; top 32.0 ps | 024, ffe57f6, sign-off |
+
+Run 026's clean rebuild at 3f5f969, which is not a release (see "Toward
+release 1.1" below), missed the targets listed below. Each stands in
+`signoff/pending`.
+
+| Target | Limit | Release 1.0, run 024 | Run 026, 3f5f969 |
+|---|---|---|---|
+| Skew per domain, flat on the routed top at SS, of `clk` in func and `scan_clk0` in shift and capture | 100 ps | 79.3 ps | 107.9 ps |
+| Flat hold at FF across the tile boundary, in func, shift and capture | 0 | +6.8 ps | -0.5 ps |
+| Crossing slew (port-buffer inputs) at SS | 0.32 ns | 0.3181 ns, 0 pins over | 0.3202 ns, 1 pin over (`u_port_buf_s318_871/A`) |
 
 ## Sign-off
 
@@ -152,12 +163,12 @@ and `msched_top-shift` on that build, with every record figure within 2% of
 pending list and records to ffe57f6). `make handoff` wrote GDS, LEF, Liberty
 at SS, TT and FF, netlists, SPEF, the SDC of each mode and the chain files of
 both levels, and `make load-views` loaded each once (every load passed, 0
-unresolved cells, the top's GDS with 8 tile placements). Nothing stands in
-`signoff/pending`. Known limits are listed in `doc/integration.rst`,
+unresolved cells, the top's GDS with 8 tile placements). Nothing stood in
+`signoff/pending` at that release. Known limits are listed in `doc/integration.rst`,
 section 8: the worst crossing slew is 1.9 ps under its limit at SS, flat
 hold inside the tiles is +0.6 ps at FF, and the tile's fast Liberty model
-reads early paths out of the tile about 30 ps late, which the top's ECO
-covers with a derate on those arcs.
+reads early paths out of the tile late (8.5 to 19.6 ps in run 026's
+trace), which the top's ECO covered with a derate on those arcs.
 
 ## Layout of the repository
 
