@@ -450,8 +450,10 @@ decided by the pairing bit in grant trees and 20 in accept trees in its last
 part (the model counts 6669 and 358).
 
 The runs of the tile bench are listed below. They are given to ``signoff`` as
-an extra bench of ``msched_tile`` with ``+test=NAME``, and each reads
-``tests/cases/tile_NAME.vec``.
+an extra bench of ``msched_tile`` with ``+test=NAME``, and each vector run
+reads ``tests/cases/tile_NAME.vec``. The ``crossing`` run has no vector file.
+It drives the same line timing and derives its expected values from the
+interface specification and from reference matches of its own.
 
 .. list-table::
    :header-rows: 1
@@ -486,6 +488,18 @@ an extra bench of ``msched_tile`` with ``+test=NAME``, and each reads
        mode, where a ring reset, an ``ID`` read and a ``SCRATCH`` write and
        read run on ``clk`` with ``ring_clk`` stopped.
      - Ring reset, ring clock in the test mode
+   * - ``crossing``
+     - Port weights W[g][h] = g+1 for h <= g in every report. After a ring
+       reset and one snapshot, four core resets of five cycles, each
+       released one ring edge later against back-to-back ``SNAP`` reads,
+       and ``PAIR_COUNT`` and ``LAST_MATCH`` read after each. Report 0 is
+       matched under ``CTRL`` 0x3 and 0x0, and then with a write of 0x0
+       whose byte 3 is sampled a quarter period or one and a quarter
+       periods after the ``clk`` edge that launches slot 1. Eight ``SNAP``
+       writes are each met by a ring reset sampled 0 to 3 ring edges after
+       byte 3. Each of the three parts reports its first error, and the run
+       fails at its end.
+     - Crossings of ``tile_csr`` under a reset of one domain
 
 The sizes of the tile runs are listed below.
 

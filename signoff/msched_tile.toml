@@ -104,4 +104,4 @@ files    = ["rtl/common/msched_pkg.sv", "rtl/common/clock_gate.sv", "rtl/common/
             "rtl/tile/max_of_four.sv", "rtl/tile/msched_tile.sv", "rtl/tile/req_mask.sv",
             "rtl/tile/tile_csr.sv", "rtl/tile/wt_store.sv", "tb/msched_tile_tb.sv"]
 inc      = ["tb"]
-plusargs = ["+test=core_reset", "+test=traffic", "+test=ctrl", "+test=ring_reset"]
+plusargs = ["+test=core_reset", "+test=traffic", "+test=ctrl", "+test=ring_reset", "+test=crossing"]

@@ -226,10 +226,19 @@ module tile_csr
   assign snap_take = slot_boundary && (snap_request_sync != snap_ack);
 
   // The acknowledge and the copy are outside the core reset, so a snapshot
-  // copied before a core reset still completes with its copy.
+  // copied before a core reset still completes with its copy. A ring reset
+  // clears the acknowledge through the synchronized ring state early enough
+  // for the ring's request to follow it before that reset ends.
+  always_ff @(posedge clk) begin
+    if (!ring_running_sync) begin
+      snap_ack <= 1'b0;
+    end else if (snap_take) begin
+      snap_ack <= snap_request_sync;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (snap_take) begin
-      snap_ack        <= snap_request_sync;
       snap_pair_count <= pair_count;
       snap_last_pairs <= last_pairs;
     end

@@ -171,12 +171,21 @@ module top_csr
     end
   end
 
-  // A request raised during a core reset is served at the start of slot 0
+  // A request raised during a core reset is served at the start of slot 0.
+  // A ring reset clears the acknowledge through the synchronized ring state
+  // early enough for the ring's request to follow it before that reset ends.
+  always_ff @(posedge clk) begin
+    if (!ring_running_sync) begin
+      snap_ack <= 1'b0;
+    end else if (slot_boundary && (snap_request_sync != snap_ack)) begin
+      snap_ack <= snap_request_sync;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_boundary && (snap_request_sync != snap_ack)) begin
       core_slot_count  <= slot_count;
       core_error_count <= error_count;
-      snap_ack         <= snap_request_sync;
     end
   end
 
