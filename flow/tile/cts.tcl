@@ -105,7 +105,10 @@ if {$tap ne ""} {
     $removed [$tap getName] $tap_time]
 }
 
+# The edits above bypass the estimator, and insert_buffer stops on stale
+# parasitics (EST-0104, first seen when a deficit remained after the tap)
 for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
   lassign [ring_and_core $ring_flops] ring_mean core_mean
   set deficit [expr {$core_mean - $ring_mean}]
   puts [format "ring balance: core %.1f ps, ring %.1f ps, deficit %.1f ps" \
