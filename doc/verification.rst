@@ -60,6 +60,13 @@ configuration of slot r+1 and the seeds of report r-``MATCHES_IN_FLIGHT``.
 Grant messages are built from the stored results as laid out in Grant stream,
 section 2.4.
 
+When a core reset overlaps a ring reset, the model starts the new epoch with
+the reset configuration and drops every crossing up to that ring reset
+(interface specification, section 7.3). The overlap is judged on the edges of
+the top with a margin of 15 ns at each end of the ring reset, which covers the
+tiles' extra ring register and the synchronizer. The generator stops if two
+resets lie within that margin of each other.
+
 2.2 Register ring
 -----------------
 
@@ -92,7 +99,9 @@ outputs:
   after the window. A change of ``CTRL`` bit 0 guards all IMs in the same way.
 * While a tile ``CTRL`` change can land, the port parts of that IM are dropped
   (a gap in word 9) for three slots on either side.
-* Around a snapshot of the top, no report has a framing fault. Around a tile
+* Around a snapshot of the top, no report has a framing fault. A top
+  request handled during a core reset more than 25 ns before slot 0 is
+  exempt, because slot 0 takes it with every counter at zero. Around a tile
   snapshot, the tile's port weights are either all zero (``PAIR_COUNT`` is
   then stable) or all 63 (``LAST_MATCH`` is then 16), and only the stable
   register is read. A run can give each snapshot of a node its own choice.
@@ -320,8 +329,19 @@ References are to "Zhytomyr-SCH Design Review of the Plan", sections 2 and 3.
    * - ``reset_core``
      - Random traffic with ``rst_n`` low for 5 cycles from E(20, 2), so grant
        word 0 of slot 20 is sent and word 1 is low. Word 0 of the next report
-       is sampled at E0+3 and traffic continues for 32 slots.
-     - R9, Core reset (section 7.1 of the specification)
+       is sampled at E0+3 and traffic continues for 32 slots. Then ``CTRL``
+       0x0 is written to every tile and ``IM_ENABLE`` 0xFE to the top, and
+       ``ring_rst_n`` is held low for 38 cycles with an 8-cycle core reset
+       inside, so the core restarts 14 slots before the ring. Every tile
+       must match with ``CTRL`` 0x3 and IM 0 must be enabled from slot 0,
+       and each tile has at least 9 granted matches that 0x0 would change.
+       Last, a top ``SNAP`` is written during a core reset of 130 cycles,
+       and IMs 1, 4 and 6 send module-part faults in report 0. ``SNAP``
+       reads 1 in the reset, and ``SLOT_COUNT`` and the three ``ERR_COUNT``
+       registers read 0, because the counters are copied at the start of
+       slot 0.
+     - R9, Core reset (section 7.1 of the specification), both resets
+       (interface specification, section 7.3)
    * - ``reset_ring``
      - Writes of ``IM_ENABLE`` (IM 3 off), tile 5 ``CTRL`` (pairing off) and
        ``SCRATCH`` of every node, read back. Framing faults in five IMs, then
@@ -406,11 +426,11 @@ unchecked counts include the lines before the first reset has taken effect.
      - 177
      - 8
    * - ``reset_core``
-     - 992
-     - 390
-     - 4
-     - 110
-     - 8
+     - 2464
+     - 968
+     - 6
+     - 273
+     - 16
    * - ``reset_ring``
      - 3036
      - 1192
@@ -447,7 +467,10 @@ is missed. The goals are 16 pairs in every tile for reports 3 to 17 of
 ``equal_weights``, both inputs 2 and 3 served in its saturated-seed part, both
 IMs granted OM 0 in its module-tie part, and at least 20 first-iteration ties
 decided by the pairing bit in grant trees and 20 in accept trees in its last
-part (the model counts 6669 and 358).
+part (the model counts 6669 and 358). In ``reset_core`` the goals are a
+granted match in every tile under the ring reset that ``CTRL`` 0x0 would
+change, and checked zero ``ERR_COUNT`` reads of the IMs whose report 0 has a
+module-part fault.
 
 The runs of the tile bench are listed below. They are given to ``signoff`` as
 an extra bench of ``msched_tile`` with ``+test=NAME``, and each vector run
@@ -625,7 +648,8 @@ the vectors are built so that either choice passes.
        module-part errors of reports up to s-1, the port-part errors up to
        s-2 or s-1, and the pairs of matches of reports up to s-2-M or s-1-M,
        with M = ``MATCHES_IN_FLIGHT``.
-     - ``SLOT_COUNT`` checked only for the snapshot in reset; the counters
+     - ``SLOT_COUNT`` and ``ERR_COUNT`` checked for the snapshots in reset,
+       where ``reset_core`` has module-part faults in report 0; the counters
        are quiet around every other snapshot, and the low byte of a mid-run
        ``SLOT_COUNT`` is not checked
    * - D7
@@ -695,33 +719,35 @@ scenarios of this revision are listed below.
    * - ``msched_top``
      - all
      - 28 of 30
-     - 28 of 30
+     - 29 of 30
      - 26
    * - ``msched_top``
      - control
-     - 12 of 20
      - 15 of 20
+     - 16 of 20
      - 14
    * - ``msched_tile``
      - all
-     - 25 of 30
+     - 29 of 30
      - 29 of 30
      - 26
    * - ``msched_tile``
      - control
-     - 15 of 20
+     - 18 of 20
      - 19 of 20
      - 14
 
-The tile counts after this revision include the tile bench, which
-``signoff`` does not count at a release. The top bench alone catches 27 of 30 and 17 of
-20 at the tile level.
+The tile counts include the tile bench, which ``signoff`` does not count at
+a release. The top bench alone catches 28 of 30 and 19 of 20 at the tile
+level.
 
 The survivors of the earlier runs are listed below with the run that now
 catches each, or the reason why no test at the ports can show it. The
 numbers of the top are those of the ``signoff`` draw of run 016, where
 controls 93, 96, 101 and 102 and all 15 and 16 survive. Control 97 did not
-appear in that draw and keeps the number of the draw that found it.
+appear in that draw and keeps the number of the draw that found it. The
+rows marked 1.6d carry the numbers of the draw of ``signoff`` 1.6d, in which
+the ``clk_gen`` mutant of all 15 is all 16.
 
 .. list-table::
    :header-rows: 1
@@ -797,6 +823,24 @@ appear in that draw and keeps the number of the draw that found it.
      - ``u_tile6``, pair counter never incremented
      - ``ring_config``, ``PAIR_COUNT`` of every tile read from a snapshot
        taken with the tile's weights at zero after traffic.
+   * - top
+     - all 15 (1.6d)
+     - ``u_tile3``, first stage of the ring-running synchronizer stuck at 1,
+       so the core's copy of ``CTRL`` is not reset while both resets overlap
+     - ``reset_core``, a core reset inside a ring reset after ``CTRL`` 0x0
+       was written to every tile. The mutant keeps 0x0 until the ring's
+       toggle after the release, 14 slots later, and changes granted
+       matches. Power-up alone cannot show it in the two-state simulation,
+       because the synchronizer's output still holds its initial zero at
+       the first ``clk`` edge, which loads 0x3.
+   * - top
+     - control 109 (1.6d)
+     - ``top_csr``, error counts copied for the snapshot in every cycle
+     - ``reset_core``, a top snapshot requested during a core reset of 130
+       cycles, with module-part faults in report 0 of IMs 1, 4 and 6. Slot 0
+       copies zero counts, while the mutant passes on the counts at the
+       ring's copy, 20 to 30 ns later, after report 0's module errors have
+       been counted in the first eight cycles of slot 0.
    * - tile
      - all 0
      - ``PAIR_COUNT`` and ``LAST_MATCH`` snapshot not cleared by a ring reset
@@ -855,4 +899,12 @@ appear in that draw and keeps the number of the draw that found it.
      - snapshot acknowledge stuck after the first snapshot
      - ``ring_config``, a second snapshot of every tile with ``LAST_MATCH``
        = 16 and ``SNAP`` read as 0 afterwards.
+   * - tile
+     - control 98 (1.6d)
+     - ``CTRL`` update condition inverted, so the flag toggles in every ring
+       cycle without a write
+     - ``reset_core``, the matches of the last slots before the core reset
+       inside the long ring reset. Interface specification, section 7.2,
+       keeps the written 0x0 in the core until T0+3, and the mutant loads
+       0x3 earlier.
 

@@ -32,6 +32,10 @@ SLOT0_MARGIN_NS = 25.0
 # Longest time from the core's snapshot copy to the readable registers
 SNAP_RETURN_NS = 40.0
 
+# Uncertainty of a ring reset's ends as the core sees them: a ring edge, the
+# tiles' extra register and the synchronizer
+BOTH_RESET_MARGIN_NS = 15.0
+
 
 def read_matches_in_flight(path=PACKAGE_PATH):
     text = Path(path).read_text()
@@ -74,12 +78,13 @@ def copy_config(config):
 class Crossing:
     """Ring-to-core event that lands at a slot boundary after t_min..t_max."""
 
-    def __init__(self, t_min, t_max, kind, node=None, value=None):
+    def __init__(self, t_min, t_max, kind, node=None, value=None, reset_from=None):
         self.t_min = t_min
         self.t_max = t_max
         self.kind = kind
         self.node = node
         self.value = value
+        self.reset_from = reset_from
 
     def __repr__(self):
         return f"Crossing({self.kind}, node={self.node}, value={self.value}, {self.t_min:.2f}..{self.t_max:.2f} ns)"
@@ -111,6 +116,18 @@ def landing_options(t_min, t_max, boundaries):
     else:
         last = len(boundaries) - 1
     return list(range(first, last + 1))
+
+
+def resets_overlap(core_from, core_to, ring_from, ring_to):
+    """True when the core and ring resets surely overlap, False when they surely do not."""
+    inner = min(core_to, ring_to - BOTH_RESET_MARGIN_NS) - max(core_from, ring_from + BOTH_RESET_MARGIN_NS)
+    outer = min(core_to, ring_to + BOTH_RESET_MARGIN_NS) - max(core_from, ring_from - BOTH_RESET_MARGIN_NS)
+    if inner > 0:
+        return True
+    if outer < 0:
+        return False
+    raise RuntimeError(f"core reset {core_from:.2f}..{core_to:.2f} ns and ring reset "
+                       f"{ring_from:.2f}..{ring_to:.2f} ns may or may not overlap")
 
 
 # -----------------------------------------------------------------------------
@@ -313,6 +330,7 @@ class Core:
         self.landed = {}
         self.config = default_config()
         self.rst_history = []
+        self.reset_from_edge = 0
         self.launched = []
         self.epoch = None
         self.epochs = []
@@ -334,6 +352,8 @@ class Core:
         self.rst_history.append(rst_n & 1)
 
         if edge < 3 or self.rst_history[edge - 3] == 0:
+            if self.epoch is not None:
+                self.reset_from_edge = edge
             self.epoch = None
             self.launched.append((0, 0, 0))
             return
@@ -341,6 +361,8 @@ class Core:
         if self.epoch is None:
             self.epoch = Epoch(edge)
             self.epochs.append(self.epoch)
+            self._both_resets(clk_edge_time(self.reset_from_edge, self.period_ns),
+                              clk_edge_time(edge - 1, self.period_ns))
         epoch = self.epoch
         slot, phase = divmod(edge - epoch.start_edge, SLOT_CYCLES)
 
@@ -372,6 +394,20 @@ class Core:
         epoch.slots.append(SlotRecord(slot, time_ns, copy_config(self.config)))
         if slot >= 1:
             self._port_matches(epoch, slot - 1)
+
+    # While both resets overlap the core takes the reset configuration, which
+    # the ring then holds, so every crossing up to that ring reset is spent.
+    def _both_resets(self, core_from, core_to):
+        for crossing in self.crossings:
+            if crossing.kind != "ring_reset":
+                continue
+            ring_to = crossing.t_min + 3 * RING_PERIOD_NS
+            if resets_overlap(core_from, core_to, crossing.reset_from, ring_to):
+                self.config = default_config()
+                for index in list(self.pending):
+                    if self.crossings[index].t_min <= crossing.t_min:
+                        self.landed[index] = (len(self.epochs) - 1, 0)
+                        self.pending.remove(index)
 
     def _lands(self, index, crossing, slot, time_ns):
         if slot == 0 and time_ns - crossing.t_max > SLOT0_MARGIN_NS:
@@ -607,6 +643,7 @@ class Ring:
         snap_requests = []
         ring_resets = []
         in_reset = True
+        reset_from = ring_edge_time(0)
 
         for edge, (rst_n, valid, data) in enumerate(lines):
             history.append(rst_n & 1)
@@ -617,7 +654,10 @@ class Ring:
             if in_reset and not top_reset:
                 release = edge - 3
                 ring_resets.append(release)
-                crossings.append(Crossing(ring_edge_time(release), ring_edge_time(release + 5), "ring_reset"))
+                crossings.append(Crossing(ring_edge_time(release), ring_edge_time(release + 5), "ring_reset",
+                                          reset_from=reset_from))
+            if top_reset and not in_reset:
+                reset_from = time_ns
             in_reset = top_reset
 
             reader = lambda node, address: snapshot(node, address, time_ns)

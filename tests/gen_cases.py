@@ -61,6 +61,11 @@ def slot_ring_cycle(slot, start_edge=INITIAL_RESET + 3):
     return int((time_ns - m.RING_OFFSET_NS) / m.RING_PERIOD_NS)
 
 
+def ring_cycle_line(cycle):
+    """First core line whose clk edge follows the edge of a ring cycle."""
+    return int(m.ring_edge_time(cycle) / PERIOD_NS)
+
+
 # -----------------------------------------------------------------------------
 # Report framing faults
 # -----------------------------------------------------------------------------
@@ -112,7 +117,7 @@ PORT_FAULTS = {"late", "early", "port_gap", "port_gap7", "word17", "sof17", "sof
 class Guards:
     """Report windows where a crossing or snapshot could land."""
 
-    def __init__(self, crossings, snap_requests, snap_modes, mif):
+    def __init__(self, crossings, snap_requests, snap_modes, mif, core_resets=()):
         self.module = []
         self.port = []
         self.quiet = []
@@ -135,6 +140,12 @@ class Guards:
         # A tuple of modes gives one mode to each request of the node in turn
         taken = {}
         for t_min, t_max, node in snap_requests:
+            # A top request handled well inside a core reset is taken by slot 0,
+            # whose counters are zero whatever the traffic after it
+            if node == 0 and any(m.clk_edge_time(low + 2, PERIOD_NS) <= t_min and
+                                 m.clk_edge_time(high + 3, PERIOD_NS) - t_max > m.SLOT0_MARGIN_NS
+                                 for low, high in core_resets):
+                continue
             mode = "top" if node == 0 else snap_modes.get(node, "free")
             if isinstance(mode, tuple):
                 mode = mode[taken.get(node, 0)]
@@ -275,30 +286,57 @@ class EqualWeights(Scenario):
 
 class ResetCore(Scenario):
     name = "reset_core"
-    description = "core reset of five cycles in the middle of a grant message"
-    covers = "core reset edges, R9"
-    slots = 52
+    description = "core resets in a grant message, under a long ring reset and around a snapshot"
+    covers = "core reset edges, R9, both resets, snapshot during a core reset"
     seed = 13
     RESET_SLOT = 20
+
+    # Every tile CTRL at 0 and IM 0 disabled, then a core reset under a ring
+    # reset that is held for 14 slots after the core restarts
+    CTRL_CYCLE = 116
+    RING_RESET_CYCLE = 174
+    RING_RESET_LENGTH = 38
+    BOTH_RESET_CYCLE = 182
+    BOTH_RESET_LINES = 8
+
+    # A top snapshot requested during a long core reset, with module-part
+    # faults in the report of the slot that takes it
+    LONG_RESET_CYCLE = 226
+    LONG_RESET_LINES = 130
+    SNAP_CYCLE = 230
+    SNAP_FAULTS = {1: "sof_module", 4: "module_gap", 6: "no_sof"}
+    LAST_EPOCH_SLOTS = 16
 
     def __init__(self):
         super().__init__()
         start = self.initial_reset + 3
         self.reset_line = start + self.RESET_SLOT * m.SLOT_CYCLES + 2
-        self.core_resets = ((self.reset_line, 5),)
+        self.long_reset_line = ring_cycle_line(self.LONG_RESET_CYCLE)
+        self.core_resets = ((self.reset_line, 5),
+                            (ring_cycle_line(self.BOTH_RESET_CYCLE), self.BOTH_RESET_LINES),
+                            (self.long_reset_line, self.LONG_RESET_LINES))
+        self.ring_resets = ((self.RING_RESET_CYCLE, self.RING_RESET_LENGTH),)
 
     def core_lines(self):
-        return self.initial_reset + 3 + self.slots * m.SLOT_CYCLES + 8
+        return self.long_reset_line + self.LONG_RESET_LINES + 3 + self.LAST_EPOCH_SLOTS * m.SLOT_CYCLES
 
     def report(self, ctx, im):
         rng = ctx.rng
         module = [[sparse_weight(rng, 0.6) for _ in range(8)] for _ in range(16)]
         ports = self.port_weights(ctx, im, lambda: [[sparse_weight(rng, 0.5) for _ in range(16)]
                                                     for _ in range(16)])
-        return module, ports, None
+        fault = self.SNAP_FAULTS.get(im) if (ctx.epoch, ctx.slot) == (3, 0) else None
+        return module, ports, fault
 
     def frames(self):
-        return [(20, read_frame(0, 0x00)), (60, read_frame(3, 0x00))]
+        frames = [(20, read_frame(0, 0x00)), (60, read_frame(3, 0x00))]
+        frames += [(self.CTRL_CYCLE + 4 * (node - 1), write_frame(node, 0x01, 0x0000))
+                   for node in range(1, m.RING_NODES)]
+        frames += [(self.CTRL_CYCLE + 32, write_frame(0, 0x02, 0x00FE))]
+        frames += [(self.SNAP_CYCLE, write_frame(0, 0x04, 0x0001)), (self.SNAP_CYCLE + 4, read_frame(0, 0x04))]
+        reads = [0x05] + [0x08 + im for im in sorted(self.SNAP_FAULTS)]
+        frames += [(self.SNAP_CYCLE + 14 + 4 * k, read_frame(0, address)) for k, address in enumerate(reads)]
+        return frames
 
 
 class ResetRing(Scenario):
@@ -615,13 +653,18 @@ def build_ring_lines(scenario, count):
 # Core traffic
 # -----------------------------------------------------------------------------
 
+def core_reset_spans(scenario):
+    """(first line low, first line high) of every core reset, the initial one included."""
+    return [(0, scenario.initial_reset)] + [(start, start + length) for start, length in scenario.core_resets]
+
+
 def generate_core(scenario, mif, crossings, guards):
     core = m.Core(mif, crossings)
     rng = scenario.rng
     count = scenario.core_lines()
-    low = set(range(scenario.initial_reset))
-    for start, length in scenario.core_resets:
-        low |= set(range(start, start + length))
+    low = set()
+    for start, end in core_reset_spans(scenario):
+        low |= set(range(start, end))
 
     lines = []
     positions = []
@@ -805,7 +848,7 @@ def generate(scenario, mif, out_dir):
     ring = m.Ring(mif)
     first = ring.run(ring_lines)
     crossings = first["crossings"]
-    guards = Guards(crossings, first["snap_requests"], scenario.snap_modes, mif)
+    guards = Guards(crossings, first["snap_requests"], scenario.snap_modes, mif, core_reset_spans(scenario))
 
     core, lines, positions, reported, faults = generate_core(scenario, mif, crossings, guards)
 
@@ -906,6 +949,31 @@ def goals(name, result, mif):
 
     if name == "workload":
         notes.append(f"mean match size {result['mean_match']:.2f} of 16 over {result['matches']} granted matches")
+
+    if name == "reset_core":
+        scenario = ResetCore()
+        start, length = scenario.ring_resets[0]
+        release_ns = m.ring_edge_time(start + length)
+        both = core.epochs[2]
+        shown = []
+        for tile in range(m.NUM_MODULES):
+            reports = [r.slot for r in both.slots[3:-1]
+                       if both.slots[r.slot + 1].time_ns < release_ns and r.port_result is not None
+                       and both.slots[r.slot - 3].module_grant[tile] is not None
+                       and m.port_match(r.port_weights[tile], [None] * m.PORTS, r.pairing_key, 0, 0,
+                                        core.iterations) != r.port_result[tile]]
+            assert reports, f"tile {tile}: no granted match under the ring reset that CTRL 0 would change"
+            shown.append(len(reports))
+        notes.append(f"both resets: granted matches per tile that CTRL 0 would change {shown}")
+
+        faulted = [im for im in sorted(scenario.SNAP_FAULTS) if not core.epochs[3].slots[0].module_clean[im]]
+        assert faulted == sorted(scenario.SNAP_FAULTS), f"report 0 module faults only in IMs {faulted}"
+        outputs = result["ring_outputs"]
+        for k, im in enumerate(faulted):
+            cycle = scenario.SNAP_CYCLE + 18 + 4 * k
+            data = [outputs[cycle + 9 + byte] for byte in (2, 3)]
+            assert all(v and d == 0 and not unsure for v, d, unsure in data), f"ERR_COUNT {im} read {data}"
+        notes.append(f"snapshot in reset: ERR_COUNT of IMs {faulted} read 0, report 0 has module-part faults")
 
     return notes
 
