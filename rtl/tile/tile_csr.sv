@@ -51,6 +51,7 @@ module tile_csr
   // Core domain
   logic                 ring_running_sync;
   logic                 ctrl_update_sync;
+  logic                 ctrl_update_late;
   logic                 ctrl_update_seen;
   logic                 ctrl_update_edge;
   logic [1:0]           held_ctrl;
@@ -166,11 +167,15 @@ module tile_csr
     .q   (ctrl_update_sync)
   );
 
+  // The flag is timed one cycle behind the synchronized ring state. A ring
+  // reset can toggle it on its first edge, and that toggle is then never
+  // taken, so the reset value comes only with the toggle after the release.
   always_ff @(posedge clk) begin
-    ctrl_update_seen <= ctrl_update_sync;
+    ctrl_update_late <= ctrl_update_sync;
+    ctrl_update_seen <= ctrl_update_late;
   end
 
-  assign ctrl_update_edge = ctrl_update_sync != ctrl_update_seen;
+  assign ctrl_update_edge = ctrl_update_late != ctrl_update_seen;
 
   // ring_ctrl is stable from its toggle until the next write, 40 ns later.
   // While both domains are in reset, as at power-up, the copy takes the reset
@@ -178,7 +183,7 @@ module tile_csr
   always_ff @(posedge clk) begin
     if (!reset_n && !ring_running_sync) begin
       held_ctrl <= CTRL_RESET;
-    end else if (ctrl_update_edge) begin
+    end else if (ctrl_update_edge && ring_running_sync) begin
       held_ctrl <= ring_ctrl;
     end
   end

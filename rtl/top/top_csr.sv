@@ -112,6 +112,7 @@ module top_csr
   logic                         slot_boundary;
   logic                         ring_running_sync;
   logic                         update_sync;
+  logic                         update_late;
   logic                         update_seen;
   logic                         update_edge;
   logic                         held_match_enable;
@@ -142,11 +143,15 @@ module top_csr
     .q   (snap_request_sync)
   );
 
+  // The flag is timed one cycle behind the synchronized ring state. A ring
+  // reset can toggle it on its first edge, and that toggle is then never
+  // taken, so the reset values come only with the toggle after the release.
   always_ff @(posedge clk) begin
-    update_seen <= update_sync;
+    update_late <= update_sync;
+    update_seen <= update_late;
   end
 
-  assign update_edge = update_sync != update_seen;
+  assign update_edge = update_late != update_seen;
 
   // The enables are stable from their toggle until the next write, 40 ns
   // later. While both domains are in reset, as at power-up, the copies take
@@ -156,7 +161,7 @@ module top_csr
     if (!srst_n && !ring_running_sync) begin
       held_match_enable <= 1'b1;
       held_im_enable    <= '1;
-    end else if (update_edge) begin
+    end else if (update_edge && ring_running_sync) begin
       held_match_enable <= ring_match_enable;
       held_im_enable    <= ring_im_enable;
     end
