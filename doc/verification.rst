@@ -734,11 +734,11 @@ scenarios of this revision are listed below.
    * - ``msched_tile``
      - control
      - 18 of 20
-     - 19 of 20
+     - 18 of 20
      - 14
 
 The tile counts include the tile bench, which ``signoff`` does not count at
-a release. The top bench alone catches 28 of 30 and 19 of 20 at the tile
+a release. The top bench alone catches 27 of 30 and 18 of 20 at the tile
 level.
 
 The survivors of the earlier runs are listed below with the run that now
@@ -769,10 +769,10 @@ the ``clk_gen`` mutant of all 15 is all 16.
      - ``sync_2ff`` output inverted in the ``CTRL`` update synchronizer of
        ``u_tile1``
      - Not visible. The update edge is detected by comparing the
-       synchronizer output with its own registered copy, which is the same
-       for an inverted output. The only extra edge comes at power-up, and the
-       core reset already leaves a load pending at that point, so the same
-       ring value is loaded.
+       synchronizer output with its own registered copies, which is the same
+       for an inverted output. The only extra edge comes at power-up, while
+       both resets overlap and the core's copy takes the reset value, so the
+       same value is loaded.
    * - top
      - control 92
      - ``rpt_rx`` of IM 0, first port word decode inverted
@@ -889,12 +889,6 @@ the ``clk_gen`` mutant of all 15 is all 16.
      - snapshot arrival inverted for ``LAST_MATCH``
      - ``reset_ring``, as for top control 98.
    * - tile
-     - control 101
-     - ``CTRL`` update flag toggled in every ring cycle
-     - Tile bench ``ctrl``, as for control 90. The mutant loads ``CTRL`` at
-       every slot boundary, also for a write that arrives after the slot
-       has started.
-   * - tile
      - control 102
      - snapshot acknowledge stuck after the first snapshot
      - ``ring_config``, a second snapshot of every tile with ``LAST_MATCH``
@@ -902,9 +896,10 @@ the ``clk_gen`` mutant of all 15 is all 16.
    * - tile
      - control 98 (1.6d)
      - ``CTRL`` update condition inverted, so the flag toggles in every ring
-       cycle without a write
-     - ``reset_core``, the matches of the last slots before the core reset
-       inside the long ring reset. Interface specification, section 7.2,
-       keeps the written 0x0 in the core until T0+3, and the mutant loads
-       0x3 earlier.
+       cycle without a write and not with one
+     - Not visible within the windows of the interface specification,
+       sections 6.6 and 7.2. The core takes each write, and the reset value
+       after a ring reset, one ring cycle (10 ns) later than the design does,
+       which is still the first or second slot boundary after byte 3 or
+       T0+3. A toggle during a ring reset is never taken by either.
 
