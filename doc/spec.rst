@@ -270,17 +270,23 @@ tiles are specified in the interface specification, section 6.
 -------------------------------------
 
 Configuration registers live in the ``ring_clk`` domain. A write toggles an
-update flag, which the core synchronizes, and the core loads the new values at
-the next slot boundary (phase 0 in the top, ``slot_start`` in a tile) after it
-has seen the toggle. A later write to the same node comes at least one frame,
-40 ns, later, so the values are stable when loaded. The update flag of every
-node also toggles once when the ring leaves reset, so the core takes the reset
-configuration at a slot boundary.
+update flag, which the core synchronizes. On the synchronized toggle the core
+copies the new values into registers of its own, and every slot boundary
+(phase 0 in the top, ``slot_start`` in a tile) loads the configuration from
+that copy. A later write to the same node comes at least one frame, 40 ns,
+later, so the values are stable when copied. The update flag of every node
+also toggles once when the ring leaves reset, so the core takes the reset
+configuration at a slot boundary, and a toggle while the ring is in reset is
+not taken. While both domains are in reset, the copy takes the reset
+configuration. ``rst_n`` resets neither the copy nor its synchronizers.
 
-A write to ``SNAP`` toggles a request flag. At the next slot boundary the core
-copies its counters into snapshot registers and toggles an acknowledge flag
-back. When the synchronized acknowledge returns, the ring domain copies the
-snapshot into the registers that the ring reads. The timing seen from the ring
+A write to ``SNAP`` toggles a request flag and sets a busy flag. At the next
+slot boundary the core copies its counters into snapshot registers and
+toggles an acknowledge flag back. When the synchronized acknowledge returns,
+the ring domain copies the snapshot into the registers that the ring reads
+and clears busy. ``rst_n`` leaves the acknowledge and the snapshot registers
+alone. A ring reset clears busy and brings the request and the acknowledge
+to one state, so a pending snapshot is dropped. The timing seen from the ring
 is given in the interface specification, sections 6.6 and 6.7.
 
 7 Resets
