@@ -50,11 +50,16 @@ foreach path_end $hold_ends {
   puts [format "eco: %s slack %s" [get_full_name $pin] [sta::format_time [$path_end slack] 4]]
   lappend hold_pins $pin
 }
+report_checks -path_delay min -scenes fast -group_path_count [expr {max(1, [llength $hold_pins])}] \
+  -fields {slew capacitance fanout} -digits 4
+
+# With nothing to repair, the routed tile stands as it is
 if {![llength $hold_pins]} {
   puts "eco: nothing to repair"
+  write_db  $::env(ECO_RESULT)
+  write_def $::env(ECO_DEF)
+  exit
 }
-report_checks -path_delay min -scenes fast -group_path_count [llength $hold_pins] \
-  -fields {slew capacitance fanout} -digits 4
 
 # ----------------------------------------------------------------------------
 # Edit
