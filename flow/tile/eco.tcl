@@ -53,8 +53,62 @@ foreach path_end $hold_ends {
 report_checks -path_delay min -scenes fast -group_path_count [expr {max(1, [llength $hold_pins])}] \
   -fields {slew capacitance fanout} -digits 4
 
+# ----------------------------------------------------------------------------
+# Synchronizer pairs split by the ring run
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl places the ring run away from the chain cuts but not away
+# from a synchronizer pair, and on f1e18ee's tile the run fell between
+# u_snap_request_sync's first and second stage, so the first stage fed a
+# ring flop in the chain. Such a second stage is moved up behind its first
+# stage here, and the link that followed the first stage now follows it.
+
+# The one chain link on a flop's output net: a scan input, the first link
+# delay buffer or the scan-out gate
+proc chain_link {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getName]
+    set pin  [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ($pin eq "A" && ([string match scan_link_delay_* $inst] || [string match scan_out_gate_* $inst]))} {
+      lappend found $iterm
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 130 "[llength $found] chain links on net [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+# The flop that a link reaches through its delay buffers, or none at scan_out
+proc link_end {iterm} {
+  while {[[$iterm getMTerm] getName] eq "A"} {
+    set inst [$iterm getInst]
+    if {[string match scan_out_gate_* [$inst getName]]} {
+      return ""
+    }
+    set iterm [chain_link [[$inst findITerm Y] getNet]]
+  }
+  return [$iterm getInst]
+}
+
+set block       [ord::get_db_block]
+set split_pairs {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || ![regexp {^(.*_sync\.)stage1(.*)$} [$inst getName] -> head tail]} {
+    continue
+  }
+  set second [$block findInst "${head}q$tail"]
+  if {$second eq "NULL"} {
+    utl::error FLW 131 "no second stage for [$inst getName]"
+  }
+  if {[link_end [chain_link [[$inst findITerm QN] getNet]]] ne $second} {
+    lappend split_pairs [list $inst $second]
+    puts "eco: chain splits [$inst getName] from [$second getName]"
+  }
+}
+
 # With nothing to repair, the routed tile stands as it is
-if {![llength $hold_pins]} {
+if {![llength $hold_pins] && ![llength $split_pairs]} {
   puts "eco: nothing to repair"
   write_db  $::env(ECO_RESULT)
   write_def $::env(ECO_DEF)
@@ -64,7 +118,6 @@ if {![llength $hold_pins]} {
 # ----------------------------------------------------------------------------
 # Edit
 # ----------------------------------------------------------------------------
-set block       [ord::get_db_block]
 set delay_cell  BUFx2_ASAP7_75t_L
 
 remove_fillers
@@ -75,6 +128,24 @@ global_route -start_incremental
 set old_insts [dict create]
 foreach inst [$block getInsts] {
   dict set old_insts [$inst getName] 1
+}
+
+set chain_nets {}
+foreach pair $split_pairs {
+  lassign $pair first second
+  set first_out   [[$first findITerm QN] getNet]
+  set second_out  [[$second findITerm QN] getNet]
+  set second_in   [[$second findITerm SI] getNet]
+  set first_link  [chain_link $first_out]
+  set second_link [chain_link $second_out]
+  [$second findITerm SI] disconnect
+  [$second findITerm SI] connect $first_out
+  $first_link disconnect
+  $first_link connect $second_out
+  $second_link disconnect
+  $second_link connect $second_in
+  lappend chain_nets $first_out $second_out $second_in
+  puts "eco: chain order [$first getName], [$second getName], then [[$first_link getInst] getName]"
 }
 
 set index 0
@@ -104,8 +175,17 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net on a new cell changed its pins, so its old wire is destroyed.
+# Every net on a new cell or a moved chain link changed its pins, so its old
+# wire is destroyed.
 set touched {}
+foreach net $chain_nets {
+  if {$net ni $touched} {
+    lappend touched $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 foreach inst $new_insts {
   puts [format "eco: %s (%s) at %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
   foreach iterm [$inst getITerms] {
