@@ -78,7 +78,8 @@ proc scan_stitch {} {
   # Ring run away from the chain ends
   # A chain that starts or ends on a ring flop would time scan_in or scan_out
   # against clk on a ring_clk register, so the run is moved, if need be, until
-  # two core flops stand between it and every cut.
+  # two core flops stand between it and every cut. Nor may it come between a
+  # synchronizer's two stages.
   if {[llength $ring]} {
     set size  [llength $ring_order]
     set start [lsearch -exact $order [lindex $ring_order 0]]
@@ -94,6 +95,9 @@ proc scan_stitch {} {
           if {$cut >= $candidate - 2 && $cut <= $candidate + $size + 2} {
             set clear 0
           }
+        }
+        if {$candidate > 0 && [dict exists $partner [lindex $rest [expr {$candidate - 1}]]]} {
+          set clear 0
         }
         if {$clear} {
           set place $candidate
