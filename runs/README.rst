@@ -307,3 +307,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 6,182.9 (sign-off)
      - ``026_model_trace_rebuild.rst``
+   * - 027
+     - both
+     - 6b95f9c (RTL as at f1e18ee)
+     - layout of the register-crossing mend from an empty build folder: tile SIGNOFF PASS in both power runs; top routed (0 overflow, 0 DRC) and its sign-off runs OPEN on one crossing slew pin (0.3211 ns against 0.32 at SS); stopped by the machine before the final verdicts and ``make checks``
+     - +48.1 (tile sign-off)
+     - 0
+     - +1.6 (tile sign-off, at FF)
+     - 0
+     - 0
+     - 4,870.8 (tile sign-off)
+     - ``027_crossing_mend_layout.rst``

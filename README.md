@@ -31,11 +31,19 @@ current inputs that crossing margin is gone: run 026's clean rebuild at
 3f5f969 read one pin at 0.3202 ns, which stands in `signoff/pending`. Release 1.0 is described below; its tile fast Liberty view reads
 early paths late (`doc/integration.rst`, sections 1.2 and 8).
 
-**RTL freeze.** The RTL is frozen at commit 310391d (the last change to
-`rtl/`). Line and branch coverage is 100% at both levels and is judged in CI.
-The outlines at freeze are given below and stand as goals in the sign-off
-configurations. A later RTL change needs a reason from a report, a review or a
-failing test, recorded in `runs/`.
+**RTL freeze.** The RTL was frozen at commit 310391d, release 1.0's RTL.
+It has changed since only in the register crossings of `top_csr` and
+`tile_csr` (743fd9e, f540f8c, f1e18ee): the core loads configuration from
+its own copy, which the synchronized toggle loads, and the snapshot
+handshake follows the interface specification, sections 6.6, 6.7, 7.1,
+7.2 and 8, when one domain is reset alone. The tile bench's `crossing` run
+tests it (each of its three parts fails on 310391d's RTL), and the top
+bench's `reset_core` scenario runs configuration writes and a snapshot
+over core resets inside a ring reset. f1e18ee is the last change to `rtl/`. Line and branch
+coverage is 100% at both levels and is judged in CI. The outlines at
+freeze are given below and stand as goals in the sign-off configurations.
+A later RTL change needs a reason from a report, a review or a failing
+test, recorded in `runs/`.
 
 | Level | Width | Height | Die area | Run |
 |---|---|---|---|---|
