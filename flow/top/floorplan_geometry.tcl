@@ -61,6 +61,33 @@ namespace eval floorplan {
     return [list $x $north_y [expr {$x + $tile_width}] [expr {$north_y + $tile_height}] MX]
   }
 
+  # M7 supply straps of the core grid (pdn.tcl): a VDD and a VSS strap every
+  # pitch, the first VDD strap's left edge offset from the core's west edge
+  variable m7_strap_width   0.544
+  variable m7_strap_spacing 1.616
+  variable m7_strap_pitch   10.8
+  variable m7_strap_offset  2.0
+
+  # Spans {xmin xmax} of the M7 straps across the core, each widened by
+  # margin um on both sides, in database units
+  proc m7_strap_spans {margin} {
+    variable core
+    variable dbu
+    variable m7_strap_width
+    variable m7_strap_spacing
+    variable m7_strap_pitch
+    variable m7_strap_offset
+    set spans {}
+    set x0 [expr {double([$core xMin]) / $dbu + $m7_strap_offset}]
+    for {set x $x0} {$x < double([$core xMax]) / $dbu} {set x [expr {$x + $m7_strap_pitch}]} {
+      foreach left [list $x [expr {$x + $m7_strap_width + $m7_strap_spacing}]] {
+        lappend spans [list [expr {int(round(($left - $margin) * $dbu))}] \
+                            [expr {int(round(($left + $m7_strap_width + $margin) * $dbu))}]]
+      }
+    }
+    return $spans
+  }
+
   proc microns {value} {
     variable dbu
     return [format %.3f [expr {double($value) / $dbu}]]

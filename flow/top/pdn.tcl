@@ -52,8 +52,12 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 straps run over the tiles as well and pick up their M6 supply straps
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.616 -pitch 10.8 -offset 2.0 -starts_with POWER
+# M7 straps run over the tiles as well and pick up their M6 supply straps.
+# Their geometry is floorplan_geometry.tcl's, which pin_place.tcl keeps the
+# crossing pins clear of.
+source $::env(TOP_FLOW_DIR)/floorplan_geometry.tcl
+add_pdn_stripe -grid core -layer M7 -width $floorplan::m7_strap_width -spacing $floorplan::m7_strap_spacing \
+  -pitch $floorplan::m7_strap_pitch -offset $floorplan::m7_strap_offset -starts_with POWER
 
 # Bump mesh, power only
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch \

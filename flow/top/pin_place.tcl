@@ -13,14 +13,20 @@ set block [ord::get_db_block]
 
 # IM k in the west half of column k and IM k+4 in the east half, on M7 so that
 # the streams cross the tiles to the spine
+# A crossing's pin stays 0.5 um clear of the M7 supply straps. On run 028's
+# routed top the crossings whose pins stood under a strap or within 0.5 um of
+# one ran 4.4 and 3.0 um of horizontal wire on average against 0.6 um for
+# those 2 um or more away, as the router moved them to free M7 tracks, and
+# the two that missed the crossing slew limit had jogged 8.5 um each way.
 set margin [expr {int(1.0 * $floorplan::dbu)}]
 set half [expr {$floorplan::tile_width / 2}]
+set straps [floorplan::m7_strap_spans 0.5]
 for {set column 0} {$column < 4} {incr column} {
   set x [floorplan::column_x $column]
   foreach im [list $column [expr {$column + 4}]] low [list [expr {$x + $margin}] [expr {$x + $half + $margin}]] {
     set high [expr {$low + $half - 2 * $margin}]
-    spread_pins [module_pins rpt $im 128] M7 south $low $high -even
-    spread_pins [module_pins gnt $im 64]  M7 north $low $high -even
+    spread_pins [module_pins rpt $im 128] M7 south $low $high -even $straps
+    spread_pins [module_pins gnt $im 64]  M7 north $low $high -even $straps
   }
 }
 

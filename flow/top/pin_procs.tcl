@@ -48,7 +48,9 @@ proc place_edge_pin {name layer_object edge offset} {
 # (0.192 um) into 25 of the 31.7 um of a half column, and the global route
 # then moved crossings sideways to the emptier channels (run 021); with
 # -even they stand 3 or 4 tracks apart (0.244 um on average).
-proc spread_pins {names layer edge low high {spacing step}} {
+# With -even, tracks inside any of the spans {lo hi} in blocked (database
+# units) are left out, and the pins share the tracks that remain evenly.
+proc spread_pins {names layer edge low high {spacing step} {blocked {}}} {
   if {$spacing ni {step -even}} {
     utl::error FLW 13 "spread_pins: unknown spacing option '$spacing' (step or -even)"
   }
@@ -56,15 +58,27 @@ proc spread_pins {names layer edge low high {spacing step}} {
   lassign [edge_tracks $layer_object $edge] origin pitch
   set count [llength $names]
   if {$spacing eq "-even"} {
-    set share [expr {double($high - $low) / $count}]
-    if {$share < 2 * $pitch} {
+    set tracks {}
+    set first [expr {int(ceil(double($low - $origin) / $pitch))}]
+    for {set track [expr {$origin + $first * $pitch}]} {$track <= $high} {incr track $pitch} {
+      set free 1
+      foreach span $blocked {
+        if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        lappend tracks $track
+      }
+    }
+    set share [expr {double([llength $tracks]) / $count}]
+    if {$share < 2} {
       utl::error FLW 12 "$count pins do not fit on the $edge edge at two tracks apart"
     }
     set index 0
     foreach name $names {
-      set centre [expr {$low + ($index + 0.5) * $share}]
-      place_edge_pin $name $layer_object $edge \
-        [expr {$origin + int(round(($centre - $origin) / $pitch)) * $pitch}]
+      place_edge_pin $name $layer_object $edge [lindex $tracks [expr {int(($index + 0.5) * $share)}]]
       incr index
     }
     return
