@@ -143,11 +143,15 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 # Own trunks along the spine: group 0's registers below four column taps of
 # a binary tree, and one feeder a group to its tiles' clock pins. The feeders
 # lead the registers by the tile's own mean insertion at SS, and the ring
-# clock pins likewise (routed tile, flow/tile/report_clocks.tcl).
+# clock pins likewise. The figures are the routed tile's mean clk and
+# ring_clk arrivals at SS in its sign-off run (clock_arrival_clk_func_SS_ns
+# and clock_arrival_ring_clk_func_SS_ns, run 028). The earlier clk figure,
+# 239.5 ps, was 31.4 ps short: it left the tiles' registers late and gave
+# run 028's flat scan_clk3 insertion of 703.7 ps against 700 ps.
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STAGE_UM     = 100
-export TOP_TILE_CLOCK_LATENCY = 239.5
-export TOP_TILE_RING_LATENCY  = 97.7
+export TOP_TILE_CLOCK_LATENCY = 270.9
+export TOP_TILE_RING_LATENCY  = 95.9
 
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 5

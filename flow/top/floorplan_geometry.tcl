@@ -62,7 +62,8 @@ namespace eval floorplan {
   }
 
   # M7 supply straps of the core grid (pdn.tcl): a VDD and a VSS strap every
-  # pitch, the first VDD strap's left edge offset from the core's west edge
+  # pitch, the first VDD strap's centre offset from the core's west edge
+  # (pdngen takes the offset to a strap's centre)
   variable m7_strap_width   0.544
   variable m7_strap_spacing 1.616
   variable m7_strap_pitch   10.8
@@ -78,7 +79,7 @@ namespace eval floorplan {
     variable m7_strap_pitch
     variable m7_strap_offset
     set spans {}
-    set x0 [expr {double([$core xMin]) / $dbu + $m7_strap_offset}]
+    set x0 [expr {double([$core xMin]) / $dbu + $m7_strap_offset - $m7_strap_width / 2}]
     for {set x $x0} {$x < double([$core xMax]) / $dbu} {set x [expr {$x + $m7_strap_pitch}]} {
       foreach left [list $x [expr {$x + $m7_strap_width + $m7_strap_spacing}]] {
         lappend spans [list [expr {int(round(($left - $margin) * $dbu))}] \
