@@ -318,3 +318,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 4,870.8 (tile sign-off)
      - ``027_crossing_mend_layout.rst``
+   * - 028
+     - both
+     - 681a46c
+     - ``make signoff`` from an empty build folder: tile SIGNOFF PASS in both power runs; top SIGNOFF OPEN on two crossing slew pins (0.3233 and 0.3204 ns against 0.32 at SS), traced to pins beside the M7 straps; flat timing passed; flat ``scan_clk3`` insertion 703.7 ps against 700 ps
+     - +59.4 (sign-off)
+     - 0
+     - +7.4 (sign-off, at FF)
+     - 0
+     - 0
+     - 6,160.9 (sign-off)
+     - ``028_crossing_mend_rebuild.rst``
