@@ -1025,40 +1025,35 @@ records in the chain file.
 8 Open Items
 ============
 
-``signoff/pending`` holds the three rows listed below, the misses of run
-026's clean rebuild at 3f5f969 (run 026 record, section 7). Release 1.0
-(run 024 at ffe57f6) passed each of these checks, and its figures are given
-beside them (run 024 record, sections 2 and 3).
+``signoff/pending`` holds the two rows listed below, the misses of run
+028's clean rebuild of the current RTL at 681a46c (run 028 record,
+sections 3 to 6). Release 1.0 (run 024 at ffe57f6) passed each of these
+checks, and its figures are given beside them (run 024 record, sections 2
+and 3). Run 026's flat hold miss across the tile boundary (-0.5 ps at FF)
+did not recur: run 028 reads +8.3 ps or more there.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 42 38
 
    * - Row
-     - Run 026, 3f5f969
+     - Run 028, 681a46c
      - Release 1.0, run 024
    * - ``msched_top:electrical:slew/*``
-     - 1 pin over 0.32 ns at SS in func, shift and capture,
-       ``u_port_buf_s318_871/A`` at 0.3202 ns, the input of a south
-       crossing's port buffer
+     - 2 pins over 0.32 ns at SS in func, shift and capture,
+       ``u_port_buf_s875_1428/A`` at 0.3233 ns and
+       ``u_port_buf_s722_1275/A`` at 0.3204 ns, inputs of south crossings'
+       port buffers whose pins stood beside an M7 supply strap
      - 0 pins over at SS, TT and FF, worst ``u_port_buf_s882_1435/A`` at
        0.3181 ns at SS (0.248 ns at TT), the input of the port buffer of
        ``rpt_data[873]``
-   * - ``flat_timing``
-     - Hold at FF -0.5 ps across the tile boundary in func, shift and
-       capture (``u_tile4/u_match_ctl.pm_port[25]`` to
-       ``gen_module[4].u_gnt_fmt/result_port[25]``) and +0.6 ps inside the
-       tiles. Setup +41.6 ps at SS.
-     - Hold at FF +6.8 ps across the tile boundary, with the ECO's 0.85
-       derate of the tiles' early arcs, and +0.6 ps inside the tiles. Setup
-       +41.6 ps at SS.
    * - ``flat_clocks``
-     - Skew at SS 107.9 ps against 100 ps for ``clk`` in func and
-       ``scan_clk0`` in shift and capture. Insertion ``clk`` 540.9 ps and
-       ``scan_clk0`` 679.9 ps.
-     - Skew at SS 79.3 ps for ``clk`` and ``scan_clk0``. Insertion ``clk``
-       516.1 ps and shift clocks at most 664.4 ps. Worst flat clock-pin slew
-       42.4 ps at SS.
+     - Insertion of ``scan_clk3`` at SS 703.7 ps against 700 ps in shift
+       and capture, at the registers of ``u_tile3`` and ``u_tile7``. Skew
+       within limits: ``clk`` 88.6 ps, ``scan_clk0`` 98.1 ps.
+     - Insertion of the shift clocks at most 664.4 ps; skew at SS 79.3 ps
+       for ``clk`` and ``scan_clk0``. Worst flat clock-pin slew 42.4 ps at
+       SS.
 
 What else stays thin or open is listed below.
 
@@ -1069,17 +1064,20 @@ What else stays thin or open is listed below.
    * - Item
      - Figure
      - Run, source
-   * - Top parasitics in OpenROAD's database network
-     - The top's SPEF read back into the top's database leaves 40,655
-       drivers unannotated; the top's view sessions and the ECO read their
-       SPEF so. Flat timing and the model check's netlist side read it
-       whole. Not mended; the top's views of the current inputs are not fit
-       to hand off until it is.
-     - run 026 record, section 8
+   * - Top parasitics of the final database
+     - The final database, which ``flow/top/final_abstract.tcl`` rebuilds
+       from DEF, read with its own SPEF leaves 40,034 drivers unannotated
+       and 4,771 partial: the SPEF's names that hold '/' are not found. The
+       top's view sessions read their SPEF so. The ECO reads the routed
+       database's own extraction whole (60 drivers unannotated: dummy
+       clock loads and port buffers), and flat timing and the model
+       check's netlist side read theirs whole. Not mended; the top's views
+       of the current inputs are not fit to hand off until it is.
+     - run 027 record, section 4
    * - Flat hold inside the tiles at FF
-     - +0.6 ps in func, shift and capture (``u_tile5``), against +1.0 ps
-       in the tile's own sign-off
-     - run 024, ``make checks``
+     - +0.9 ps in shift and capture and +3.3 ps in func, against +1.1 ps
+       in the tile's own sign-off (release 1.0: +0.6 ps)
+     - run 028, ``make checks``
    * - Early timing of the released tile's fast Liberty model (release
        1.0)
      - The release-1.0 fast view reads early paths out of the tile 8.5 to
