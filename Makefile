@@ -113,6 +113,15 @@ tile-eco: tile-route
 	$(call stamped,$(BUILD)/tile/eco.stamp,$(TILE_ECO_HASH),$(BUILD)/tile_eco/views/msched_tile_fast.lib,\
 	  rm -f $(TILE_RESULTS)/7_eco.* && $(MAKE) -C flow/tile eco eco_views eco_picture eco_chains)
 
+# The patched tile's mean clk and ring_clk arrivals at SS, which the top's
+# clock trunks balance its tile pins against
+TILE_LATENCY      := $(BUILD)/tile_eco/views/msched_tile.latency
+TILE_LATENCY_HASH  = $$(cat $(TILE_ECO_INPUTS) flow/tile/report_clocks.tcl | sha256sum | cut -c1-16)
+
+tile-latency: tile-eco
+	$(call stamped,$(BUILD)/tile/latency.stamp,$(TILE_LATENCY_HASH),$(TILE_LATENCY),\
+	  rm -f $(TILE_LATENCY) && $(MAKE) -C flow/tile eco_latency)
+
 # ----------------------------------------------------------------------------
 # Top flow
 # ----------------------------------------------------------------------------
@@ -135,7 +144,7 @@ TOP_LOGS := $(BUILD)/top/logs/asap7/msched_top/base
 TOP_ROUTE_THREADS ?= 14
 TOP_ROUTE_INPUTS := $(TOP_INPUTS) flow/common/clock_report.tcl $(TOP_ROUTE_SCRIPTS)
 TOP_ROUTE_HASH    = $$(cat $(TOP_ROUTE_INPUTS) $(BUILD)/tile_eco/views/msched_tile.lef \
-                       $(BUILD)/tile_eco/views/msched_tile_*.lib | sha256sum | cut -c1-16)
+                       $(BUILD)/tile_eco/views/msched_tile_*.lib $(TILE_LATENCY) | sha256sum | cut -c1-16)
 
 # The top reads the tile through a copy of its abstract (views folder given)
 tile_route_view = $(PYTHON) flow/top/tile_route_view.py $(1)/msched_tile.lef $(1)/msched_tile.route.lef \
@@ -159,7 +168,7 @@ top-place: tile-eco
 	fi
 
 # Clock tree, routing and GDS on the patched tile's views
-top-route: top-place tile-eco
+top-route: top-place tile-eco tile-latency
 	$(call stamped,$(BUILD)/top/route.stamp,$(TOP_ROUTE_HASH),$(TOP_RESULTS)/6_final.gds,\
 	  $(TOP_ORFS) TILE_VIEWS=$(BUILD)/tile_eco/views do-cts && \
 	  odb=$(TOP_RESULTS)/4_1_cts.odb && \
@@ -179,7 +188,7 @@ TOP_ECO_DIR      := $(BUILD)/top_eco
 TOP_ECO_RESULTS  := $(TOP_ECO_DIR)/results/asap7/msched_top/base
 TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) \
                        $(BUILD)/tile_eco/views/msched_tile.lef $(BUILD)/tile_eco/views/msched_tile_*.lib \
-                       | sha256sum | cut -c1-16)
+                       $(TILE_LATENCY) | sha256sum | cut -c1-16)
 # The final database is read again with the tile's own abstract; the cell
 # LEFs are the LVT and SLVT ones that ASAP7_USE_VT in flow/top/config.mk gives
 ASAP7_LEF         := $(FLOW_HOME)/platforms/asap7/lef
@@ -187,7 +196,7 @@ TOP_FINAL_ENV     = TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef TILE_LEF=$(TI
                     CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef"
 TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
                     TOP_FLOW_DIR=$(PROJECT_DIR)/flow/top TILE_VIEWS=$(TILE_ECO_DIR)/views \
-                    TOP_TILE_CLOCK_LATENCY=$(shell sed -n 's/^export TOP_TILE_CLOCK_LATENCY *= *//p' flow/top/config.mk)
+                    TOP_TILE_CLOCK_LATENCY=$(shell sed -n 's/^clk //p' $(TILE_LATENCY))
 
 top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\

@@ -112,7 +112,7 @@ $(RESULTS_DIR)/7_eco.gds: $(RESULTS_DIR)/7_eco.odb
 # ----------------------------------------------------------------------------
 # Views, picture and chains of the patched tile
 # ----------------------------------------------------------------------------
-.PHONY: eco_views eco_picture eco_chains
+.PHONY: eco_views eco_picture eco_chains eco_latency
 
 eco_views: $(RESULTS_DIR)/7_eco.gds
 	for corner in slow typical fast; do \
@@ -128,3 +128,11 @@ eco_chains: $(RESULTS_DIR)/7_eco.gds
 	CHAIN_ODB=$(ECO_RESULTS)/6_final.odb CHAIN_FILE=$(ECO_WORK)/msched_tile.chains \
 	  $(OPENROAD) -threads $(THREADS) write_chains.tcl
 	python3 $(PROJECT_DIR)/scripts/check_chains.py $(ECO_WORK)/msched_tile.chains
+
+# Mean register clock arrival of the patched tile at SS in the functional mode,
+# on its own parasitics, for the top's clock trunks
+eco_latency:
+	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_WORK)/views/msched_tile_slow.spef CLOCK_MODE=func \
+	  VIEW_CORNER=slow LATENCY_FILE=$(ECO_WORK)/views/msched_tile.latency \
+	  $(OPENROAD) -threads $(THREADS) report_clocks.tcl
+	cat $(ECO_WORK)/views/msched_tile.latency

@@ -74,9 +74,17 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export TILE_SDC               = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts.tcl
+# The clock buffers are SLVT. The tree's first level drives the 28 clock gates,
+# which the placer puts along the north edge; where it spreads them over the
+# whole width, that level is one buffer deeper and every gated branch follows.
+# With LVT buffers the placement of the register-crossing mend gave a mean
+# register arrival of 273.1 ps at SS after the tree (release 1.0's inputs:
+# 243.7 ps), and the routed tile 270.9 ps, which put the top's shift clocks
+# over their insertion limit (run 028 record). SLVT buffers on the same
+# placement gave 239.0 ps after the tree (run 029 record).
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -apply_ndr none -root_buf BUFx12_ASAP7_75t_L \
-                                -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+                                -apply_ndr none -root_buf BUFx12_ASAP7_75t_SL \
+                                -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
                                 -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 export HOLD_SLACK_MARGIN  = 8

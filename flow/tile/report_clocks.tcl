@@ -23,3 +23,19 @@ read_sdc $project/constraints/msched_tile.$mode.sdc
 # A session with one corner names it default
 source $::env(COMMON_DIR)/clock_report.tcl
 report_clock_summary $mode/$corner default
+
+# Mean arrivals for the top's clock trunks, which balance the tile's clock
+# pins against the top's registers (flow/top/cts.tcl)
+if {[info exists ::env(LATENCY_FILE)]} {
+  set sinks [clock_sinks default]
+  set lines {}
+  foreach clock {clk ring_clk} {
+    if {![dict exists $sinks $clock] || [dict size [dict get $sinks $clock]] == 0} {
+      utl::error FLW 132 "no $clock register arrival for $::env(LATENCY_FILE)"
+    }
+    lappend lines [format "%s %.1f" $clock [mean [dict values [dict get $sinks $clock]]]]
+  }
+  set out [open $::env(LATENCY_FILE) w]
+  puts $out [join $lines "\n"]
+  close $out
+}

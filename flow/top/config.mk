@@ -143,15 +143,17 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts.tcl
 # Own trunks along the spine: group 0's registers below four column taps of
 # a binary tree, and one feeder a group to its tiles' clock pins. The feeders
 # lead the registers by the tile's own mean insertion at SS, and the ring
-# clock pins likewise. The figures are the routed tile's mean clk and
-# ring_clk arrivals at SS in its sign-off run (clock_arrival_clk_func_SS_ns
-# and clock_arrival_ring_clk_func_SS_ns, run 028). The earlier clk figure,
-# 239.5 ps, was 31.4 ps short: it left the tiles' registers late and gave
-# run 028's flat scan_clk3 insertion of 703.7 ps against 700 ps.
+# clock pins likewise. The figures are the patched tile's mean clk and
+# ring_clk arrivals at SS in the functional mode on its own parasitics, which
+# its flow measures (msched_tile.latency beside its views). A figure set by
+# hand went stale once: 239.5 ps against the routed tile's 270.9 ps left the
+# tiles' registers late and gave run 028's flat scan_clk3 insertion of
+# 703.7 ps against 700 ps.
 export TOP_TRUNK_BUFFER       = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STAGE_UM     = 100
-export TOP_TILE_CLOCK_LATENCY = 270.9
-export TOP_TILE_RING_LATENCY  = 95.9
+TILE_LATENCY                 ?= $(TILE_VIEWS)/msched_tile.latency
+export TOP_TILE_CLOCK_LATENCY = $(shell sed -n 's/^clk //p' $(TILE_LATENCY) 2>/dev/null)
+export TOP_TILE_RING_LATENCY  = $(shell sed -n 's/^ring_clk //p' $(TILE_LATENCY) 2>/dev/null)
 
 export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 5

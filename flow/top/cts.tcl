@@ -48,6 +48,13 @@ report_tile_pins "tree"
 set tolerance    8.0
 set delay_step   22.0
 set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
+set ring_latency $::env(TOP_TILE_RING_LATENCY)
+foreach figure [list $tile_latency $ring_latency] {
+  if {![string is double -strict $figure]} {
+    utl::error FLW 133 "no tile clock latency (TOP_TILE_CLOCK_LATENCY '$tile_latency',\
+      TOP_TILE_RING_LATENCY '$ring_latency'): the patched tile's msched_tile.latency is missing"
+  }
+}
 
 # Column of each instance by name. Timing names carry no escapes. Registers
 # do not move while the delay cells go in, so this is read once.
@@ -130,7 +137,6 @@ for {set round 0} {$round <= $rounds} {incr round} {
 # is already late delays the top's ring registers instead, through a delay
 # cell ahead of the mux's ring clock input; the ring clock's 10 ns period
 # leaves room for it.
-set ring_latency $::env(TOP_TILE_RING_LATENCY)
 set ring_port_net [[[ord::get_db_block] findBTerm ring_clk] getNet]
 set ring_source   ""
 foreach pin [$ring_port_net getITerms] {

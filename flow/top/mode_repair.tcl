@@ -81,6 +81,9 @@ if {[llength $session_corners] != 1} {
 }
 if {$mode eq "shift" && $session_corners eq "slow"} {
   set tile_latency $::env(TOP_TILE_CLOCK_LATENCY)
+  if {![string is double -strict $tile_latency]} {
+    utl::error FLW 134 "no tile clock latency (TOP_TILE_CLOCK_LATENCY '$tile_latency')"
+  }
   set tolerance    8.0
 
   foreach group {1 2} {
