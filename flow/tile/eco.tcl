@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : hold ECO on the routed tile
+# eco.tcl : hold, chain and slew ECO on the routed tile
 # ============================================================================
 
 set project [file normalize [file join [file dirname [info script]] .. ..]]
@@ -107,8 +107,42 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+# The flow times scan_en into every scan enable, which sign-off holds by case
+# analysis, and its setup repair can merge the scan_en buffer tree: run 029's
+# routed tile had 97 SE pins on one BUFx12f at 0.341 ns at FF against the
+# 0.32 ns limit. A net with a load over the target at either corner gets a
+# buffer that takes the half of its loads farthest from the driver.
+set slew_target 300.0
+set slew_cell   BUFx12f_ASAP7_75t_SL
+set slew_nets   {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      utl::error FLW 135 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $slew_target} {
+    lappend slew_nets $net
+    puts [format "eco: net %s worst load slew %.1f ps, %d pins" [$net getName] $worst \
+      [llength [$net getITerms]]]
+  }
+}
+puts "eco: [llength $slew_nets] nets with a load slew over $slew_target ps"
+
 # With nothing to repair, the routed tile stands as it is
-if {![llength $hold_pins] && ![llength $split_pairs]} {
+if {![llength $hold_pins] && ![llength $split_pairs] && ![llength $slew_nets]} {
   puts "eco: nothing to repair"
   write_db  $::env(ECO_RESULT)
   write_def $::env(ECO_DEF)
@@ -152,6 +186,31 @@ set index 0
 foreach pin $hold_pins {
   insert_buffer -buffer_cell $delay_cell -load_pins $pin \
     -buffer_name hold_eco_$index -net_name hold_eco_net_$index
+  incr index
+}
+
+set index 0
+foreach net $slew_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    utl::error FLW 136 "net [$net getName] has no driving cell"
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] - x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] \
+        "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  # One name a lookup: a list of names loses the escapes of their brackets
+  set far [lmap load [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
+    get_pins [lindex $load 1]
+  }]
+  insert_buffer -buffer_cell $slew_cell -load_pins $far \
+    -buffer_name slew_eco_$index -net_name slew_eco_net_$index
+  puts "eco: [llength $far] of [llength $loads] loads of [$net getName] behind slew_eco_$index"
   incr index
 }
 
