@@ -647,9 +647,12 @@ spine. Group 0 has a binary trunk whose root sits between columns 1 and 2 and
 whose four column taps carry the top's registers. Each group clock has a
 feeder of its own to the ``clk`` pins of its two tiles, delayed until the
 tile pins are ahead of the top's registers by the tile's own mean insertion
-(239.5 ps at SS in run 024), and each tile ``ring_clk`` pin is delayed until
-the tile ring registers meet the top's (``flow/top/clock_trunk.tcl``,
-``flow/top/cts.tcl``, ``flow/top/config.mk``).
+at SS, and each tile ``ring_clk`` pin is delayed until the tile ring
+registers meet the top's (``flow/top/clock_trunk.tcl``, ``flow/top/cts.tcl``,
+``flow/top/config.mk``). Both figures are measured on the patched tile and
+its own SPEF by ``make tile-latency`` (``msched_tile.latency`` beside the
+tile's views): 234.6 ps for ``clk`` and 88.9 ps for ``ring_clk`` in run 029.
+The tile's clock tree is built of SLVT buffers.
 
 The measured insertion delays at SS are listed below, flat over both levels
 on the sign-off netlists and SPEFs (``scripts/flat_timing.sh`` in ``make

@@ -141,9 +141,18 @@ check and the top's pin placement have changed (records of runs 026 to
 - The register crossings of `top_csr` and `tile_csr` (RTL freeze
   paragraph above); the tile bench has a `crossing` run.
 - The top's crossing pins stand 0.5 um or more from every M7 supply strap
-  (`flow/top/pin_procs.tcl`, `flow/top/floorplan_geometry.tcl`), and the
-  top's clock trunk leads the tiles by their measured mean insertion,
-  270.9 ps at SS (`flow/top/config.mk`). Not yet laid out and signed off.
+  (`flow/top/pin_procs.tcl`, `flow/top/floorplan_geometry.tcl`).
+- The tile's clock tree is built of SLVT buffers (`flow/tile/config.mk`):
+  on the mend's placement the LVT tree gave a mean `clk` arrival of 273.1 ps
+  at SS after the tree step, the SLVT tree 239.0 ps (run 029 record).
+- The top's clock trunk and ring balance lead the tiles by the patched
+  tile's mean `clk` and `ring_clk` arrival at SS, which the tile flow
+  measures on its own SPEF (`make tile-latency`, `msched_tile.latency`),
+  in place of figures set by hand in `flow/top/config.mk`.
+- The tile ECO splits a net whose load slew exceeds 300 ps at SS or FF
+  (`flow/tile/eco.tcl`): the flow's setup repair of the scan enables,
+  which sign-off holds by case analysis, had left 97 SE pins on one buffer
+  at 0.3408 ns at FF (run 029 record, section 5).
 - The tile flow estimates parasitics before each ring balance round,
   writes an unchanged tile when no hold endpoint needs repair, joins a
   synchronizer pair that a scan chain split, and never stitches the ring
