@@ -1028,32 +1028,28 @@ records in the chain file.
 8 Open Items
 ============
 
-``signoff/pending`` holds the two rows listed below, the misses of run
-028's clean rebuild of the current RTL at 681a46c (run 028 record,
-sections 3 to 6). Release 1.0 (run 024 at ffe57f6) passed each of these
-checks, and its figures are given beside them (run 024 record, sections 2
-and 3). Run 026's flat hold miss across the tile boundary (-0.5 ps at FF)
-did not recur: run 028 reads +8.3 ps or more there.
+``signoff/pending`` holds the one row listed below, the miss of run 029's
+rebuild of the current RTL at c40a14c (run 029 record, section 6). Release
+1.0 (run 024 at ffe57f6) passed this check, and its figures are given
+beside it (run 024 record, sections 2 and 3). Run 028's crossing slew miss
+(0.3233 ns) and ``scan_clk3`` insertion miss (703.7 ps) did not recur in
+run 029: 0 slew pins over the limit, worst 0.3197 ns at SS, and the row
+was removed when sign-off reported it stale.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 42 38
 
    * - Row
-     - Run 028, 681a46c
+     - Run 029, c40a14c
      - Release 1.0, run 024
-   * - ``msched_top:electrical:slew/*``
-     - 2 pins over 0.32 ns at SS in func, shift and capture,
-       ``u_port_buf_s875_1428/A`` at 0.3233 ns and
-       ``u_port_buf_s722_1275/A`` at 0.3204 ns, inputs of south crossings'
-       port buffers whose pins stood beside an M7 supply strap
-     - 0 pins over at SS, TT and FF, worst ``u_port_buf_s882_1435/A`` at
-       0.3181 ns at SS (0.248 ns at TT), the input of the port buffer of
-       ``rpt_data[873]``
    * - ``flat_clocks``
-     - Insertion of ``scan_clk3`` at SS 703.7 ps against 700 ps in shift
-       and capture, at the registers of ``u_tile3`` and ``u_tile7``. Skew
-       within limits: ``clk`` 88.6 ps, ``scan_clk0`` 98.1 ps.
+     - ``clk`` skew at SS in func 103.3 ps against 100 ps, from
+       ``u_tile0``'s earliest register (422.5 ps) to the top register
+       ``u_mod_match/tie_first[0]`` (525.8 ps); in shift ``scan_clk0``
+       103.3 ps and ``scan_clk1`` 104.5 ps (to group 1's lockup latch).
+       Insertion within limits: ``clk`` 525.8 ps, shift clocks at most
+       678.2 ps.
      - Insertion of the shift clocks at most 664.4 ps; skew at SS 79.3 ps
        for ``clk`` and ``scan_clk0``. Worst flat clock-pin slew 42.4 ps at
        SS.

@@ -105,3 +105,88 @@ farthest from its driver. On the first build's routed tile it found that
 net alone, moved 49 loads behind ``slew_eco_0``, and rerouted two nets with
 no DRC violation; extracted again in a scratch session, no pin was over its
 limit at SS or FF (worst of those SE pins 53.3 ps at SS, 33.8 ps at FF).
+
+6 Verdicts and checks of the second build
+=========================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Run
+     - Verdict
+     - Open checks
+   * - ``msched_tile-func``
+     - SIGNOFF PASS, 27 passed
+     - none
+   * - ``msched_tile-shift``
+     - SIGNOFF PASS, 27 passed
+     - none
+   * - ``msched_top-func``
+     - SIGNOFF PASS, 29 passed
+     - none
+   * - ``msched_top-shift``
+     - SIGNOFF PASS, 29 passed
+     - none
+
+``scripts/check_record.py`` printed RECORD PASS on the four reports.
+Console excerpts are in ``runs/reports/029_signoff.txt``.
+
+Top figures (``msched_top-func`` and ``-shift`` reports): setup +55.8 ps
+at SS; hold +4.4 ps at FF in every mode, +9.8 ps at SS; power 86.8 mW
+functional and 53.3 mW shift, IR drop 1.46% and 0.67%; cell area
+6,150.0 um2; wire 676,306 um; outline 292.950 x 321.840 um; 38,363 cells
+after synthesis; worst crossing slew ``u_port_buf_s596_1149/A`` 0.3197 ns
+at SS (0.247 ns at TT), 0.3 ps inside the limit; clock-pin slew 31.4 ps at
+TT.
+
+``make checks``:
+
+- Flat timing over both levels on sign-off parasitics: pass in every mode
+  and corner. Setup +55.8 ps at SS; hold at FF +2.7 ps in func and +1.8 ps
+  in shift and capture inside the tiles, +4.4 ps across the tile boundary
+  in every mode (run 028: +25.4, +27.1 and +8.3 ps).
+- Flat clocks at SS: **fail**. ``clk`` skew in func is 103.3 ps against
+  100 ps, from ``u_tile0/u_wt_store.g_matrix[0].g_row[13].matrix_row[7]``
+  at 422.5 ps to the top register ``u_mod_match/tie_first[0]`` at
+  525.8 ps; ``clk`` insertion 525.8 ps, ``ring_clk`` skew 28.6 ps.
+  In shift: ``scan_clk0`` skew 103.3 ps (the same two registers),
+  ``scan_clk1`` 104.5 ps (earliest ``u_tile1`` register at 502.4 ps,
+  latest the lockup latch ``gen_lockup[1].u_lockup1`` at 606.9 ps),
+  ``scan_clk2`` 54.0 ps, ``scan_clk3`` 44.5 ps; shift-clock insertion
+  558.3 to 678.2 ps (``scan_clk3``; run 028: 703.7 ps). CAPTURE
+- Chains: pass (tile 12 chains of 406 to 407 flops; top 12 chains of
+  3,750 to 3,759 bits, 36 latches, longest top segment 252).
+- Gate-level scan load, capture and unload: pass at both levels (tile
+  Icarus 11 s build, 109 s run; top Verilator 1,085 s build, 1,906 s run).
+- Cell mix: pass (SLVT 13.4% tile, 21.9% top; hold buffers 5.27% and
+  5.76% of cell area). Iteration figures: pass (4 cycles an iteration,
+  4 iterations a match, 23 cycles to the first grant word). Both read by
+  running ``scripts/cell_mix.py`` and ``scripts/iteration_figures.py`` by
+  hand on the same databases while ``make checks`` was still in its flat
+  clock sessions.
+
+Cause of the skew miss, as far as read: the top's trunk balance sets the
+tile pins ahead of the top's registers by the tile's mean arrival
+(234.6 ps), and the tile's own skew is now 44.5 ps (release 1.0: 33.3 ps),
+so the tile's earliest registers lead the mean by 21.8 ps; the top's
+latest register is the same far register as in earlier runs. In
+``scan_clk1`` the latest sink is group 1's lockup latch, which
+``flow/top/mode_repair.tcl`` delays until the latches meet the tile
+registers' mean arrival. In run 028
+the tiles' registers sat later (mean 270.9 ps behind pins at 245 ps) and
+the same span read 88.6 ps. Not traced further, and no fix laid out.
+
+7 What stays open
+=================
+
+- ``make checks`` fails on the flat ``clk`` skew (``signoff/pending``,
+  ``flat_clocks``).
+- Thin margins: crossing slew 0.3 ps, flat hold +1.8 ps inside the tiles
+  and +4.4 ps across the boundary at FF, tile hold +3.5 ps at FF.
+- The flow's setup repair still works on the scan enables' paths, which
+  sign-off does not time; the ECO mends the slew that this leaves, not the
+  cause.
+- The views of the DEF-rebuilt final database (run 027 record, section 4)
+  were not read again; no ``signoff run --release``, ``make handoff`` or
+  ``make load-views`` was run.

@@ -329,3 +329,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 6,160.9 (sign-off)
      - ``028_crossing_mend_rebuild.rst``
+   * - 029
+     - both
+     - c40a14c
+     - tile tree traced (clock gates spread over the tile's width) and built of SLVT buffers; the top's trunk reads the tile's measured latency; tile ECO splits a scan-enable net over 300 ps of slew; both levels SIGNOFF PASS in both power runs; ``make checks`` fails on flat skew (``clk`` and ``scan_clk0`` 103.3 ps, ``scan_clk1`` 104.5 ps against 100 ps)
+     - +55.8 (sign-off)
+     - 0
+     - +4.4 (sign-off, at FF)
+     - 0
+     - 0
+     - 6,150.0 (sign-off)
+     - ``029_tile_tree_rebuild.rst``

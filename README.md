@@ -11,27 +11,26 @@ OpenROAD-flow-scripts.
 
 ![Routed top](doc/images/msched_top_routed.png)
 
-The routed top after its ECO (run 024, written by `make top-routed-picture`):
+The routed top after its ECO (run 029, written by `make top-routed-picture`):
 eight tiles in two rows with the north row mirrored, on the core's south and
 north edges, and the 55 um spine between them holding the west-end units, the
 receivers and grant formatters of each column, and the module match at the
-centre. The routed tile of the same run is in
-`doc/images/msched_tile_routed.png`.
+centre. The routed tile of the same run (written by the tile flow's
+`eco_picture`) is in `doc/images/msched_tile_routed.png`.
 
 **Release 1.0 is signed off; release 1.1 is not.** Since release 1.0 the
 RTL has changed in its register crossings (see "RTL freeze" below). Run
-028 rebuilt both levels of that RTL from an empty build folder at 681a46c
-with `make signoff`: SIGNOFF PASS for `msched_tile-func` and
-`msched_tile-shift`, and **SIGNOFF OPEN** for `msched_top-func` and
-`msched_top-shift`, each on two crossing slew pins over 0.32 ns at SS
-(0.3233 and 0.3204 ns). Of `make checks`, flat timing, cell mix, chains,
-gate-level scan and iteration figures passed, and the flat clock check
-failed on `scan_clk3` insertion (703.7 ps against 700 ps at SS). Both
-misses stand in `signoff/pending`. The flow changes that answer them
-(b4d77b3: crossing pins kept clear of the M7 supply straps, and the top's
-clock trunk given the routed tile's measured insertion) have no signed-off
-layout yet. Release 1.0 is described below; its tile fast Liberty view
-reads early paths late (`doc/integration.rst`, sections 1.2 and 8).
+029 rebuilt both levels of that RTL with the flow at c40a14c (records in
+`runs/`): **SIGNOFF PASS** for `msched_tile-func`, `msched_tile-shift`,
+`msched_top-func` and `msched_top-shift`, and `scripts/check_record.py`
+passed. Of `make checks`, flat timing, chains, gate-level scan, cell mix and iteration figures passed,
+and the flat clock check **failed** on skew at SS: `clk` 103.3 ps in func,
+`scan_clk0` 103.3 ps and `scan_clk1` 104.5 ps in shift, against 100 ps;
+the row stands in `signoff/pending`. Margins that stay thin:
+the worst crossing slew reads 0.3197 ns against 0.32 ns at SS, and flat
+hold at FF is +1.8 ps inside the tiles and +4.4 ps across the tile
+boundary. Release 1.0 is described below; its tile fast Liberty view reads
+early paths late (`doc/integration.rst`, sections 1.2 and 8).
 
 **RTL freeze.** The RTL was frozen at commit 310391d, release 1.0's RTL.
 It has changed since only in the register crossings of `top_csr` and
@@ -60,47 +59,49 @@ a 50 um spine for its horizontal wiring, and run 014 a 55 um spine, at
 
 The table gives each target of the specification against its figure for
 release 1.0 (run 024's build at ffe57f6), with the run that measured it,
-and against run 028's clean rebuild of the current RTL at 681a46c, which is
-not a release (records in `runs/`; run 028's figures from its sign-off
+and against run 029's rebuild of the current RTL at c40a14c, which is
+not a release (records in `runs/`; run 029's figures from its sign-off
 reports and `make checks`). Misses are in bold.
 
-| Target | Limit | Release 1.0 | Run, commit | Run 028, 681a46c |
+| Target | Limit | Release 1.0 | Run, commit | Run 029, c40a14c |
 |---|---|---|---|---|
-| Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 024, ffe57f6 (tile inputs as at d4e904a, run 010) | setup +62.8 ps at SS, every mode |
-| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 024, ffe57f6 (first in run 010) | +1.1 ps (shift, capture; +3.3 ps func), no ECO cell |
-| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup +62.4 ps at SS, met in every mode and corner; hold +5.9 ps (at SS; +7.0 ps at FF) | 024, ffe57f6 | setup +59.4 ps at SS; hold +7.4 ps at FF, +22.1 ps at SS |
-| Flat timing over both levels, every mode | 0 | routed top after the ECO, sign-off parasitics of both levels: setup +41.6 ps at SS; hold at FF +0.6 ps inside the tiles and +6.8 ps across the tile boundary, in func, shift and capture | 024, ffe57f6, `scripts/flat_timing.sh` | setup +59.4 ps at SS; hold at FF +0.9 ps inside the tiles, +8.3 ps or more across the boundary |
+| Core clock at SS 0.63 V 100 C, tile | 1.111 ns | routed, sign-off: setup WNS +41.6 ps in every mode | 024, ffe57f6 (tile inputs as at d4e904a, run 010) | setup +75.3 ps at SS, every mode |
+| Hold at FF, tile, every mode | 0 | +1.0 ps after the one-buffer ECO | 024, ffe57f6 (first in run 010) | +3.5 ps in every mode, no hold ECO cell |
+| Core clock at SS, top's own paths | 1.111 ns | routed, sign-off after the ECO: setup +62.4 ps at SS, met in every mode and corner; hold +5.9 ps (at SS; +7.0 ps at FF) | 024, ffe57f6 | setup +55.8 ps at SS; hold +4.4 ps at FF, +9.8 ps at SS |
+| Flat timing over both levels, every mode | 0 | routed top after the ECO, sign-off parasitics of both levels: setup +41.6 ps at SS; hold at FF +0.6 ps inside the tiles and +6.8 ps across the tile boundary, in func, shift and capture | 024, ffe57f6, `scripts/flat_timing.sh` | setup +55.8 ps at SS; hold at FF +1.8 ps inside the tiles (+2.7 ps func), +4.4 ps across the boundary |
 | Slot period, sustained workload | 18 cycles | 18.000 cycles | 010, bench `workload` | 18 cycles (sign-off bench) |
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 | 23 cycles |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 | 4 cycles, 4 iterations a match |
 | Mean match size, power virus | none | 15.66 of 16 pairs | 010, bench `workload` | 15.66 of 16 pairs |
-| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16 (2 and 1 proved equivalent); 29 and 19 | 024, ffe57f6, sign-off (first in CI at 84e22a9) | 29 of 30 and 16 of 20; 29 of 30 and 18 of 20 |
+| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16 (2 and 1 proved equivalent); 29 and 19 | 024, ffe57f6, sign-off (first in CI at 84e22a9) | pass (sign-off mutants check at both levels) |
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 | pass (sign-off coverage check) |
-| Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 | 67.229 x 132.298 um (1:1.97), 57.3% (`cell_mix.py`) |
+| Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 | 67.229 x 132.298 um (1:1.97), 57.5% (sign-off) |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check | not read |
-| SLVT share | at most 32% of instances | tile 9.8%; top 21.7% after the ECO | 024, ffe57f6, `cell_mix.py` | tile 11.4%; top 21.8% |
-| Hold buffers | under 8% of cell area | tile 5.07%; top 6.07% after the ECO (374.8 um2) | 024, ffe57f6, `cell_mix.py` | tile 5.87%; top 5.94% (366.2 um2) |
+| SLVT share | at most 32% of instances | tile 9.8%; top 21.7% after the ECO | 024, ffe57f6, `cell_mix.py` | tile 13.4%; top 21.9% |
+| Hold buffers | under 8% of cell area | tile 5.07%; top 6.07% after the ECO (374.8 um2) | 024, ffe57f6, `cell_mix.py` | tile 5.27%; top 5.76% (354.0 um2) |
 | Tile instances | about 27,000 | 31,930 after synthesis (`MATCHES_IN_FLIGHT` 1) | 001, 010 | 31,729 after synthesis |
 | Top instances | about 16,000 | 38,487 after synthesis | 024, ffe57f6 | 38,363 after synthesis |
 | Top outline | near-square, channels at most 10 um | 293.490 x 322.380 um (1.098), channels 6.0 um, spine 55 um | 014, a36829e, floorplan check | 292.950 x 321.840 um (1.099) |
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check | not read |
-| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 516.1 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` | tile 297.0 ps; flat 539.6 ps |
-| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 554.3 to 664.4 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` | tile 297.0 ps; flat 579.2 to **703.7 ps** (`scan_clk3`, shift and capture): **miss** |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 79.3 ps (the clock sequencer's seven root registers left out), ring_clk 38.8 ps, scan_clk0 79.3 ps, scan_clk1 to scan_clk3 at most 60.7 ps, lockup latches included | 024, ffe57f6, `scripts/flat_timing.sh` | tile 52.3 ps; flat clk 88.6 ps, ring_clk 55.2 ps, scan_clk0 98.1 ps, scan_clk1 to scan_clk3 at most 56.4 ps |
-| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.49% at 7.77 mW; top 1.41% at 83.7 mW, power window after the first grant message (51 slots) | 024, ffe57f6, sign-off | tile 0.48% at 7.95 mW; top 1.47% at 85.2 mW |
-| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.5 mW | 024, ffe57f6, sign-off | tile 0.12% at 5.68 mW; top 0.64% at 51.5 mW |
+| Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 516.1 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` | tile 257.3 ps; flat 525.8 ps |
+| Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 554.3 to 664.4 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` | tile 257.3 ps; flat 558.3 to 678.2 ps at SS (shift) |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 79.3 ps (the clock sequencer's seven root registers left out), ring_clk 38.8 ps, scan_clk0 79.3 ps, scan_clk1 to scan_clk3 at most 60.7 ps, lockup latches included | 024, ffe57f6, `scripts/flat_timing.sh` | tile 44.5 ps; flat at SS: **clk 103.3 ps** (func), **scan_clk0 103.3 ps** and **scan_clk1 104.5 ps** (shift): **miss**; ring_clk 28.6 ps, scan_clk2 54.0 ps, scan_clk3 44.5 ps |
+| IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.49% at 7.77 mW; top 1.41% at 83.7 mW, power window after the first grant message (51 slots) | 024, ffe57f6, sign-off | tile 0.44% at 8.15 mW; top 1.46% at 86.8 mW |
+| IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.5 mW | 024, ffe57f6, sign-off | tile 0.12% at 5.91 mW; top 0.67% at 53.3 mW |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check | 12 chains of 406 to 407 flops (0.25%) |
 | Scan chains, top | top segments no longer than a tile chain | 12 chains of 3,742 to 3,750 bits, longest top segment 251 against tile chains of 405 to 406, 36 latches (routed top after the ECO) | 024, ffe57f6, `scripts/check_chains.py` | 12 chains of 3,750 to 3,759 bits, longest top segment 252 against tile chains of 406 to 407, 36 latches |
-| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 8 s build and 99 s run); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 16.4 min build and 27.2 min run) | 024, ffe57f6, `scripts/scan_shift_sim.py` | tile pass (7 s build, 70 s run); top pass (851 s build, 1,465 s run) |
+| Gate-level scan load, capture and unload | every chain | tile: pass (Icarus, 8 s build and 99 s run); routed top after the ECO: pass, 44,988 flops, 36 latches, no unknown bit (Verilator, 16.4 min build and 27.2 min run) | 024, ffe57f6, `scripts/scan_shift_sim.py` | tile pass (11 s build, 109 s run); top pass (1,085 s build, 1,906 s run) |
 | Tile DRC, LVS, routing | clean | 0 violations, LVS pass | 024, ffe57f6, sign-off | 0 violations, LVS pass |
 | Top DRC and LVS | clean | DRC pass (0 violations) and LVS pass, after the ECO in both power-mode runs | 024, ffe57f6, sign-off | DRC and LVS pass in both power-mode runs |
-| Top routing | clean | 0 violations (35 min 40 s, 14 threads); global routing without overflow (767,099 um), every crossing on M7; sign-off routing and LVS pass | 024, ffe57f6 | 0 violations (32 min 19 s, 14 threads); global routing without overflow (770,282 um) |
-| Crossing slew (port-buffer inputs) | 0.32 ns | 0 pins over; worst `u_port_buf_s882_1435/A` 0.3181 ns at SS, 0.248 ns at TT | 024, ffe57f6, sign-off | **2 pins over**: `u_port_buf_s875_1428/A` 0.3233 ns, `u_port_buf_s722_1275/A` 0.3204 ns at SS: **miss** |
-| Clock-pin slew at TT | 60 ps | tile 32.2 ps; top 32.0 ps | 024, ffe57f6, sign-off | tile 41.8 ps; top 28.4 ps |
+| Top routing | clean | 0 violations (35 min 40 s, 14 threads); global routing without overflow (767,099 um), every crossing on M7; sign-off routing and LVS pass | 024, ffe57f6 | 0 violations (44 min 5 s, 14 threads); global routing without overflow (766,985 um) |
+| Crossing slew (port-buffer inputs) | 0.32 ns | 0 pins over; worst `u_port_buf_s882_1435/A` 0.3181 ns at SS, 0.248 ns at TT | 024, ffe57f6, sign-off | 0 pins over; worst `u_port_buf_s596_1149/A` 0.3197 ns at SS, 0.247 ns at TT |
+| Clock-pin slew at TT | 60 ps | tile 32.2 ps; top 32.0 ps | 024, ffe57f6, sign-off | tile 38.6 ps; top 31.4 ps |
 
 Run 026's clean rebuild at 3f5f969, before the RTL change, missed `clk`
 and `scan_clk0` skew (107.9 ps), flat hold at FF across the tile boundary
-(-0.5 ps) and the crossing slew (0.3202 ns); run 028 passes the first two.
+(-0.5 ps) and the crossing slew (0.3202 ns). Run 028 at 681a46c missed
+the crossing slew (0.3233 ns) and `scan_clk3` insertion (703.7 ps); run 029
+passes both and misses `clk` skew (103.3 ps).
 
 ## Sign-off
 
@@ -108,29 +109,36 @@ Release 1.0: `make signoff` at ffe57f6 (run 024) gave SIGNOFF PASS in all
 four runs (27 passed at the tile, 29 at the top), and `make checks` passed
 every script; console lines are in `runs/reports/024_signoff.txt`.
 
-Current RTL: `make signoff` from an empty build folder at 681a46c (run
-028) ran the four whole `signoff` runs with `--record` and then
-`make checks`. Console lines are in `runs/reports/028_signoff.txt`, and
-`runs/signoff.csv` is the file that the run wrote.
+Current RTL: run 029 built the tile with `make tile-eco` and then ran
+`make signoff` at c40a14c (the top's placement from the same build folder,
+inputs unchanged since a98df1a). The top's first sign-off run reported the
+crossing slew row of `signoff/pending` as stale, so the build was stopped,
+the row removed, and the rest of the recipe run as the Makefile orders it:
+both top runs with `--record`, `make scan-checks` beside them,
+`scripts/check_record.py` and `make checks` (run 029 record, section 2).
+Console lines are in `runs/reports/029_signoff.txt`, and `runs/signoff.csv`
+is the file that the run wrote.
 
 | Run | Verdict | Failed or open checks |
 |---|---|---|
 | `msched_tile-func` | PASS | none (27 passed) |
 | `msched_tile-shift` | PASS | none (27 passed) |
-| `msched_top-func` | OPEN, not signed off | electrical: `slew/func/SS`, `slew/shift/SS`, `slew/capture/SS`, 2 pins over 0.32 ns (28 passed) |
-| `msched_top-shift` | OPEN, not signed off | electrical, the same pins (28 passed) |
+| `msched_top-func` | PASS | none (29 passed) |
+| `msched_top-shift` | PASS | none (29 passed) |
 
 Not applicable in every run: frozen (the configurations freeze nothing),
 antenna (the kit has no antenna rules), rebuilt (no committed view is
 listed), faults (none is listed), record (written, not compared, in a
 `--record` run); at the tile also macros and levels (it holds no macro).
 `scripts/check_record.py` passed on all four reports. `make checks` failed
-in `scripts/flat_timing.sh clocks` (`scan_clk3` insertion 703.7 ps at SS in
-shift and capture) and passed every other script. The crossing slew pins
-stood beside M7 supply straps, and their wires jogged 6.5 to 8.5 um on M6
-at each end to a free M7 track; the `scan_clk3` miss follows from a tile
-tree 31 ps slower than the top's clock trunk assumed (run 028 record,
-sections 5 and 6).
+in `scripts/flat_timing.sh clocks`: skew at SS of `scan_clk1` 104.5 ps in
+shift (earliest `u_tile1` register, latest a lockup latch of group 1), and
+of `clk` (func) and `scan_clk0` (shift) 103.3 ps,
+from `u_tile0`'s earliest register (422.5 ps) to the top register
+`u_mod_match/tie_first[0]` (525.8 ps). The tile's own skew is 44.5 ps and
+the top's trunk balances the tile pins against the tile's mean arrival, so
+the tile's earliest registers lead by 21.8 ps; no fix is laid out yet
+(run 029 record, section 6).
 
 ## Toward release 1.1 (not released)
 
@@ -181,13 +189,12 @@ check and the top's pin placement have changed (records of runs 026 to
   make; `spread_pins` rejects an unknown option (FLW-0013), seen to fail in
   `tests/checks/spread_pins_option.tcl`, which CI runs.
 
-Release 1.1 is not declared: run 028's top is SIGNOFF OPEN and its flat
-clock check failed, the flow changes of b4d77b3 have no signed-off layout,
-and no `signoff run --release`, `make handoff` with the model check or
+Release 1.1 is not declared: run 029's flat clock check failed on `clk`
+skew, and no `signoff run --release`, `make handoff` with the model check or
 `make load-views` has been run on the current inputs. The top's final
 database, which `flow/top/final_abstract.tcl` rebuilds from DEF, loses
 the names that hold '/' when its own SPEF is read back (40,034 drivers
-unannotated in run 027), so the top's views written from it are not fit to
+unannotated in run 027; not read again in run 029), so the top's views written from it are not fit to
 hand off (`doc/integration.rst`, section 8). No ECO script or patch of an
 earlier layout was made obsolete by the RTL change: `flow/tile/eco.tcl`
 and `flow/top/eco.tcl` are stages of every build. Release 1.0, below,
