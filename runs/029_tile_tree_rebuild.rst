@@ -154,7 +154,10 @@ TT.
   ``scan_clk1`` 104.5 ps (earliest ``u_tile1`` register at 502.4 ps,
   latest the lockup latch ``gen_lockup[1].u_lockup1`` at 606.9 ps),
   ``scan_clk2`` 54.0 ps, ``scan_clk3`` 44.5 ps; shift-clock insertion
-  558.3 to 678.2 ps (``scan_clk3``; run 028: 703.7 ps). CAPTURE
+  558.3 to 678.2 ps (``scan_clk3``; run 028: 703.7 ps).
+  In capture: ``scan_clk0`` skew 103.3 ps, ``scan_clk1`` 62.4 ps,
+  ``scan_clk2`` 45.0 ps, ``scan_clk3`` 44.5 ps; insertion at most
+  678.2 ps.
 - Chains: pass (tile 12 chains of 406 to 407 flops; top 12 chains of
   3,750 to 3,759 bits, 36 latches, longest top segment 252).
 - Gate-level scan load, capture and unload: pass at both levels (tile
