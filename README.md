@@ -85,7 +85,7 @@ reports and `make checks`). Misses are in bold.
 | Top pins | reports south, grants north, ring, clocks and scan-in west | 1,618 pins on their planned edges | 005, floorplan check | not read |
 | Insertion delay on clk | 600 ps | tile 259.6 ps at SS; flat over both levels on the routed top: 516.1 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` | tile 257.3 ps; flat 525.8 ps |
 | Insertion delay on the shift clocks | 700 ps | tile 259.6 ps; flat on the routed top: 554.3 to 664.4 ps at SS | 024, ffe57f6, `scripts/flat_timing.sh` | tile 257.3 ps; flat 558.3 to 678.2 ps at SS (shift) |
-| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 79.3 ps (the clock sequencer's seven root registers left out), ring_clk 38.8 ps, scan_clk0 79.3 ps, scan_clk1 to scan_clk3 at most 60.7 ps, lockup latches included | 024, ffe57f6, `scripts/flat_timing.sh` | tile 44.5 ps; flat at SS: **clk 103.3 ps** (func), **scan_clk0 103.3 ps** and **scan_clk1 104.5 ps** (shift): **miss**; ring_clk 28.6 ps, scan_clk2 54.0 ps, scan_clk3 44.5 ps |
+| Skew per domain | 100 ps | tile 33.3 ps at SS; flat on the routed top at SS: clk 79.3 ps (the clock sequencer's seven root registers left out), ring_clk 38.8 ps, scan_clk0 79.3 ps, scan_clk1 to scan_clk3 at most 60.7 ps, lockup latches included | 024, ffe57f6, `scripts/flat_timing.sh` | tile 44.5 ps; flat at SS: **clk 103.3 ps** (func), **scan_clk0 103.3 ps** (shift and capture) and **scan_clk1 104.5 ps** (shift): **miss**; ring_clk 28.6 ps, scan_clk2 54.0 ps, scan_clk3 44.5 ps |
 | IR drop, functional workload | tile share 0.7%, top share 1.7% | tile 0.49% at 7.77 mW; top 1.41% at 83.7 mW, power window after the first grant message (51 slots) | 024, ffe57f6, sign-off | tile 0.44% at 8.15 mW; top 1.46% at 86.8 mW |
 | IR drop, shift with random scan data | tile share 0.7%, top share 1.7% | tile 0.12% at 5.56 mW; top 0.62% at 50.5 mW | 024, ffe57f6, sign-off | tile 0.12% at 5.91 mW; top 0.67% at 53.3 mW |
 | Scan chains, tile | 12 within 2% | 12 chains of 405 to 406 flops (0.25%) | 008, chain check | 12 chains of 406 to 407 flops (0.25%) |
