@@ -164,10 +164,9 @@ TT.
   Icarus 11 s build, 109 s run; top Verilator 1,085 s build, 1,906 s run).
 - Cell mix: pass (SLVT 13.4% tile, 21.9% top; hold buffers 5.27% and
   5.76% of cell area). Iteration figures: pass (4 cycles an iteration,
-  4 iterations a match, 23 cycles to the first grant word). Both read by
-  running ``scripts/cell_mix.py`` and ``scripts/iteration_figures.py`` by
-  hand on the same databases while ``make checks`` was still in its flat
-  clock sessions.
+  4 iterations a match, 23 cycles to the first grant word). Both passed in
+  ``make checks`` itself, which ended with exit status 1 on the flat clock
+  skew alone, and in a run by hand on the same databases before it ended.
 
 Cause of the skew miss, as far as read: the top's trunk balance sets the
 tile pins ahead of the top's registers by the tile's mean arrival
