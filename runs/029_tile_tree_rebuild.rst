@@ -28,7 +28,22 @@ changed it, and rebuilt both levels.
 - ``make signoff`` at c40a14c on the first build's folder, which redid the
   tile ECO, its views and latency, and the top from its tree step (the
   top's placement was up to date): the second build, started at 18:23.
-  RESULTS
+- The top's first sign-off run in func (20:45) reported ``nothing fails
+  under the pending row msched_top:electrical:slew/*: remove the row``
+  (electrical, 19 of 20 items). The build was stopped at 20:48, the row
+  removed, and the rest of ``make signoff``'s recipe run by hand from
+  20:50: both top sign-off runs with ``--record``, ``make scan-checks``
+  beside them, ``scripts/check_record.py`` and ``make checks``, which
+  ended with exit status 1 (section 6). The tile's sign-off runs of the
+  second build stand.
+
+Tile (``msched_tile-func`` and ``-shift``, second build): SIGNOFF PASS, 27
+passed, in both. Setup +75.3 ps at SS; hold +3.5 ps at FF (+20.5 ps at SS);
+power 8.15 mW functional and 5.91 mW shift, IR drop 0.44% and 0.12%; cell
+area 4,809.6 um2, utilization 57.5%, wire 206,310 um; mean ``clk`` arrival
+234.6 ps at SS, skew 44.5 ps, clock-pin slew 38.6 ps; mean ``ring_clk``
+arrival 88.9 ps. Top: global route without overflow (766,985 um), detailed
+route with 0 violations in 44 min 5 s on 14 threads.
 
 3 The tile's clock tree
 =======================

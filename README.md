@@ -23,8 +23,8 @@ RTL has changed in its register crossings (see "RTL freeze" below). Run
 029 rebuilt both levels of that RTL with the flow at c40a14c (records in
 `runs/`): **SIGNOFF PASS** for `msched_tile-func`, `msched_tile-shift`,
 `msched_top-func` and `msched_top-shift`, and `scripts/check_record.py`
-passed. Of `make checks`, flat timing, chains, gate-level scan, cell mix and iteration figures passed,
-and the flat clock check **failed** on skew at SS: `clk` 103.3 ps in func,
+passed. Of `make checks`, flat timing, chains, gate-level scan, cell mix
+and iteration figures passed, and the flat clock check **failed** on skew at SS: `clk` 103.3 ps in func,
 `scan_clk0` 103.3 ps and `scan_clk1` 104.5 ps in shift, against 100 ps;
 the row stands in `signoff/pending`. Margins that stay thin:
 the worst crossing slew reads 0.3197 ns against 0.32 ns at SS, and flat
@@ -73,7 +73,7 @@ reports and `make checks`). Misses are in bold.
 | Report to first grant word | 44 cycles | 23 cycles (bench and `scripts/iteration_figures.py`) | 010 | 23 cycles |
 | One iteration with mask update | 4 cycles | 4 cycles, 4 iterations a match (`scripts/iteration_figures.py`) | 5063369 | 4 cycles, 4 iterations a match |
 | Mean match size, power virus | none | 15.66 of 16 pairs | 010, bench `workload` | 15.66 of 16 pairs |
-| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16 (2 and 1 proved equivalent); 29 and 19 | 024, ffe57f6, sign-off (first in CI at 84e22a9) | pass (sign-off mutants check at both levels) |
+| Mutants caught (top; tile) | 26 of 30 and 14 of 20 | 28 and 16 (2 and 1 proved equivalent); 29 and 19 | 024, ffe57f6, sign-off (first in CI at 84e22a9) | 29 of 30 and 16 of 20; 29 of 30 and 18 of 20 (sign-off, 96.7% and 80%; 96.7% and 90%) |
 | RTL coverage, lines and branches | 90% | 100% and 100% at both levels, judged in CI | 010 | pass (sign-off coverage check) |
 | Tile outline | 1:2, 52% | 67.367 x 132.574 um (1:1.97), 56.5% after routing (`scripts/cell_mix.py`) | 008, 010 | 67.229 x 132.298 um (1:1.97), 57.5% (sign-off) |
 | Tile pins | short edge to spine | 264 pins on the north edge | 002, floorplan check | not read |
@@ -109,9 +109,11 @@ Release 1.0: `make signoff` at ffe57f6 (run 024) gave SIGNOFF PASS in all
 four runs (27 passed at the tile, 29 at the top), and `make checks` passed
 every script; console lines are in `runs/reports/024_signoff.txt`.
 
-Current RTL: run 029 built the tile with `make tile-eco` and then ran
-`make signoff` at c40a14c (the top's placement from the same build folder,
-inputs unchanged since a98df1a). The top's first sign-off run reported the
+Current RTL: run 029's first build (`make tile-eco`, then `make signoff`,
+at a98df1a) was stopped after its tile failed electrical; `make signoff`
+at c40a14c on the same build folder redid the tile's ECO and views and the
+top from its tree step (the top's placement, whose inputs had not
+changed, was kept). The top's first sign-off run reported the
 crossing slew row of `signoff/pending` as stale, so the build was stopped,
 the row removed, and the rest of the recipe run as the Makefile orders it:
 both top runs with `--record`, `make scan-checks` beside them,
