@@ -920,10 +920,13 @@ boundary after T0+3. Both streams continue without a break.
 ---------------
 
 The two resets are independent. When both are applied, each has the effect
-that it has alone, and they can be released in either order. While the two
-overlap, the core takes the reset configuration, which the ring then holds,
-so slot 0 runs with it unless a later write reaches its node more than 25 ns
-before the start of slot 0. After a return
+that it has alone, and they can be released in either order. If the ring
+registers of the top are in reset at an edge from Ea+3 until 25 ns before the
+start of slot 0, the core takes the reset configuration, which the ring then
+holds, so slot 0 runs with it unless a later write reaches its node more than
+25 ns before the start of slot 0. If they first enter reset later, slot 0 runs
+with the reset configuration or with the one before, and the ring reset acts
+as one alone (section 7.2). After a return
 from a test mode to the functional mode, ``rst_n`` and ``ring_rst_n`` must both
 be pulsed before traffic resumes.
 

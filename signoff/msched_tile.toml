@@ -54,7 +54,7 @@ reason = "CTRL is held since the write that toggled ctrl_update, and the core's 
 scheme = "qualified"
 from   = ["u_tile_csr.snap_pair_count", "u_tile_csr.snap_last_pairs"]
 to     = ["u_tile_csr.ring_pair_count", "u_tile_csr.ring_last_pairs"]
-reason = "the core copies the counters only on a request, toggling the acknowledge at the same edge, and neither reset touches the copy or the acknowledge. The ring copies on the synchronized acknowledge while busy, and a new request needs busy low, so the copy holds still until the ring has taken it"
+reason = "the core copies the counters only on a request, toggling the acknowledge at the same edge, a core reset touches neither the copy nor the acknowledge, and a ring reset clears the acknowledge only while busy is held low. The ring copies on the synchronized acknowledge while busy, and a new request needs busy low, so the copy holds still until the ring has taken it"
 
 [power]
 mode     = "$power"

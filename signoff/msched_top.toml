@@ -111,7 +111,7 @@ reason = "the enables are held since the write that toggled update_toggle, and t
 scheme = "qualified"
 from   = ["u_top_csr.core_slot_count", "u_top_csr.core_error_count"]
 to     = ["u_top_csr.ring_slot_count", "u_top_csr.ring_error_count"]
-reason = "the core copies the counters only on a request, toggling the acknowledge at the same edge, and neither reset touches the copy or the acknowledge. The ring copies on the synchronized acknowledge while busy, and a new request needs busy low, so the copy holds still until the ring has taken it"
+reason = "the core copies the counters only on a request, toggling the acknowledge at the same edge, a core reset touches neither the copy nor the acknowledge, and a ring reset clears the acknowledge only while busy is held low. The ring copies on the synchronized acknowledge while busy, and a new request needs busy low, so the copy holds still until the ring has taken it"
 
 # The register ring between the top's ring node and the tiles
 [[crossing]]
