@@ -114,13 +114,16 @@ tile-eco: tile-route
 	  rm -f $(TILE_RESULTS)/7_eco.* && $(MAKE) -C flow/tile eco eco_views eco_picture eco_chains)
 
 # The patched tile's mean clk and ring_clk arrivals at SS, which the top's
-# clock trunks balance its tile pins against
+# clock trunks balance its tile pins against, and its registers' earliest,
+# mean and latest arrivals with the pins driven as the top drives them, which
+# the top's ECO moves the tiles by (flow/tile/report_clocks.tcl)
 TILE_LATENCY      := $(BUILD)/tile_eco/views/msched_tile.latency
+TILE_PIN_LATENCY  := $(BUILD)/tile_eco/views/msched_tile.pin_latency
 TILE_LATENCY_HASH  = $$(cat $(TILE_ECO_INPUTS) flow/tile/report_clocks.tcl | sha256sum | cut -c1-16)
 
 tile-latency: tile-eco
-	$(call stamped,$(BUILD)/tile/latency.stamp,$(TILE_LATENCY_HASH),$(TILE_LATENCY),\
-	  rm -f $(TILE_LATENCY) && $(MAKE) -C flow/tile eco_latency)
+	$(call stamped,$(BUILD)/tile/latency.stamp,$(TILE_LATENCY_HASH),$(TILE_PIN_LATENCY),\
+	  rm -f $(TILE_LATENCY) $(TILE_PIN_LATENCY) && $(MAKE) -C flow/tile eco_latency)
 
 # ----------------------------------------------------------------------------
 # Top flow
@@ -131,7 +134,7 @@ TOP_ROUTE_SCRIPTS := flow/top/clock_trunk.tcl flow/top/cts.tcl flow/top/tree_lea
                      flow/top/final_rc.tcl flow/top/route.mk flow/top/grt_repair.tcl \
                      flow/top/mode_repair.tcl flow/top/session.tcl flow/top/delay_cells.tcl
 # Scripts of the ECO, views, chains and picture act on finished databases
-TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/extract.tcl flow/top/final_abstract.tcl
+TOP_ECO_SCRIPTS   := flow/top/eco.tcl flow/top/clock_windows.tcl flow/top/extract.tcl flow/top/final_abstract.tcl
 TOP_LATE_SCRIPTS  := $(TOP_ECO_SCRIPTS) flow/top/write_views.tcl flow/top/write_chains.tcl flow/top/save_picture.tcl
 TOP_INPUTS := $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv) \
                 flow/common/asap7_rc.tcl flow/common/asap7_wrappers.v flow/common/map_wrappers.tcl \
@@ -188,7 +191,7 @@ TOP_ECO_DIR      := $(BUILD)/top_eco
 TOP_ECO_RESULTS  := $(TOP_ECO_DIR)/results/asap7/msched_top/base
 TOP_ECO_HASH      = $$(cat $(TOP_ROUTE_INPUTS) $(TOP_ECO_SCRIPTS) \
                        $(BUILD)/tile_eco/views/msched_tile.lef $(BUILD)/tile_eco/views/msched_tile_*.lib \
-                       $(TILE_LATENCY) | sha256sum | cut -c1-16)
+                       $(TILE_LATENCY) $(TILE_PIN_LATENCY) | sha256sum | cut -c1-16)
 # The final database is read again with the tile's own abstract; the cell
 # LEFs are the LVT and SLVT ones that ASAP7_USE_VT in flow/top/config.mk gives
 ASAP7_LEF         := $(FLOW_HOME)/platforms/asap7/lef
@@ -196,13 +199,15 @@ TOP_FINAL_ENV     = TECH_LEF=$(ASAP7_LEF)/asap7_tech_1x_201209.lef TILE_LEF=$(TI
                     CELL_LEFS="$(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef"
 TOP_ECO_ENV       = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 COMMON_DIR=$(PROJECT_DIR)/flow/common \
                     TOP_FLOW_DIR=$(PROJECT_DIR)/flow/top TILE_VIEWS=$(TILE_ECO_DIR)/views \
-                    TOP_TILE_CLOCK_LATENCY=$(shell sed -n 's/^clk //p' $(TILE_LATENCY))
+                    TOP_TILE_CLOCK_LATENCY=$(shell sed -n 's/^clk //p' $(TILE_LATENCY)) \
+                    TOP_TILE_PIN_LATENCY=$(TILE_PIN_LATENCY)
 
 top-eco: top-route
 	$(call stamped,$(BUILD)/top/eco.stamp,$(TOP_ECO_HASH),$(TOP_ECO_RESULTS)/6_final.gds,\
 	  rm -rf $(TOP_ECO_DIR) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_DIR)/logs/asap7/msched_top/base $(TOP_ECO_DIR)/reports && \
 	  odb=$(TOP_RESULTS)/6_final.odb && spef= && changed=1 && pass=0 && \
-	  for session in func:slow+fast capture:slow capture:fast shift:slow shift:fast final:slow+fast; do \
+	  windows="shift=$(TOP_ECO_DIR)/reports/clock_windows.shift capture=$(TOP_ECO_DIR)/reports/clock_windows.capture" && \
+	  for session in clock:slow func:slow+fast capture:slow capture:fast shift:slow shift:fast final:slow+fast; do \
 	    mode=$${session%:*}; corners=$$(echo $${session#*:} | tr + ' '); pass=$$((pass + 1)); \
 	    name=$${pass}_$${mode}_$$(echo $${session#*:} | tr + _); \
 	    if [ $$changed != 0 ]; then \
@@ -210,7 +215,17 @@ top-eco: top-route
 	      $(TOP_ECO_ENV) EXTRACT_ODB=$$odb EXTRACT_SPEF=$$spef \
 	        openroad -no_init -exit -threads 4 -log $(TOP_ECO_DIR)/logs/7_extract_$$name.log flow/top/extract.tcl || exit 1; \
 	    fi; \
-	    $(TOP_ECO_ENV) ECO_MODE=$$mode ECO_NAME=$$name SESSION_CORNERS="$$corners" SESSION_ODB=$$odb \
+	    if [ $$mode = clock ]; then \
+	      pids=; \
+	      for window in $$windows; do \
+	        $(TOP_ECO_ENV) SESSION_CORNERS=slow SESSION_ODB=$$odb ECO_SPEF_SLOW=$$spef \
+	          WINDOWS_MODE=$${window%%=*} WINDOWS_FILE=$${window#*=} \
+	          openroad -no_init -exit -threads 4 -log $(TOP_ECO_DIR)/logs/7_windows_$${window%%=*}.log \
+	          flow/top/clock_windows.tcl & pids="$$pids $$!"; \
+	      done; \
+	      for pid in $$pids; do wait $$pid || exit 1; done; \
+	    fi; \
+	    $(TOP_ECO_ENV) ECO_MODE=$$mode ECO_CLOCK_WINDOWS="$$windows" ECO_NAME=$$name SESSION_CORNERS="$$corners" SESSION_ODB=$$odb \
 	      ECO_RESULT=$(TOP_ECO_RESULTS)/7_eco_$$name.odb \
 	      ECO_DEF=$(TOP_ECO_RESULTS)/6_final.def ECO_REPORTS=$(TOP_ECO_DIR)/reports ECO_HOLD_MARGIN=4 \
 	      ECO_SPEF_SLOW=$$spef ECO_SPEF_FAST=$$spef \

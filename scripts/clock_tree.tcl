@@ -241,6 +241,31 @@ proc report_ports {arrivals} {
   }
 }
 
+# Arrivals of each unit (a tile instance or the top's own registers) in each
+# domain, so that a skew miss shows which unit's window lies outside the rest
+proc report_units {arrivals} {
+  global level mode corner sequencer_pattern
+  if {$level ne "top"} {
+    return
+  }
+  dict for {clock registers} $arrivals {
+    set units [dict create]
+    dict for {name time} $registers {
+      if {[string match $sequencer_pattern $name]} {
+        continue
+      }
+      set unit [expr {[regexp {^(u_tile\d)/} $name -> tile] ? $tile : "top"}]
+      dict lappend units $unit $time
+    }
+    foreach unit [lsort [dict keys $units]] {
+      set values [dict get $units $unit]
+      puts [format "unit %s %s %s %-9s %-7s regs=%-5d min_ps=%.1f mean_ps=%.1f max_ps=%.1f" \
+        $level $mode $corner $clock $unit [llength $values] \
+        [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
@@ -250,6 +275,7 @@ if {[catch {
   check_domains $arrivals
   report_clock_pin_slews
   check_groups $arrivals
+  report_units $arrivals
   report_ports $arrivals
 } message]} {
   puts "ERROR: $message"

@@ -99,7 +99,7 @@ status=0
 : > "$build/summary.txt"
 for name in "${names[@]}"; do
   rc=$(cat "$build/$name.rc" 2> /dev/null || echo missing)
-  grep -E '^(FLAT|TILE|CLOCK|clock|port|worst|excluded|FAIL|ERROR)' "$build/$name.log" >> "$build/summary.txt"
+  grep -E '^(FLAT|TILE|CLOCK|clock|unit|port|worst|excluded|FAIL|ERROR)' "$build/$name.log" >> "$build/summary.txt"
   if [[ $rc != 0 ]]; then
     echo "$name: exit $rc, see $build/$name.log" >> "$build/summary.txt"
     status=1

@@ -130,9 +130,11 @@ eco_chains: $(RESULTS_DIR)/7_eco.gds
 	python3 $(PROJECT_DIR)/scripts/check_chains.py $(ECO_WORK)/msched_tile.chains
 
 # Mean register clock arrival of the patched tile at SS in the functional mode,
-# on its own parasitics, for the top's clock trunks
+# on its own parasitics, for the top's clock trunks, and the registers'
+# arrivals with the clock pins driven as the top drives them, for its ECO
 eco_latency:
 	CLOCK_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_WORK)/views/msched_tile_slow.spef CLOCK_MODE=func \
 	  VIEW_CORNER=slow LATENCY_FILE=$(ECO_WORK)/views/msched_tile.latency \
+	  PIN_LATENCY_FILE=$(ECO_WORK)/views/msched_tile.pin_latency \
 	  $(OPENROAD) -threads $(THREADS) report_clocks.tcl
-	cat $(ECO_WORK)/views/msched_tile.latency
+	cat $(ECO_WORK)/views/msched_tile.latency $(ECO_WORK)/views/msched_tile.pin_latency

@@ -9,6 +9,8 @@
 
 source [file join [file dirname [info script]] session.tcl]
 
+# ECO_MODE clock is the first session, in the functional mode at SS: it
+# delays tile clock pins (below) and repairs nothing else.
 # ECO_MODE final is the last functional session, on the extraction of the
 # routed ECO. The report ports cross a tile on M7, and a new repeater there is
 # legalized into the spine or a channel, up to 80 um off its wire. Run 017's
@@ -18,8 +20,12 @@ source [file join [file dirname [info script]] session.tcl]
 # removes cells, besides hold cells.
 set mode  $::env(ECO_MODE)
 set final [expr {$mode eq "final"}]
-if {$final} {
+set clock_session [expr {$mode eq "clock"}]
+if {$final || $clock_session} {
   set mode func
+}
+if {$clock_session && $session_corners ne "slow"} {
+  utl::error FLW 146 "the clock session runs at SS alone, not $session_corners"
 }
 if {$mode ni {func shift capture}} {
   utl::error FLW 110 "ECO_MODE $mode is not a mode of the top"
@@ -62,6 +68,127 @@ source $::env(TOP_FLOW_DIR)/fastroute.tcl
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Tile clock pins (clock session)
+# ----------------------------------------------------------------------------
+# Run 029's flat clock check read a skew of 103.3 ps on clk at SS, from
+# u_tile0's earliest register (422.5 ps) to the top's latest (525.8 ps), and
+# 104.5 ps on scan_clk1, from u_tile1 to group 1's lockup latches. The trunk
+# balance before routing (cts.tcl) works on placement parasitics and on the
+# tile's latency with the tile SDC's BUFx2 driver: on that routed top the
+# top's registers came 19 ps later than it measured, the tile pins up to 7 ps
+# earlier, and each tile's registers 33 ps nearer their pin than the latency
+# file says. Here, on the routed extraction, every clock's window over the
+# top's registers and the tiles' registers (clock_windows.tcl) is brought
+# within the aim: while a clock's skew exceeds it and a tile holds its
+# earliest register, that tile's clock pin gets one more BUFx2 ahead of it.
+# Shift and capture are measured in sessions of their own (ECO_CLOCK_WINDOWS,
+# MODE=FILE each); a delay cell moves a tile in every mode alike. A window
+# that the top's own registers open is left, since only tiles are moved.
+if {$clock_session} {
+  source $::env(TOP_FLOW_DIR)/clock_windows.tcl
+  # ps at SS: the aim leaves 20 of the specification's 100 ps of skew; one
+  # BUFx2 ahead of a tile pin is taken as 20 ps (16.6 to 20.0 ps in run 029's
+  # feeder chains); insertion is kept 20 ps inside its limits
+  set aim        80.0
+  set step       20.0
+  set insertion  [dict create func 580.0 shift 680.0 capture 680.0]
+  set latency    [windows::pin_latency $::env(TOP_TILE_PIN_LATENCY)]
+  set modes      [dict create func [windows::measure]]
+  foreach item $::env(ECO_CLOCK_WINDOWS) {
+    lassign [split $item =] window_mode window_file
+    if {![dict exists $insertion $window_mode]} {
+      utl::error FLW 147 "ECO_CLOCK_WINDOWS names mode '$window_mode'"
+    }
+    dict set modes $window_mode [windows::load $window_file]
+  }
+  if {[dict size $modes] != 3} {
+    utl::error FLW 148 "clock windows of [dict keys $modes], expected func, shift and capture"
+  }
+
+  set tile_names [lsort [lmap tile $tiles {get_full_name $tile}]]
+  set delays [dict create]
+  set counts [dict create]
+  foreach name $tile_names {
+    dict set delays $name 0.0
+    dict set counts $name 0
+  }
+  proc report_windows {label modes latency delays insertion} {
+    dict for {window_mode found} $modes {
+      dict for {clock entry} $found {
+        if {![dict exists $entry pins]} {
+          continue
+        }
+        lassign [windows::span_range [windows::spans $entry $latency $delays]] low high
+        puts [format "eco: clock %-8s %-7s %-9s earliest %6.1f latest %6.1f skew %5.1f ps%s" $label $window_mode \
+          $clock $low $high [expr {$high - $low}] \
+          [expr {$high > [dict get $insertion $window_mode] ? " (insertion over the aim)" : ""}]]
+      }
+    }
+  }
+  report_windows "before" $modes $latency $delays $insertion
+
+  set rounds 12
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set moves {}
+    dict for {window_mode found} $modes {
+      dict for {clock entry} $found {
+        if {![dict exists $entry pins]} {
+          continue
+        }
+        set spans [windows::spans $entry $latency $delays]
+        lassign [windows::span_range $spans] low high
+        if {$high - $low <= $aim} {
+          continue
+        }
+        set owner [lindex [lsort -real -index 1 $spans] 0 0]
+        if {$owner eq "top"} {
+          puts [format "eco: clock %s %s: skew %.1f ps opened by the top's registers, left" $window_mode $clock [expr {$high - $low}]]
+        } elseif {$owner ni $moves} {
+          lappend moves $owner
+        }
+      }
+    }
+    if {![llength $moves]} {
+      break
+    }
+    if {$round == $rounds} {
+      utl::error FLW 149 "tile clock pins not settled after $rounds delay cells"
+    }
+    foreach name $moves {
+      dict set delays $name [expr {[dict get $delays $name] + $step}]
+      dict incr counts $name
+    }
+  }
+  report_windows "planned" $modes $latency $delays $insertion
+
+  # The delay cells stand in the spine beside the pin, which faces it: the
+  # channels beside the tiles hold no cell with signal pins (pre_route.tcl)
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name $tile_names {
+    set count [dict get $counts $name]
+    if {!$count} {
+      continue
+    }
+    set inst   [$block findInst $name]
+    set iterm  [$inst findITerm clk]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set toward [expr {[$inst getOrient] eq "R0" ? 1 : -1}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+        -buffer_name ${name}_clk_delay_$index -net_name ${name}_clk_delayed_$index
+      set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      if {![string match ${name}_clk_delay_* [$buffer getName]]} {
+        utl::error FLW 150 "$name/clk is driven by [$buffer getName] after its delay cell went in"
+      }
+      $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] \
+        [expr {$pin_y + $toward * round((1.0 + 1.5 * $index) * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+    puts [format "eco: clock %s gets %d delay cells ahead of its clk pin" $name $count]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and hold
 # ----------------------------------------------------------------------------
 # On run 014's routed top, sign-off found 224 pins over the slew limit at SS:
@@ -73,7 +200,7 @@ global_route -start_incremental
 # The kit's delay cells, which session.tcl frees for hold, are barred here:
 # in this ECO's first run repair_design chose HB1xp67 as a repeater on the
 # report wires (716 ps of slew behind it, setup -254.6 ps at SS).
-if {$mode eq "func" && !$final} {
+if {$mode eq "func" && !$final && !$clock_session} {
   set delay_cells [get_lib_cells -quiet {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   set mode_ports  [get_ports {test_mode scan_en}]
   set_dont_use $delay_cells
@@ -141,7 +268,9 @@ if {$final} {
   repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -verbose
 }
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+if {!$clock_session} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of the new and resized cells
@@ -169,6 +298,11 @@ estimate_parasitics -placement
 read_eco_spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+if {$clock_session} {
+  # The delay cells' nets on placement parasitics, the rest extracted
+  report_windows "placed" [dict create func [windows::measure]] $latency \
+    [dict map {name delay} $delays {expr 0.0}] $insertion
+}
 
 # ----------------------------------------------------------------------------
 # Routing and fill
