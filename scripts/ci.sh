@@ -43,6 +43,7 @@ step lint            make --no-print-directory lint
 
 # The project's own checks, each on a bad input it must catch
 step spread_pins     openroad -no_init -exit tests/checks/spread_pins_option.tcl
+step clock_windows   openroad -no_init -exit tests/checks/clock_windows_input.tcl
 step model_case      python3 tests/checks/model_case/run_case.py --work build/ci/model_case
 
 # Bench and mutants at both levels

@@ -86,11 +86,9 @@ global_route -start_incremental
 # that the top's own registers open is left, since only tiles are moved.
 if {$clock_session} {
   source $::env(TOP_FLOW_DIR)/clock_windows.tcl
-  # ps at SS: the aim leaves 20 of the specification's 100 ps of skew; one
-  # BUFx2 ahead of a tile pin is taken as 20 ps (16.6 to 20.0 ps in run 029's
-  # feeder chains); insertion is kept 20 ps inside its limits
+  # ps at SS: the aim leaves 20 of the specification's 100 ps of skew, and
+  # insertion is reported where it comes within 20 ps of its limits
   set aim        80.0
-  set step       20.0
   set insertion  [dict create func 580.0 shift 680.0 capture 680.0]
   set latency    [windows::pin_latency $::env(TOP_TILE_PIN_LATENCY)]
   set modes      [dict create func [windows::measure]]
@@ -101,16 +99,34 @@ if {$clock_session} {
     }
     dict set modes $window_mode [windows::load $window_file]
   }
-  if {[dict size $modes] != 3} {
-    utl::error FLW 148 "clock windows of [dict keys $modes], expected func, shift and capture"
+  if {[dict size $modes] != 3 || ![dict exists $modes func clk pins]} {
+    utl::error FLW 148 "clock windows of [dict keys $modes], expected func with clk, shift and capture"
+  }
+  set func_start [dict get $modes func clk pins]
+  set tile_names [lsort [dict keys $func_start]]
+  set counts     [dict create]
+  foreach name $tile_names {
+    dict set counts $name 0
   }
 
-  set tile_names [lsort [lmap tile $tiles {get_full_name $tile}]]
-  set delays [dict create]
-  set counts [dict create]
-  foreach name $tile_names {
-    dict set delays $name 0.0
-    dict set counts $name 0
+  # A delay cell's delay is measured, not assumed: after each round the
+  # functional session is timed again, the new nets on placement parasitics
+  # and the rest extracted (one BUFx2 ahead of a tile pin gave 28 to 42 ps
+  # at SS on run 029's routed top, two about 60). The test modes' windows,
+  # measured before any cell went in, move by each pin's change in func,
+  # since the cells stand behind the group clock muxes.
+  proc pin_delays {func_start func_now} {
+    set delays [dict create]
+    dict for {name arrival} $func_start {
+      dict set delays $name [expr {[dict get $func_now clk pins $name] - $arrival}]
+    }
+    return $delays
+  }
+  proc mode_spans {window_mode entry latency delays} {
+    if {$window_mode eq "func"} {
+      set delays [dict map {name delay} $delays {expr 0.0}]
+    }
+    windows::spans $entry $latency $delays
   }
   proc report_windows {label modes latency delays insertion} {
     dict for {window_mode found} $modes {
@@ -118,62 +134,58 @@ if {$clock_session} {
         if {![dict exists $entry pins]} {
           continue
         }
-        lassign [windows::span_range [windows::spans $entry $latency $delays]] low high
+        lassign [windows::span_range [mode_spans $window_mode $entry $latency $delays]] low high
         puts [format "eco: clock %-8s %-7s %-9s earliest %6.1f latest %6.1f skew %5.1f ps%s" $label $window_mode \
           $clock $low $high [expr {$high - $low}] \
-          [expr {$high > [dict get $insertion $window_mode] ? " (insertion over the aim)" : ""}]]
+          [expr {$high > [dict get $insertion $window_mode] ? " (insertion within 20 ps of its limit)" : ""}]]
       }
     }
   }
-  report_windows "before" $modes $latency $delays $insertion
-
-  set rounds 12
-  for {set round 0} {$round <= $rounds} {incr round} {
+  # Tiles that hold the earliest register of a clock whose skew exceeds the aim
+  proc early_tiles {modes latency delays aim} {
     set moves {}
     dict for {window_mode found} $modes {
       dict for {clock entry} $found {
         if {![dict exists $entry pins]} {
           continue
         }
-        set spans [windows::spans $entry $latency $delays]
+        set spans [mode_spans $window_mode $entry $latency $delays]
         lassign [windows::span_range $spans] low high
         if {$high - $low <= $aim} {
           continue
         }
         set owner [lindex [lsort -real -index 1 $spans] 0 0]
         if {$owner eq "top"} {
-          puts [format "eco: clock %s %s: skew %.1f ps opened by the top's registers, left" $window_mode $clock [expr {$high - $low}]]
+          puts [format "eco: clock %s %s: skew %.1f ps opened by the top's registers, left" \
+            $window_mode $clock [expr {$high - $low}]]
         } elseif {$owner ni $moves} {
           lappend moves $owner
         }
       }
     }
+    return $moves
+  }
+
+  # The delay cells stand in the spine beside the pin, which faces it: the
+  # channels beside the tiles hold no cell with signal pins (pre_route.tcl)
+  set dbu    [$block getDbUnitsPerMicron]
+  set rounds 6
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set delays [pin_delays $func_start [dict get $modes func]]
+    report_windows "round $round" $modes $latency $delays $insertion
+    set moves [early_tiles $modes $latency $delays $aim]
     if {![llength $moves]} {
       break
     }
     if {$round == $rounds} {
-      utl::error FLW 149 "tile clock pins not settled after $rounds delay cells"
+      utl::error FLW 149 "tile clock windows not within ${aim} ps after $rounds rounds of delay cells"
     }
     foreach name $moves {
-      dict set delays $name [expr {[dict get $delays $name] + $step}]
-      dict incr counts $name
-    }
-  }
-  report_windows "planned" $modes $latency $delays $insertion
-
-  # The delay cells stand in the spine beside the pin, which faces it: the
-  # channels beside the tiles hold no cell with signal pins (pre_route.tcl)
-  set dbu [$block getDbUnitsPerMicron]
-  foreach name $tile_names {
-    set count [dict get $counts $name]
-    if {!$count} {
-      continue
-    }
-    set inst   [$block findInst $name]
-    set iterm  [$inst findITerm clk]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set toward [expr {[$inst getOrient] eq "R0" ? 1 : -1}]
-    for {set index 0} {$index < $count} {incr index} {
+      set index  [dict get $counts $name]
+      set inst   [$block findInst $name]
+      set iterm  [$inst findITerm clk]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set toward [expr {[$inst getOrient] eq "R0" ? 1 : -1}]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/clk] \
         -buffer_name ${name}_clk_delay_$index -net_name ${name}_clk_delayed_$index
       set buffer [[[$iterm getNet] getFirstOutput] getInst]
@@ -183,8 +195,15 @@ if {$clock_session} {
       $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] \
         [expr {$pin_y + $toward * round((1.0 + 1.5 * $index) * $dbu)}]
       $buffer setPlacementStatus PLACED
+      dict incr counts $name
     }
-    puts [format "eco: clock %s gets %d delay cells ahead of its clk pin" $name $count]
+    estimate_parasitics -placement
+    read_eco_spef
+    dict set modes func [windows::measure]
+  }
+  dict for {name count} $counts {
+    set delay [dict get [pin_delays $func_start [dict get $modes func]] $name]
+    puts [format "eco: clock %s: %d delay cells ahead of its clk pin, %+.1f ps at SS" $name $count $delay]
   }
 }
 
@@ -299,9 +318,9 @@ read_eco_spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 if {$clock_session} {
-  # The delay cells' nets on placement parasitics, the rest extracted
-  report_windows "placed" [dict create func [windows::measure]] $latency \
-    [dict map {name delay} $delays {expr 0.0}] $insertion
+  # Legalized, the delay cells' nets on placement parasitics
+  dict set modes func [windows::measure]
+  report_windows "placed" $modes $latency [pin_delays $func_start [dict get $modes func]] $insertion
 }
 
 # ----------------------------------------------------------------------------
