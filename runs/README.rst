@@ -340,3 +340,14 @@ and DRC count are blank where routing was not reached.
      - 0
      - 6,150.0 (sign-off)
      - ``029_tile_tree_rebuild.rst``
+   * - 030
+     - top
+     - 6505eda
+     - the trunk balance's tile latency traced (the tile SDC's BUFx2 input delay, 33 ps) and placement-estimate drift; the top ECO's new clock session puts one BUFx2 ahead of six tile clock pins on the routed extraction; top SIGNOFF PASS in both power runs; ``make checks`` passes (flat ``clk`` skew 75.4 ps, shift clocks at most 60.9 ps)
+     - +55.8 (sign-off)
+     - 0
+     - +4.5 (sign-off, at FF)
+     - 0
+     - 0
+     - 6,148.3 (sign-off)
+     - ``030_tile_clock_pins.rst``

@@ -46,19 +46,19 @@ msched_top-func,bench_power_from_ns,58.883
 msched_top-func,bench_power_to_ns,1078.78
 msched_top-func,bench_power_window_slots,51
 msched_top-func,bench_slot_cycles,18
-msched_top-func,cell_area_um2,6150.03
+msched_top-func,cell_area_um2,6148.33
 msched_top-func,core_area_um2,92959.7
 msched_top-func,die_area_um2,94283
 msched_top-func,excepted_endpoints,1242
 msched_top-func,exceptions,31
-msched_top-func,hold_slack_ns,0.004402
+msched_top-func,hold_slack_ns,0.004478
 msched_top-func,max_delays_ns,2.361
 msched_top-func,period_ns,1.111
-msched_top-func,power_mw,86.7675
-msched_top-func,setup_slack_ns,0.055761
+msched_top-func,power_mw,86.7768
+msched_top-func,setup_slack_ns,0.055771
 msched_top-func,synth_cells,38363
 msched_top-func,timed_endpoints,41674
-msched_top-func,wire_length_um,676306
+msched_top-func,wire_length_um,676225
 msched_top-shift,bench_cycles,6116
 msched_top-shift,bench_grant_latency_cycles,23
 msched_top-shift,bench_match_size,15.66
@@ -66,16 +66,16 @@ msched_top-shift,bench_power_from_ns,5183.8
 msched_top-shift,bench_power_to_ns,7683.8
 msched_top-shift,bench_power_window_slots,51
 msched_top-shift,bench_slot_cycles,18
-msched_top-shift,cell_area_um2,6150.03
+msched_top-shift,cell_area_um2,6148.33
 msched_top-shift,core_area_um2,92959.7
 msched_top-shift,die_area_um2,94283
 msched_top-shift,excepted_endpoints,1242
 msched_top-shift,exceptions,31
-msched_top-shift,hold_slack_ns,0.004402
+msched_top-shift,hold_slack_ns,0.004478
 msched_top-shift,max_delays_ns,2.361
 msched_top-shift,period_ns,1.111
-msched_top-shift,power_mw,53.3311
-msched_top-shift,setup_slack_ns,0.055761
+msched_top-shift,power_mw,53.3333
+msched_top-shift,setup_slack_ns,0.055771
 msched_top-shift,synth_cells,38363
 msched_top-shift,timed_endpoints,41674
-msched_top-shift,wire_length_um,676306
+msched_top-shift,wire_length_um,676225

@@ -75,9 +75,9 @@ global_route -start_incremental
 # 104.5 ps on scan_clk1, from u_tile1 to group 1's lockup latches. The trunk
 # balance before routing (cts.tcl) works on placement parasitics and on the
 # tile's latency with the tile SDC's BUFx2 driver: on that routed top the
-# top's registers came 19 ps later than it measured, the tile pins up to 7 ps
-# earlier, and each tile's registers 33 ps nearer their pin than the latency
-# file says. Here, on the routed extraction, every clock's window over the
+# top's registers came 19 ps later than it measured, the tile pins from 7 ps
+# earlier to 19 ps later, and each tile's registers 33 ps nearer their pin
+# than the latency file says. Here, on the routed extraction, every clock's window over the
 # top's registers and the tiles' registers (clock_windows.tcl) is brought
 # within the aim: while a clock's skew exceeds it and a tile holds its
 # earliest register, that tile's clock pin gets one more BUFx2 ahead of it.
