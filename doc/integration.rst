@@ -654,6 +654,19 @@ its own SPEF by ``make tile-latency`` (``msched_tile.latency`` beside the
 tile's views): 234.6 ps for ``clk`` and 88.9 ps for ``ring_clk`` in run 029.
 The tile's clock tree is built of SLVT buffers.
 
+Those figures are taken with the tile SDC's BUFx2 driving the clock pins,
+which puts about 33 ps into them that the top, whose BUFx16f feeders drive
+the pins, does not see, and the balance works on placement parasitics. The
+first session of the top's ECO (``flow/top/eco.tcl``, ``clock``) therefore
+measures every clock's register window on the routed extraction at SS, in
+func, shift and capture (``flow/top/clock_windows.tcl``), with the tile's
+registers at 179.8 to 224.3 ps behind their pin when it is driven from a
+BUFx16f (``msched_tile.pin_latency``, run 030). While a clock's skew exceeds
+80 ps and a tile holds its earliest register, that tile's ``clk`` pin gets
+one more BUFx2 in the spine beside it. In run 030 one BUFx2 went ahead of
+the pins of ``u_tile0``, ``u_tile1``, ``u_tile2``, ``u_tile4``, ``u_tile5``
+and ``u_tile6`` (+37.1 to +45.3 ps at SS on the routed extraction).
+
 The measured insertion delays at SS are listed below, flat over both levels
 on the sign-off netlists and SPEFs (``scripts/flat_timing.sh`` in ``make
 checks``, summarized in ``build/flat/summary.txt``). The seven registers of
@@ -1028,31 +1041,14 @@ records in the chain file.
 8 Open Items
 ============
 
-``signoff/pending`` holds the one row listed below, the miss of run 029's
-rebuild of the current RTL at c40a14c (run 029 record, section 6). Release
-1.0 (run 024 at ffe57f6) passed this check, and its figures are given
-beside it (run 024 record, sections 2 and 3). Run 028's crossing slew miss
-(0.3233 ns) and ``scan_clk3`` insertion miss (703.7 ps) did not recur in
-run 029: 0 slew pins over the limit, worst 0.3197 ns at SS, and the row
-was removed when sign-off reported it stale.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 42 38
-
-   * - Row
-     - Run 029, c40a14c
-     - Release 1.0, run 024
-   * - ``flat_clocks``
-     - ``clk`` skew at SS in func 103.3 ps against 100 ps, from
-       ``u_tile0``'s earliest register (422.5 ps) to the top register
-       ``u_mod_match/tie_first[0]`` (525.8 ps); in shift ``scan_clk0``
-       103.3 ps and ``scan_clk1`` 104.5 ps (to group 1's lockup latch).
-       Insertion within limits: ``clk`` 525.8 ps, shift clocks at most
-       678.2 ps.
-     - Insertion of the shift clocks at most 664.4 ps; skew at SS 79.3 ps
-       for ``clk`` and ``scan_clk0``. Worst flat clock-pin slew 42.4 ps at
-       SS.
+``signoff/pending`` is empty. Run 029's rebuild of the current RTL at
+c40a14c missed the flat clock skew at SS (``clk`` and ``scan_clk0``
+103.3 ps, ``scan_clk1`` 104.5 ps, against 100 ps); run 030 redid the top's
+ECO at 6505eda with its clock session (section 5), and its ``make checks``
+passed: ``clk`` 75.4 ps, ``scan_clk0`` to ``scan_clk3`` 60.9, 50.1, 45.5
+and 44.5 ps at SS in shift, insertion 525.9 ps and at most 677.2 ps (run 030
+record, section 5). Release 1.0 (run 024 at ffe57f6) read 79.3 ps for
+``clk`` and ``scan_clk0``.
 
 What else stays thin or open is listed below.
 
@@ -1069,14 +1065,15 @@ What else stays thin or open is listed below.
        and 4,771 partial: the SPEF's names that hold '/' are not found. The
        top's view sessions read their SPEF so. The ECO reads the routed
        database's own extraction whole (60 drivers unannotated: dummy
-       clock loads and port buffers), and flat timing and the model
-       check's netlist side read theirs whole. Not mended; the top's views
-       of the current inputs are not fit to hand off until it is.
-     - run 027 record, section 4
+       clock loads and port buffers; in run 030 no net name missing), and
+       flat timing and the model check's netlist side read theirs whole.
+       Not mended; the top's views of the current inputs are not fit to
+       hand off until it is.
+     - run 027 record, section 4; run 030 record, section 3
    * - Flat hold inside the tiles at FF
-     - +0.9 ps in shift and capture and +3.3 ps in func, against +1.1 ps
+     - +2.0 ps in shift and capture and +3.7 ps in func, against +3.5 ps
        in the tile's own sign-off (release 1.0: +0.6 ps)
-     - run 028, ``make checks``
+     - run 030, ``make checks``
    * - Early timing of the released tile's fast Liberty model (release
        1.0)
      - The release-1.0 fast view reads early paths out of the tile 8.5 to
