@@ -1067,8 +1067,12 @@ What else stays thin or open is listed below.
        database's own extraction whole (60 drivers unannotated: dummy
        clock loads and port buffers; in run 030 no net name missing), and
        flat timing and the model check's netlist side read theirs whole.
-       Not mended; the top's views of the current inputs are not fit to
-       hand off until it is.
+       The ECO's databases keep the netlist's module hierarchy, through
+       which those names are found, and the DEF does not. Swapping the
+       tiles' master on the last ECO database instead left 64 drivers
+       unannotated and none partial in a scratch test; not yet applied,
+       and the top's views of the current inputs are not fit to hand off
+       until it is.
      - run 027 record, section 4; run 030 record, section 3
    * - Flat hold inside the tiles at FF
      - +2.0 ps in shift and capture and +3.7 ps in func, against +3.5 ps

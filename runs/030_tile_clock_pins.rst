@@ -72,6 +72,15 @@ A scratch session that read the top's SPEF onto the final database, which
 registers 30 ps early; with the database that the SPEF was extracted from,
 no name was missing. This is the known fault of the DEF-rebuilt database
 (``doc/integration.rst``, section 8); the ECO never reads that database.
+The ECO's databases hold the netlist's module hierarchy (73 module
+instances), through which the names that hold '/' are found; the DEF
+holds none. In a scratch test, the last ECO session's database with each
+tile's master swapped to the tile's own abstract (``swapMaster``, the M6
+obstruction present), extracted and read back, left 64 drivers
+unannotated and none partial, where the DEF-rebuilt database with its own
+extraction left 39,999 unannotated and 4,779 partial. That swap in
+``flow/top/final_abstract.tcl`` is the mend for the next rebuild; it was
+not made here, since it changes the database that sign-off reads.
 
 4 The clock session
 ===================
@@ -215,9 +224,10 @@ and routing passed in both.
 
 - Release 1.1 is not declared. The top's final database, rebuilt from DEF
   by ``flow/top/final_abstract.tcl``, still loses the names that hold '/'
-  when a SPEF is read onto it (section 3), so the top's hand-off views are
-  not fit; no ``signoff run --release``, ``make handoff``, ``make
-  model-check`` or ``make load-views`` was run.
+  when a SPEF is read onto it (section 3: the master swap tested in scratch
+  is not applied), so the top's hand-off views are not fit; no ``signoff
+  run --release``, ``make handoff``, ``make model-check`` or ``make
+  load-views`` was run.
 - ``msched_tile.latency``, which the trunk balance and the lockup repair
   read before routing, still includes the tile SDC's BUFx2 input delay.
   Correcting it changes the top's clock tree step and so the whole routed

@@ -209,7 +209,10 @@ rebuilds from DEF, loses the names that hold '/' when a SPEF is read onto
 it (40,034 drivers unannotated in run 027; in run 030 a scratch session
 found over 1,000 nets missing where the database that the SPEF was
 extracted from missed none), so the top's views written from it are not
-fit to hand off (`doc/integration.rst`, section 8). No ECO script or patch of an
+fit to hand off (`doc/integration.rst`, section 8). A scratch test in run
+030 swapped the tiles' master on the last ECO database instead, which
+keeps the module hierarchy, and its own SPEF then read whole; that change
+is not yet made. No ECO script or patch of an
 earlier layout was made obsolete by the RTL change: `flow/tile/eco.tcl`
 and `flow/top/eco.tcl` are stages of every build. Release 1.0, below,
 stays buildable from ffe57f6.
