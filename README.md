@@ -28,8 +28,9 @@ pins (records in `runs/`): **SIGNOFF PASS** for `msched_tile-func` and
 checks` passed, the flat clock skew at SS included (`clk` 75.4 ps, shift
 clocks at most 60.9 ps, against 100 ps). `signoff/pending` is empty.
 Margins that stay thin: the worst crossing slew reads 0.3197 ns against
-0.32 ns at SS, and flat hold at FF is +2.0 ps inside the tiles. Release 1.1
-is not declared (below). Release 1.0 is described below; its tile fast Liberty view reads
+0.32 ns at SS, flat hold at FF is +2.0 ps inside the tiles, and the tile's
+own hold is +3.5 ps at FF. Release 1.1 is not declared (see "Toward release
+1.1"). Release 1.0 is described below; its tile fast Liberty view reads
 early paths late (`doc/integration.rst`, sections 1.2 and 8).
 
 **RTL freeze.** The RTL was frozen at commit 310391d, release 1.0's RTL.
@@ -121,7 +122,8 @@ Run 030 (`make top-eco` at 6505eda on run 029's build folder, whose tile,
 tile views and routed top were up to date) redid the top's ECO with its new
 clock session. Then the top's two sign-off runs with `--record`, `make
 scan-checks` beside them, `scripts/check_record.py` on all four reports
-and `make checks` were run as `make signoff` orders them; the tile's
+and `make checks` (with `FLAT_JOBS=2`) were run as `make signoff` orders
+them; the tile's
 inputs had not changed, so its run-029 sign-off stands (run 030 record,
 section 2). Console lines are in `runs/reports/030_signoff.txt`, and
 `runs/signoff.csv` is the file that the runs wrote.
@@ -271,7 +273,7 @@ fetched from outside.
 | `make tile-route tile-eco` | tile clock tree, routing and GDS, hold ECO, hand-off views, picture and chain check of the patched tile |
 | `make top-place top-early` | top flow through placement |
 | `make top-route` | top clock tree and its functional repair, shift-mode lockup clocks and test-mode hold one corner a session on propagated clocks (`flow/top/mode_repair.tcl`), routing and GDS on the patched tile's views |
-| `make top-eco` | clock, slew, setup and hold ECO on the routed top: a clock session at SS that delays tile clock pins until every clock's flat window is within 80 ps, then the functional mode with both corners, then capture and shift one corner a session, then a last functional session that sizes up the drivers of slow inputs and repairs setup without new buffers, each on an extraction of its own database; then the final database on the tile's own abstract and its GDS, in `build/top_eco` |
+| `make top-eco` | clock, slew, setup and hold ECO on the routed top: a clock session at SS that delays tile clock pins until every clock's skew over the top's and the tiles' registers is within 80 ps, then the functional mode with both corners, then capture and shift one corner a session, then a last functional session that sizes up the drivers of slow inputs and repairs setup without new buffers, each on an extraction of its own database; then the final database on the tile's own abstract and its GDS, in `build/top_eco` |
 | `make signoff` | every level to GDS, `signoff` at both levels in both power modes (the tile runs beside the top's build, the two top runs side by side; logs and exit codes in `build/signoff/logs`), then `make checks` |
 | `make checks` | the project's own checks: chains, gate-level scan simulation, flat timing and clocks, cell mix, iteration figures |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF, SDC, view constraints and chain files of both levels in `build/handoff`, then `make model-check` |
