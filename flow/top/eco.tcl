@@ -201,9 +201,10 @@ if {$clock_session} {
     read_eco_spef
     dict set modes func [windows::measure]
   }
+  # The loop leaves with the delays of the last measure
   dict for {name count} $counts {
-    set delay [dict get [pin_delays $func_start [dict get $modes func]] $name]
-    puts [format "eco: clock %s: %d delay cells ahead of its clk pin, %+.1f ps at SS" $name $count $delay]
+    puts [format "eco: clock %s: %d delay cells ahead of its clk pin, %+.1f ps at SS" $name $count \
+      [dict get $delays $name]]
   }
 }
 
