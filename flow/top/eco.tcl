@@ -77,10 +77,11 @@ global_route -start_incremental
 # tile's latency with the tile SDC's BUFx2 driver: on that routed top the
 # top's registers came 19 ps later than it measured, the tile pins from 7 ps
 # earlier to 19 ps later, and each tile's registers 33 ps nearer their pin
-# than the latency file says. Here, on the routed extraction, every clock's window over the
-# top's registers and the tiles' registers (clock_windows.tcl) is brought
-# within the aim: while a clock's skew exceeds it and a tile holds its
-# earliest register, that tile's clock pin gets one more BUFx2 ahead of it.
+# than the latency file says. Here, on the routed extraction, every clock's
+# window over the top's registers and the tiles' registers
+# (clock_windows.tcl) is brought within the aim: while a clock's skew exceeds
+# it and a tile holds its earliest register, that tile's clock pin gets one
+# more BUFx2 ahead of it.
 # Shift and capture are measured in sessions of their own (ECO_CLOCK_WINDOWS,
 # MODE=FILE each); a delay cell moves a tile in every mode alike. A window
 # that the top's own registers open is left, since only tiles are moved.
@@ -111,10 +112,10 @@ if {$clock_session} {
 
   # A delay cell's delay is measured, not assumed: after each round the
   # functional session is timed again, the new nets on placement parasitics
-  # and the rest extracted (one BUFx2 ahead of a tile pin gave 28 to 42 ps
-  # at SS on run 029's routed top, two about 60). The test modes' windows,
-  # measured before any cell went in, move by each pin's change in func,
-  # since the cells stand behind the group clock muxes.
+  # and the rest extracted (in run 030's first attempt, routed, one BUFx2
+  # ahead of a tile pin gave 41.7 ps at SS and two 56.1 to 68.5 ps). The test
+  # modes' windows, measured before any cell went in, move by each pin's
+  # change in func, since the cells stand behind the group clock muxes.
   proc pin_delays {func_start func_now} {
     set delays [dict create]
     dict for {name arrival} $func_start {
