@@ -32,8 +32,11 @@ its routed database are those of run 029.
   step ran again for the new pin figures (below), and the top's ECO ran
   from its first session. A first attempt at 8607a10, which took one
   delay cell as 20 ps, was stopped in its second session (section 4).
-  4db859d later corrected a comment of the clock session in
-  ``flow/top/eco.tcl``; no code changed.
+  After the run, 4db859d and 3f958aa corrected comments of the clock
+  session in ``flow/top/eco.tcl``, and 2ff8be5 made its closing report print
+  the delays of the loop's last measure instead of computing them again;
+  the cells placed and the figures printed are the same. No ECO was run
+  after them.
 - Top sign-off with ``--record`` in both power runs (``make
   signoff-top-func`` and ``signoff-top-shift``), ``make scan-checks``
   beside them, ``scripts/check_record.py`` on the four reports (the tile's
